@@ -92,3 +92,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the top chains are stitched at placement, and the partitions' chains come out on scan_out"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["mode_a", "mode_b"]
+reason = "in the functional modes scan_en holds every scan multiplexer away from scan_in, inside the partitions too, so no register takes it"

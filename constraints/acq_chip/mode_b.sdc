@@ -7,11 +7,11 @@ source $constraints/test.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 # SCAN PORTS
-# With scan_en low, scan_in reaches only scan multiplexers that are turned away from it,
-# inside the partitions too, where their timing views cannot show it. scan_out follows
-# the last register of a chain and carries no data. Neither is timed here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# With scan_en low, every scan multiplexer, those inside the partitions too, is turned
+# away from scan_in, so scan_in is a static input in the functional modes. It keeps a
+# bound of one core period and no hold check.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 source $constraints/derates.sdc
 source $constraints/pads.sdc

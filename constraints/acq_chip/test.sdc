@@ -8,14 +8,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_clk]
 
 # SCAN PORTS
-# Outside shift the chain ends are timed on the core clock, which shares the
-# tree with scan_clk below the test multiplexers.
+# Outside shift, scan_en is timed on the core clock, which shares the tree with
+# scan_clk below the test multiplexers.
 set_input_delay -clock core_clk -max 4.0 [get_ports {scan_en scan_in*}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay -clock core_clk -max 0.0 [get_ports scan_out*]
-set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 
-# scan_out carries data only while the chains shift on scan_clk. Outside shift
-# its path through the pad is bounded to the shift budget (24 ns, 60% of the
-# scan period) instead of being timed against core_clk.
+# scan_out carries data only while the chains shift on scan_clk, and the last register
+# of a chain may be on any functional clock. Outside shift the output has no clock: its
+# path through the pad is bounded to the shift budget (24 ns, 60% of the scan period).
 set_max_delay 24.0 -to [get_ports scan_out*]
