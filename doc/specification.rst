@@ -259,6 +259,17 @@ divider's clock-to-output (0.4 ns), about 5.8 ns, against the 6.0 ns limit.
 Partition registers are balanced to the same figure. The capture strips are
 the farthest sinks, so the other branches are balanced to them.
 
+The tree builder's own latency balancing is not used. Each partition clock pin
+is reached from its root gate by a trunk of strong buffers, one about every
+300 um, and the capture registers of each strip hang on a buffer at the
+strip's centre, reached by a trunk of its own (the north one through the
+channel between the north partitions). Delay cells then lift the early
+subtrees of each root into a 0.55 ns window that ends at the root's latest
+register at the slow corner, the partitions' registers being counted with the
+insertion of their timing view. The capture registers get a 0.3 ns window
+inside it. The ring clock takes the core clock's window, since both carry
+``scan_clk`` in shift.
+
 The insertion and skew check takes each register's late arrival of the
 clock's rising source edge at its clock pin, in the flat top with the four
 partitions' netlists and parasitics and 5% OCV, for every mode and corner.

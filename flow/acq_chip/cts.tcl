@@ -1,6 +1,7 @@
 source flow/common/session.tcl
 source flow/common/place.tcl
 source flow/acq_chip/settings.tcl
+source flow/acq_chip/clock_balance.tcl
 
 # Generated clocks take their latency from one corner only when one is loaded, so the
 # tree is built with both and the timing repair runs in a session for each corner.
@@ -57,6 +58,46 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   estimate_parasitics -placement
   legalize $legalize_reach
 
+  # PARTITION TRUNKS
+  # The root gates beside the clock unit drove the partitions' clock pins over 1.3 mm of
+  # unbuffered wire, 1.3 ns at the slow corner. Each pin gets a trunk of strong buffers.
+  foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
+    set index [string index $partition end]
+    foreach {port gate} {core_clk core smp_clk smp} {
+      set gate_output [get_pins u_clocks/u_gate_${gate}_ch$index/u_cell/GCLK]
+      build_trunk [get_full_name [get_nets -of_objects $gate_output]] $partition/$port \
+        sg13g2_buf_16 $trunk_step clk_trunk_${partition}_$port
+    }
+  }
+
+  # CAPTURE STRIPS
+  # The tree builder put the strips' branch points over the partitions, and legalizing
+  # moved them up to 1.3 mm away, so capture registers hung on 750 um leaf wires with
+  # 0.58 ns of slew. Each strip's registers below the capture gate and the ungated sample
+  # root leave the tree for a buffer at their centre, fed by a trunk. The north trunk runs
+  # up the channel between the north partitions.
+  set core [ord::get_db_core]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    expr {double($value) / $dbu}}]
+  lassign $core_box x_min y_min x_max y_max
+  set block [ord::get_db_block]
+  set channel_x [expr {([[[$block findInst u_channel0] getBBox] xMax] \
+    + [[[$block findInst u_channel1] getBBox] xMin]) / 2.0 / $dbu}]
+  set strips [list \
+    west [list $x_min $y_min [expr {$x_min + $strip_reach}] $y_max] {} \
+    north [list $x_min [expr {$y_max - $strip_reach}] $x_max $y_max] \
+      [list [list $channel_x [expr {$y_max - 20.0}]]]]
+  foreach {root_pin branch} {u_clocks/u_gate_smp_pmt/u_cell/GCLK gated u_clocks/u_smp_tmux/u_cell/X ungated} {
+    set net [get_full_name [get_nets -of_objects [get_pins $root_pin]]]
+    foreach {strip box waypoints} $strips {
+      set moved [feed_box $net $box $trunk_step clk_strip_${strip}_$branch $waypoints]
+      utl::info FLW 86 "Capture strip $strip, $branch branch: $moved registers."
+    }
+  }
+
+  legalize $legalize_reach
+
   # PORT BUDGETS AND MODE B
   set ::clock_tree_built 1
   read_constraints
@@ -66,17 +107,55 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   legalize $legalize_reach
   write_db [build_path cts_tree.odb]
 
-  foreach corner {shift_slow shift_fast slow fast} {
+  foreach corner {balance shift_slow shift_fast slow fast} {
     exec env REPAIR_CORNER=$corner openroad -no_init -threads $::env(THREADS) -exit [info script] \
       >@ stdout 2>@ stderr
   }
+} elseif {$::env(REPAIR_CORNER) eq "balance"} {
+  # BALANCE
+  # With the tree builder's delay buffers gone, the ungated branches reached their registers
+  # up to 2.5 ns before the partitions' registers. Delay cells lift each early subtree into
+  # a window that ends at its clock's latest register. It is judged with the slow corner
+  # alone, since with both loaded the sample clock's latency mixes them. The ring clock
+  # takes the core clock's window, since both carry scan_clk in shift.
+  set ::clock_tree_built 1
+  read_db [build_path cts_tree.odb]
+  foreach lib $liberty(slow) {
+    read_liberty $lib
+  }
+  set_dont_use $dont_use
+  read_constraints
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+  set_wire_rc -clock -layer $clock_estimate_layer
+  set_propagated_clock [all_clocks]
+
+  set balance_corner default
+  set partition_insertion [dict map {port insertion} [partition_clock_insertion \
+    $partition_views/acq_channel_slow.lib {core_clk smp_clk}] {expr {1.05 * $insertion}}]
+  set balance_roots {}
+  foreach {mux groups reference} {
+    core {} {}
+    smp {u_capture/* 0.3} {}
+    ring {} core
+  } {
+    set root [get_full_name [get_nets -of_objects [get_pins u_clocks/u_${mux}_tmux/u_cell/X]]]
+    set root_of($mux) $root
+    if {$reference ne ""} {
+      set reference $root_of($reference)
+    }
+    lappend balance_roots [list $root ${mux}_clk $balance_width $groups $reference]
+  }
+  balance_clock_trees $balance_roots 4
+  balance_report $balance_roots
+  write_db [build_path cts_balance.odb]
 } else {
   # Shift mode gets a hold repair of its own, since the flow's constraints time the scan
   # ports against the functional clocks, where most of their paths are crossings.
   set session $::env(REPAIR_CORNER)
   set corner [lindex [split $session _] end]
   set ::clock_tree_built 1
-  read_db [build_path [dict get {shift_slow cts_tree.odb shift_fast cts_shift_slow.odb
+  read_db [build_path [dict get {shift_slow cts_balance.odb shift_fast cts_shift_slow.odb
     slow cts_shift_fast.odb fast cts_slow.odb} $session]]
   foreach lib $liberty($corner) {
     read_liberty $lib

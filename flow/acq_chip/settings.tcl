@@ -69,3 +69,6 @@ set legalize_reach {800 800}          ;# repeaters over a partition move past it
 set clock_routing_layers Metal3-TopMetal1
 set clock_estimate_layer Metal5
 set clock_buffer_distance 150
+set trunk_step 300.0
+set strip_reach 100.0                   ;# capture strip registers lie this close to the core's edge
+set balance_width 0.55                  ;# skew window at the slow corner, ns
