@@ -84,7 +84,8 @@ done
 
 # SCAN FLOPS PER MODULE
 # Chains 0 to 3 run through the partitions and the rest through the top, so the
-# lengths must add up to the scan flops of each module.
+# lengths must add up to the scan flops of each module. A lockup latch adds no
+# stage unless it is open on the wrong phase, so such a latch fails here.
 awk '/^[ \t]*module[ \t]/ { sub(/^\\/, "", $2); sub(/\(.*/, "", $2); module = $2; count[module] += 0 }
   /^[ \t]*sg13g2_sdf[a-z0-9_]*[ \t]/ { count[module]++ }
   END { for (m in count) print m, count[m] }' "${netlists[@]}" > "$work/scan_flops.txt"
@@ -130,19 +131,19 @@ for ((c = 0; c < chains; c++)); do
 done
 if [ "$top" = acq_channel ]; then
   expected=$(scan_flops acq_channel)
-  [ "${lengths[0]}" -eq "$expected" ] || fail "chain 0 has ${lengths[0]} flops, the netlist $expected scan flops"
+  [ "${lengths[0]}" -eq "$expected" ] || fail "chain 0 measures ${lengths[0]} stages, the netlist has $expected scan flops"
 else
   partition=$(scan_flops acq_channel)
   top_chains=0
   for ((c = 0; c < chains; c++)); do
     if [ $c -lt 4 ]; then
-      [ "${lengths[c]}" -eq "$partition" ] || fail "chain $c has ${lengths[c]} flops, a partition $partition scan flops"
+      [ "${lengths[c]}" -eq "$partition" ] || fail "chain $c measures ${lengths[c]} stages, a partition has $partition scan flops"
     else
       top_chains=$((top_chains + lengths[c]))
     fi
   done
   expected=$(scan_flops acq_chip)
   [ "$chains" -le 4 ] || [ $top_chains -eq "$expected" ] \
-    || fail "the top chains hold $top_chains flops, the top $expected scan flops"
+    || fail "the top chains measure $top_chains stages, the top has $expected scan flops"
 fi
 echo "$name: PASS (lengths ${lengths[*]})"

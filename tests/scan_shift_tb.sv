@@ -25,16 +25,30 @@ module scan_shift_tb;
 
   assign scan_out = chip_scan_out[`CHAINS-1:0];
 
+  // FUNCTIONAL INPUTS
+  // New random values 2 ns after every rising edge. While scan_en is high no register
+  // may take them, so the chains must shift their patterns unchanged.
+  logic [59:0] adc_data = '0;
+  logic ring_frame = 1'b0;
+  logic ring_in = 1'b0;
+
+  always @(posedge scan_clk) begin
+    #2;
+    adc_data = {$urandom, $urandom};
+    ring_frame = $urandom;
+    ring_in = $urandom;
+  end
+
   // test_mode selects scan_clk at every clock root, so the functional clocks stay low.
   acq_chip dut (
     .core_clk(1'b0),
     .rst_n(1'b1),
     .adc_dclk(1'b0),
-    .adc_data(60'd0),
+    .adc_data(adc_data),
     .adc_clk_out(adc_clk_out),
     .ring_clk(1'b0),
-    .ring_frame(1'b0),
-    .ring_in(1'b0),
+    .ring_frame(ring_frame),
+    .ring_in(ring_in),
     .ring_out(ring_out),
     .host_clk(host_clk),
     .host_data(host_data),

@@ -6,10 +6,15 @@ set_output_delay -clock scan_clk -max 16.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL INPUTS
-# With scan_en high no register takes its functional input, so these start no
-# timed path. They get the scan ports' budget.
+# Every register these inputs reach is a scan flop, which takes its scan input while
+# scan_en is high, so a change at these pins in shift reaches no register. They are
+# static inputs here, bounded by the scan ports' budget, with no hold check. The scan
+# shift check drives them with new random values on every shift cycle and the chains
+# still deliver their patterns unchanged.
 set_input_delay -clock scan_clk -max 16.0 [get_ports {adc_data* ring_frame ring_in}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {adc_data* ring_frame ring_in}]
+set_max_delay -ignore_clock_latency 24.0 -from [get_ports {adc_data* ring_frame ring_in}]
+set_false_path -hold -from [get_ports {adc_data* ring_frame ring_in}]
 
 # FUNCTIONAL OUTPUTS
 set shift_outputs [get_ports {ring_out host_clk host_data* host_valid host_line_start}]

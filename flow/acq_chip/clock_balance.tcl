@@ -151,24 +151,28 @@ proc remove_unloaded_clock_buffers {} {
 }
 
 # ARRIVALS
-# The latest arrival of the source's rising edge at a pin, in ns, at one corner
+# The latest arrival of the edge that acts at a pin, in ns from that edge at the source,
+# at one corner. The pin is taken to act on its rising edge, which for a register behind
+# an inverter comes from the source's falling edge, so the input pad's slower falling
+# edge counts there as sign-off counts it.
 proc balance_arrival {pin corner clock_name} {
   set latest ""
   if {$::balance_timing_stale} {
     worst_slack -max
     set ::balance_timing_stale 0
   }
-  foreach transition {rise fall} {
+  foreach transition {rise} {
     set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} {
         continue
       }
-      if {$path_corner ne $corner || $clock ne $clock_name || $mark ne "^"} {
+      if {$path_corner ne $corner || $clock ne $clock_name} {
         continue
       }
-      set arrival [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set arrival [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
       }

@@ -182,6 +182,14 @@ if {![info exists ::env(REPAIR_CORNER)]} {
       -max_buffer_percent 20 -skip_buffer_removal
   }
   legalize $legalize_reach
+
+  # In R15 a pad buffer legalized 785 um from its pad left the pad driving 513 fF against
+  # 512 fF, so the slow sessions repair slew and load again after the hold repair.
+  if {$corner eq "slow"} {
+    estimate_parasitics -placement
+    repair_design -cap_margin 20 -slew_margin 10
+    legalize $legalize_reach
+  }
   estimate_parasitics -placement
   report_wns -digits 3
   report_tns -digits 3

@@ -31,8 +31,8 @@ buffer_macro_outputs sg13g2_buf_2
 
 # INPUT PAD BUFFERS
 # Capture registers sit up to 600 um along the strip from their pads, which loaded two
-# pads with 860 fF against their limit of 512 fF. Every data input pad drives a buffer beside its
-# pin, and the short net between them is left alone. The clock pads feed the tree.
+# pads with 860 fF against their limit of 512 fF. Every data input pad drives a buffer
+# beside its pin. The clock pads feed the tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach pad [$block getInsts] {
@@ -50,7 +50,6 @@ foreach pad [$block getInsts] {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name [string map {u_pad_ pad_buffer_} $name]
-  [$output getNet] setDoNotTouch 1
 }
 legalize $legalize_reach
 

@@ -166,6 +166,10 @@ proc output_net {inst pin} {
   return $net
 }
 
+proc falling_edge {flop} {
+  return [regexp {\$_DFFE?_N} [$flop getName]]
+}
+
 proc first_stage {flop} {
   return [expr {[odb::dbBoolProperty_find $flop synchronizer_first_stage] ne "NULL"}]
 }
@@ -183,7 +187,7 @@ proc stitch_scan_chain {name flops source sink lockup_master} {
   set candidates {}
   foreach root [array names branch] {
     foreach entry $branch($root) {
-      if {![first_stage [lindex $entry 0]] && ![regexp {\$_DFFE?_N} [[lindex $entry 0] getName]]} {
+      if {![first_stage [lindex $entry 0]] && ![falling_edge [lindex $entry 0]]} {
         lappend candidates [list {*}$entry $root]
       }
     }
@@ -199,8 +203,17 @@ proc stitch_scan_chain {name flops source sink lockup_master} {
     lassign [pin_location $driver] x y
   }
   set order {}
-  set roots [lsearch -all -inline -exact -not [array names branch] $last_branch]
-  lappend roots $last_branch
+  # Falling-edge branches go first, so no rising-edge flop ever feeds a falling-edge one.
+  set roots {}
+  set rising {}
+  foreach root [lsearch -all -inline -exact -not [array names branch] $last_branch] {
+    if {[falling_edge [lindex $branch($root) 0 0]]} {
+      lappend roots $root
+    } else {
+      lappend rising $root
+    }
+  }
+  lappend roots {*}$rising $last_branch
   foreach root $roots {
     set members $branch($root)
     set group {}
@@ -231,7 +244,9 @@ proc stitch_scan_chain {name flops source sink lockup_master} {
   set previous ""
   set latches 0
   foreach group $order {
-    if {$previous ne ""} {
+    # A falling-edge flop reaches a rising-edge one half a cycle ahead, so it needs no latch.
+    # A latch open on its clock would take the rising edge and add a stage.
+    if {$previous ne "" && ([falling_edge [lindex $group 0]] || ![falling_edge $previous])} {
       incr latches
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${name}_$latches]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${name}_$latches]
