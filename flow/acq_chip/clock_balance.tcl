@@ -151,28 +151,25 @@ proc remove_unloaded_clock_buffers {} {
 }
 
 # ARRIVALS
-# The latest arrival of the edge that acts at a pin, in ns from that edge at the source,
-# at one corner. The pin is taken to act on its rising edge, which for a register behind
-# an inverter comes from the source's falling edge, so the input pad's slower falling
-# edge counts there as sign-off counts it.
+# The latest arrival of the source's rising edge at a pin, in ns, at one corner, as the
+# project's insertion and skew check takes it
 proc balance_arrival {pin corner clock_name} {
   set latest ""
   if {$::balance_timing_stale} {
     worst_slack -max
     set ::balance_timing_stale 0
   }
-  foreach transition {rise} {
+  foreach transition {rise fall} {
     set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} {
         continue
       }
-      if {$path_corner ne $corner || $clock ne $clock_name} {
+      if {$path_corner ne $corner || $clock ne $clock_name || $mark ne "^"} {
         continue
       }
-      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-      set arrival [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+      set arrival [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
       }
@@ -234,7 +231,13 @@ proc balance_walk {net} {
         set window $group_window
       }
     }
-    lappend sinks [list $pin_name $arrival {*}$window]
+    set fixed 0
+    foreach pattern $::balance_fixed {
+      if {[string match $pattern [get_full_name $cell]]} {
+        set fixed 1
+      }
+    }
+    lappend sinks [list $pin_name $arrival {*}$window $fixed]
   }
   set ::balance_children([get_full_name $net]) $children
   set ::balance_sinks([get_full_name $net]) $sinks
@@ -244,19 +247,23 @@ proc balance_walk {net} {
 proc balance_bounds {net_name} {
   set need -1e9
   set room 1e9
+  set fixed 1
   foreach sink $::balance_sinks($net_name) {
-    lassign $sink - arrival low high
+    lassign $sink - arrival low high sink_fixed
     set need [expr {max($need, $low - $arrival)}]
     set room [expr {min($room, $high - $arrival)}]
+    set fixed [expr {$fixed && $sink_fixed}]
   }
   foreach child $::balance_children($net_name) {
-    lassign [balance_bounds [get_full_name $child]] child_need child_room
+    lassign [balance_bounds [get_full_name $child]] child_need child_room child_fixed
     set need [expr {max($need, $child_need)}]
     set room [expr {min($room, $child_room)}]
+    set fixed [expr {$fixed && $child_fixed}]
   }
   set ::balance_need($net_name) $need
   set ::balance_room($net_name) $room
-  return [list $need $room]
+  set ::balance_unit($net_name) $fixed
+  return [list $need $room $fixed]
 }
 
 # DELAY INSERTION
@@ -312,7 +319,11 @@ proc balance_visit {net_name} {
     return
   }
 
-  # Sinks on this net below their floor get a delay of their own, children are visited.
+  # A subtree of fixed sinks only moves as a whole. Otherwise sinks on this net below
+  # their floor get a delay of their own, and children are visited.
+  if {$::balance_unit($net_name)} {
+    return
+  }
   set late {}
   set need_here -1e9
   set room_here 1e9
@@ -354,8 +365,14 @@ proc balance_clock_trees {roots passes} {
     set floor [expr {$latest - $width}]
     set windows($net) [dict create default [list $floor $latest] groups {}]
 
-    # A group's window ends at its latest sink, and lies inside the root's window.
+    # A group given a width gets a window that ends at its latest sink, inside the root's
+    # window. A group given two offsets gets that window from the root's latest sink.
     foreach {pattern group_width} $groups {
+      if {[llength $group_width] == 2} {
+        lassign $group_width low high
+        dict lappend windows($net) groups $pattern [list [expr {$latest + $low}] [expr {$latest + $high}]]
+        continue
+      }
       set top -1e9
       foreach sink $sinks {
         if {[string match $pattern [file dirname [lindex $sink 0]]]} {

@@ -131,20 +131,28 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   set_propagated_clock [all_clocks]
 
   set balance_corner default
+
+  # The host link's data and forwarded clock registers share one branch, and their
+  # relative arrival sets the output timing, so the branch only moves as a whole. Its
+  # falling-edge registers act 0.55 ns later than this measure, through the input pad's
+  # slower falling edge, so the branch sits below the core clock's latest register to
+  # keep them near the mean that sign-off takes port skew from. The core window is
+  # narrow for the same reason.
+  set balance_fixed {u_host/*}
   set partition_insertion [dict map {port insertion} [partition_clock_insertion \
     $partition_views/acq_channel_slow.lib {core_clk smp_clk}] {expr {1.05 * $insertion}}]
   set balance_roots {}
-  foreach {mux groups reference} {
-    core {} {}
-    smp {u_capture/* 0.3} {}
-    ring {} core
+  foreach {mux width groups reference} {
+    core 0.3 {u_host/* {-0.65 -0.35}} {}
+    smp 0.55 {u_capture/* 0.3} {}
+    ring 0.3 {} core
   } {
     set root [get_full_name [get_nets -of_objects [get_pins u_clocks/u_${mux}_tmux/u_cell/X]]]
     set root_of($mux) $root
     if {$reference ne ""} {
       set reference $root_of($reference)
     }
-    lappend balance_roots [list $root ${mux}_clk $balance_width $groups $reference]
+    lappend balance_roots [list $root ${mux}_clk $width $groups $reference]
   }
   balance_clock_trees $balance_roots 4
   balance_report $balance_roots

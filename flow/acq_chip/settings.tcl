@@ -71,4 +71,3 @@ set clock_estimate_layer Metal5
 set clock_buffer_distance 150
 set trunk_step 300.0
 set strip_reach 100.0                   ;# capture strip registers lie this close to the core's edge
-set balance_width 0.55                  ;# skew window at the slow corner, ns
