@@ -78,7 +78,7 @@ proc feed_box {net_name box step prefix waypoints} {
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
     if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-      lappend moved [list $iterm $x $y]
+      lappend moved [list $iterm $x $y $pin]
     }
   }
   if {[llength $moved] == 0} {
@@ -115,13 +115,10 @@ proc feed_box {net_name box step prefix waypoints} {
   set size [expr {int(ceil([llength $ordered] / double($clusters)))}]
   for {set start 0} {$start < [llength $ordered]} {incr start $size} {
     set group [lrange $ordered $start [expr {$start + $size - 1}]]
-    set pins [lmap entry $group {
-      set iterm [lindex $entry 0]
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
+    set pins [lmap entry $group {lindex $entry 3}]
     set cx [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
     set cy [expr {([lindex $group 0 2] + [lindex $group end 2]) / 2}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net ${prefix}_leaf -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net ${prefix}_leaf -load_pins $pins \
       -location [list $cx $cy] -buffer_name ${prefix}_cluster
   }
 
@@ -237,7 +234,7 @@ proc balance_walk {net} {
         set fixed 1
       }
     }
-    lappend sinks [list $pin_name $arrival {*}$window $fixed]
+    lappend sinks [list $pin_name $arrival {*}$window $fixed $pin]
   }
   set ::balance_children([get_full_name $net]) $children
   set ::balance_sinks([get_full_name $net]) $sinks
@@ -312,8 +309,7 @@ proc balance_visit {net_name} {
   if {$need <= $tolerance} {
     return
   }
-  set loads [lmap pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-    get_full_name $pin}]
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
   if {$need <= $room} {
     balance_delay $net_name $loads [expr {min($room, $need + 0.05)}]
     return
@@ -328,7 +324,7 @@ proc balance_visit {net_name} {
   set need_here -1e9
   set room_here 1e9
   foreach sink $::balance_sinks($net_name) {
-    lassign $sink pin arrival low high
+    lassign $sink - arrival low high - pin
     if {$low - $arrival > $tolerance} {
       lappend late $pin
       set need_here [expr {max($need_here, $low - $arrival)}]
