@@ -70,7 +70,7 @@
     "data": [],
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +test_mode_reset",
       "+test=control",
       "+test=idle",
       "+test=ring"

@@ -33,6 +33,7 @@ module acq_chip_tb;
 
   localparam int LANE_COUNT = 48;
   localparam int LANE_GUESS = 6;       // most likely reset release, in samples after the ring command
+  localparam int START_TO_FRONT = 8;   // digitizer edges from a line start to the front ends' first stage
   localparam real MIRROR_AMPLITUDE = 2000.0;
   localparam real TWO_PI = 6.283185307179586;
   localparam real TURN = 4294967296.0;
@@ -1197,6 +1198,7 @@ module acq_chip_tb;
     ring_expect(REG_PAIRS_DROPPED, 16'd0, 16'hFFFF, "no pair dropped at 4 kHz");
     ring_expect(REG_PAIRS_DONE, 16'd18, 16'hFFFF, "pairs done");
     if (host_lines_done != 36) fail($sformatf("%0d lines on the host link, expected 36", host_lines_done));
+    if ($test$plusargs("test_mode_reset")) run_test_mode_reset();
   endtask
 
   // Lines that reach the ends of their half. With e[0] = 0 and EDGE_LAST =
@@ -1244,6 +1246,61 @@ module acq_chip_tb;
     $display("info: %0d lines ended at a half end before their last edge, %0d lines started in the sample after a line end",
              unreached, adjacent);
     if (unreached < 2 || adjacent < 2) fail("the half-end table did not give lines ending at a half end");
+  endtask
+
+  // RESET IN TEST MODE WITH THE CLOCKS STOPPED
+  // test_mode hands every clock root to scan_clk and lets rst_n reach every
+  // domain directly, so with scan_clk held low the chip stops in any cycle and
+  // rst_n acts without a clock edge. The stop falls in the cycle in which a
+  // forward line start sits in the partitions' front ends. A start that
+  // outlived the reset would open a pair that the sample side never sent, and
+  // that pair would keep the core side from draining. The case toggles
+  // scan_clk, so it runs only in a configuration that gives scan_clk a period.
+  task automatic run_test_mode_reset();
+    int pairs_before;
+    longint stop_edge;
+    pairs_before = lead.pairs.size();
+    arm_acquisition();
+    while (lead.pairs.size() == pairs_before) @(posedge core_clk);
+    stop_edge = lead.pairs[pairs_before].fwd_start_edge + START_TO_FRONT;
+    while (edge_count < stop_edge - 1) @(posedge core_clk);
+    if (edge_count != stop_edge - 1) fail("bench missed the cycle of the line start in the front ends");
+
+    // stop, reset and restart the clocks
+    @(posedge adc_dclk);
+    #1;
+    test_mode = 1'b1;
+    check_mode = 0;
+    #20;
+    rst_n = 1'b0;
+    #40;
+    rst_n = 1'b1;
+    ring_fresh = 1'b1;
+    ring_prev_valid = 1'b0;
+    #20;
+
+    // The reset synchronizers need two scan_clk cycles, or the domains would
+    // fall back into reset when test_mode falls.
+    repeat (4) begin
+      scan_clk = 1'b1;
+      #20;
+      scan_clk = 1'b0;
+      #20;
+    end
+    test_mode = 1'b0;
+    if (host_valid !== 1'b0) fail("host_valid high after a reset in test mode");
+
+    // functional again, from the reset state
+    first_frame_after_reset();
+    select_clock(1);
+    ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h000B, "acquisition idle after a reset in test mode");
+    ring_expect(REG_CORE_STATUS, 16'h0000, 16'h007F, "core idle after a reset in test mode");
+    ring_write(REG_ACQ_CTRL, 16'h0001, EXPECT_DONE, "start after a reset in test mode");
+    ring_write(REG_ACQ_CTRL, 16'h0000, EXPECT_DONE, "stop after a reset in test mode");
+    poll_register(REG_ACQ_STATUS, 16'h0000, 16'h0003, 20, "acquisition back to IDLE after a reset in test mode");
+    poll_register(REG_CORE_STATUS, 16'h0000, 16'h000B, 20, "core idle after a reset in test mode");
+    ring_expect(REG_PAIRS_DROPPED, 16'd0, 16'hFFFF, "no pair dropped after a reset in test mode");
+    ring_expect(REG_PAIRS_DONE, 16'd0, 16'hFFFF, "no pair done after a reset in test mode");
   endtask
 
   // IDLE: TRACKER RUNNING, ACQUISITION OFF

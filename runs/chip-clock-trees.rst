@@ -1,0 +1,130 @@
+Top clock trees
+===============
+
+R14 left the top's trees far from the plan: the partitions' registers came
+about 2.5 ns after the top's nearest ones, the capture registers spread over
+1.1 ns and mode B's insertion reached 6.28 ns. Run R15 (commit f979e04)
+rebuilt the top from placement with trees built after the tree builder, and
+R16 carried the fixes that R15's sign-off called for.
+
+Causes
+------
+
+Tracing the clock paths of R14 at the slow corner showed three faults:
+
+- Each partition clock pin hung directly on its root gate beside the clock
+  unit. A ``sg13g2_slgcp_1`` drove 1.3 mm of wire, 1.3 ns from gate to pin,
+  and the pin's slew then added 0.3 ns inside the partition.
+- The tree builder put the capture strips' branch points over the
+  partitions, and legalizing moved them up to 1.3 mm away. Strip registers
+  hung on 750 um leaf wires with 0.58 ns of slew.
+- With the builder's delay buffers removed (they had put 4.8 ns on
+  ``div2``), nothing balanced the ungated branches against the gated ones:
+  ``u_control`` and ``u_ring`` were clocked at 2.41 ns, the partitions'
+  registers at 4.5 to 5.3 ns.
+
+.. code-block:: text
+
+   R14, slow, mode A         arrival at pin (ns)
+   u_channel0/core_clk       3.649   gate GCLK 3.495, gate input 2.169
+   u_channel2/smp_clk        3.623   gate GCLK 3.482, gate input 2.151
+   u_control (ungated)       2.41 to 2.44
+   u_boundary (gated)        3.73 to 4.01
+   u_capture (pmt gate)      4.18 to 4.40
+
+Fixes
+-----
+
+The clock tree stage now adds three steps after the tree builder, in
+``flow/acq_chip/cts.tcl`` with procedures in ``flow/acq_chip/clock_balance.tcl``:
+
+- a trunk of ``sg13g2_buf_16`` from each partition gate to its pin, one
+  buffer about every 300 um, the first beside the gate;
+- for each capture strip, its registers on the capture gate and on the
+  ungated sample root leave the tree for a buffer at their centre, with
+  clusters of at most eight, fed by a trunk (the north one up the channel
+  between the north partitions);
+- a balancing session at the slow corner alone, which lifts the early
+  subtrees of each root with delay cells into a window ending at the root's
+  latest register (partition registers counted with their timing view's
+  insertion).
+
+The data input pads also drive a buffer beside their pin, and a short delay
+cell after the host clock's delay line trims the forwarded edge.
+
+Results of R15
+--------------
+
+The project's insertion and skew check on the routed chip, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - R14
+     - R15
+   * - skew across partitions and top, ``core_clk``
+     - 0.8 ns
+     - 2.893
+     - 0.568
+   * - skew across partitions and top, ``smp_clk``
+     - 0.8 ns
+     - 1.924
+     - 0.476
+   * - skew across the capture registers
+     - 0.5 ns
+     - 1.112
+     - 0.166
+   * - insertion, ``core_clk``
+     - 6.0 ns
+     - 5.300
+     - 4.415
+   * - insertion, ``smp_clk`` mode A
+     - 6.0 ns
+     - 4.913
+     - 4.241
+   * - insertion, ``smp_clk`` mode B
+     - 6.0 ns
+     - 6.280
+     - 5.560
+
+Every row of the check passed at both corners. Sign-off's full run on R15
+(21 checks passed) read:
+
+.. code-block:: text
+
+   setup_slack_mode_a_slow 0.219577   setup_slack_mode_a_fast -0.074057 (host_data[12])
+   hold_slack_mode_a_slow  0.065232   hold_slack_shift_slow   -0.236841 (adc_data[54] to pos_data[6])
+   port_skew_ns 0.853 (host link's falling-edge registers)   clock_slew_ps 104.4
+   drc_violations 0 (partition taken as a black box)   router_violations 0
+   antenna: 12 nets, worst ratio 680.59 (pos_data[5] on Metal4 at the tracker)
+   electrical: adc_data[36] pad 513 fF, its buffer legalized 785 um away;
+               strip root buffers with 31 and 19 loads
+
+The bench, constrained and exceptions items of this run are not results of
+R15's layout: a bench change in progress and an edit of ``scan.sdc`` made
+during the run were read by it. The edited constraints, rerun alone on R15,
+pass constrained, exceptions and sdc.
+
+From R15 to R16
+---------------
+
+- The strip clusters had failed silently: pin names with escaped brackets
+  matched nothing in ``insert_buffer``, so each strip got one cluster buffer.
+  Pins are now passed as objects.
+- Port skew counts the host link's falling-edge registers at their own edge,
+  0.55 ns later through the input pad's falling edge, against the core
+  clock's mean. The balancing keeps the host branch whole and 0.35 to
+  0.65 ns below the core clock's latest register, in a 0.3 ns core window.
+- In shift, the functional inputs reach only scan flops, which take their
+  scan input, so they are bounded static inputs there. The scan shift check
+  drives them with random values on every shift cycle.
+- ``scan_in``'s bound in the functional modes is the shift budget (the
+  10 ns bound missed by 0.50 ns through the partition in flat timing).
+- The chain stitching no longer places a lockup latch from a falling-edge
+  to a rising-edge branch. That latch was the extra stage of chain 5.
+- The host clock trim stays one ``sg13g2_dlygate4sd1_1``: R15's flat timing
+  left 0.219 ns of hold at the slow corner against 0.074 ns of setup missed at
+  the fast corner, and the delay cells slow down about 2.2 times from fast to
+  slow, so no cell closes both (DR-1 stays open).
