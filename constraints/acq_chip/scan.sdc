@@ -8,12 +8,12 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 # FUNCTIONAL INPUTS
 # Every register these inputs reach is a scan flop, which takes its scan input while
 # scan_en is high, so a change at these pins in shift reaches no register. They are
-# static inputs here, bounded by the scan ports' budget, with no hold check. The scan
+# static inputs here, bounded to one scan period, with no hold check. The scan
 # shift check drives them with new random values on every shift cycle and the chains
 # still deliver their patterns unchanged.
 set_input_delay -clock scan_clk -max 16.0 [get_ports {adc_data* ring_frame ring_in}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {adc_data* ring_frame ring_in}]
-set_max_delay -ignore_clock_latency 24.0 -from [get_ports {adc_data* ring_frame ring_in}]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {adc_data* ring_frame ring_in}]
 set_false_path -hold -from [get_ports {adc_data* ring_frame ring_in}]
 
 # FUNCTIONAL OUTPUTS
