@@ -28,7 +28,7 @@ A-1 to A-3 from our own reading while writing the interface.
        matched pad; data launch on the falling ``core_clk`` edge.
      - sign-off output slack on ``host_*`` in mode_a and mode_b at slow and
        fast; bench check of word order on both edges
-     - open: on the routed chip (R13) output setup misses by 0.10 ns at the fast corner; with one delay line length the edge lands 4.7 ns after a data change at fast and 9.1 ns at slow, since the delay cells scale with the corner more than the pads, so no length fits both corners
+     - open: on the routed chip R16 output setup misses by 0.064 ns at the fast corner (host_valid) with 0.245 ns of output hold left at the slow corner in flat timing; a short delay cell after the line (R15) moved the edge by about 0.1 ns at fast and 0.22 ns at slow, and the delay cells slow down about 2.2 times from fast to slow against the pads, so no cell closes both corners
    * - DR-2
      - serious
      - Edge table on the boundary generator's gated clock while writes were
@@ -60,7 +60,7 @@ A-1 to A-3 from our own reading while writing the interface.
        at slow and fast are added and must show that the multiplexer shortens
        no phase below its selected input's.
      - switch simulation A to B to A, zero-delay and SDF, on the final netlist
-     - zero-delay switch passes on the final netlists of R14 (minimum phase 6.25 ns, no lost or repeated sample); with the slow corner's SDF the output's low phase is 50 ps shorter than the input's, listed as open; the fast corner's SDF run not made
+     - zero-delay switch passes on the final netlists of R16 (minimum phase 6.25 ns, no lost or repeated sample); with SDF the output's low phase of adc_dclk is shorter than the input's by 40 ps at the slow corner (5.401 against 5.441 ns) and 20 ps at the fast corner (5.671 against 5.691 ns), from the rise and fall delays of the gates in the path; open
    * - DR-5
      - serious
      - Registering every partition port made ``scan_en`` and ``test_mode``
@@ -71,7 +71,7 @@ A-1 to A-3 from our own reading while writing the interface.
        synchronizers on ungated branches.
      - scan shift through all six chains; bench reset runs with acquisition
        off and on
-     - on R14's final netlists every chain shifts its pattern unchanged, but the top's chains measure one stage more than their scan flops, so the scan shift check fails; bench reset runs pass
+     - on R16's final netlists all six chains shift their patterns unchanged with random values on the functional inputs, and their lengths match the scan flops (1,783 in each partition, 1,260 and 1,261 at the top); bench reset runs pass
    * - DR-6
      - serious
      - With 63.5 um2 scan flops a partition is 1,398 to 1,446 um wide at 52%
@@ -90,7 +90,7 @@ A-1 to A-3 from our own reading while writing the interface.
        7 ns.
      - sign-off input hold and setup on ``adc_data`` in mode_a and mode_b at
        slow and fast
-     - R13: mode A capture hold -0.63 ns at the slow corner after routing (the tree came later than its estimate); mode A and mode B setup met at slow; hold repair margin raised for the next run
+     - R16: mode A capture hold -0.425 ns at the slow corner (adc_data[56] to pos_data[8], four endpoints); mode B setup met at slow (+0.806 ns in flat timing); the flow's hold repair stops at its estimate of mode B setup, which read 1.4 ns worse than sign-off; open
    * - DR-8
      - minor
      - Mode B ``smp_clk`` insertion with two test multiplexers came to 5.7 to
@@ -99,7 +99,7 @@ A-1 to A-3 from our own reading while writing the interface.
        glitch-free multiplexer; strong trunk drivers on upper metal;
        insertion measured in every mode.
      - the insertion and skew script, every mode and corner
-     - R13, slow: insertion 4.87 ns in mode A and 6.25 ns in mode B against 6.0 ns; skew across partitions and top 1.85 ns (smp_clk) and 2.66 ns (core_clk) against 0.8 ns; open
+     - R16, slow: insertion 4.49 ns (core_clk), 4.22 ns (smp_clk, mode A) and 5.56 ns (smp_clk, mode B); skew across partitions and top 0.572 ns (core_clk) and 0.415 ns (smp_clk), capture registers 0.094 ns; met
    * - DR-9
      - minor
      - Nineteen host pads with supplies need about 1,680 um of the east side,

@@ -23,10 +23,12 @@ MUX_SOURCE = $(if $(MUX_NETLISTS),$(addprefix --netlist ,$(MUX_NETLISTS)),--synt
 check-mux-switch:
 	scripts/check_mux_switch.sh --rtl --top $(MUX_TOP) --work $(CHECK_WORK)/mux_switch_rtl
 	scripts/check_mux_switch.sh $(MUX_SOURCE) --top $(MUX_TOP) --work $(CHECK_WORK)/mux_switch
+	status=0; \
 	for sdf in $(MUX_SDF); do \
 	  scripts/check_mux_switch.sh $(MUX_SOURCE) --top $(MUX_TOP) --sdf $$sdf \
-	    --work $(CHECK_WORK)/mux_switch_$$(basename $$sdf .sdf) || exit 1; \
-	done
+	    --work $(CHECK_WORK)/mux_switch_$$(basename $$sdf .sdf) || status=1; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 # The netlists are written from the scan-inserted databases. The chip's run
