@@ -178,3 +178,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; KLayout deck: density clean, 6,144 off-grid Metal1 pin markers
      - 407,350 (chip)
      - chip-first-pass.rst
+   * - R14c
+     - cae52ad
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, hand-off views, sign-off of both levels and the own checks, about 2 h 40 min at 4 threads; the partition's figures equal R12's, the chip's fail as in R14
+     - -0.087 (host outputs, fast)
+     - not recorded
+     - -0.611 (shift, slow)
+     - 0
+     - 0 router; KLayout deck 0 markers with the partition taken as a black box
+     - 407,350 (chip)
+     - chip-clock-trees.rst
+   * - R15
+     - f979e04
+     - acq_chip
+     - top rebuilt with partition trunks, capture strip feeds and delay balancing; full sign-off
+     - -0.074 (host outputs, fast), +0.220 (mode_a and mode_b, slow)
+     - not recorded
+     - -0.237 (shift, slow), +0.065 (mode_a, slow)
+     - 0
+     - 0 router; KLayout deck 0 markers
+     - 406,616 (chip)
+     - chip-clock-trees.rst
+   * - R16
+     - 6ebfa62 (chip), 7d9e5a9 (partition)
+     - both
+     - partition rebuilt with the new scan stitching; top rebuilt with the R15 fixes; full sign-off of both (partition with --record)
+     - -0.064 (host outputs, fast), +0.180 (mode_a, slow), -4.118 (shift bound, since changed)
+     - not recorded
+     - -0.425 (mode_a, slow, capture)
+     - 0
+     - 0 router; KLayout deck 0 markers
+     - 403,797 (chip)
+     - chip-clock-trees.rst

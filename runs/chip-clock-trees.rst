@@ -128,3 +128,81 @@ From R15 to R16
   left 0.219 ns of hold at the slow corner against 0.074 ns of setup missed at
   the fast corner, and the delay cells slow down about 2.2 times from fast to
   slow, so no cell closes both (DR-1 stays open).
+
+Results of R16
+--------------
+
+R16 rebuilt the partition (commit 7d9e5a9, new scan stitching, same layout
+figures) and the top from its floorplan (commit 6ebfa62). The insertion and
+skew check, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - R15
+     - R16
+   * - skew across partitions and top, ``core_clk``
+     - 0.8 ns
+     - 0.568
+     - 0.572
+   * - skew across partitions and top, ``smp_clk``
+     - 0.8 ns
+     - 0.476
+     - 0.415
+   * - skew across the capture registers
+     - 0.5 ns
+     - 0.166
+     - 0.094
+   * - insertion, ``smp_clk`` mode B
+     - 6.0 ns
+     - 5.560
+     - 5.561
+
+Sign-off passed 25 checks, among them electrical, drc (0 markers with fill
+and seal ring), lvs, crossings, constrained and ir (0.364%):
+
+.. code-block:: text
+
+   setup_slack_mode_a_slow 0.179803   setup_slack_mode_b_slow 0.893895
+   output_setup mode_a fast -0.06366 (u_host/host_valid to host_valid)
+   hold mode_a slow -0.425254 (adc_data[56] to u_capture/pos_data[8], 4 endpoints)
+   setup shift slow -4.1177 (ring_frame to u_ring/out_shift[25])
+   port_skew core_clk slow 0.62265 (u_host/host_data[13] at 4.641, mean 4.018)
+   antenna: 8 nets, worst 759.22 (pmt_data[41] on Metal4)
+   cell_area_um2 403796.5   wire_length_um 1771134   power_mw 66.41
+
+The own checks on R16's final netlists: scan shift passes (chain lengths
+1,783 four times, 1,260 and 1,261, with random values on the functional
+inputs during shift), reset X passes, idle power 11.96% passes, outline and
+density pass, flat timing and the SDF switch runs fail as listed in
+``signoff/pending``.
+
+What R16 left open, and what followed:
+
+- The shift bound of the functional inputs counted their 16 ns input delay;
+  it is one scan period since (not yet judged on a chip run).
+- The host link's port skew moved from 0.85 to 0.62 ns. Its falling-edge
+  registers act 0.55 ns after the rest through the input pad, and moving the
+  host branch earlier would break the 0.8 ns skew across the top measured at
+  the rising source edge, so the two targets leave about 0.1 ns between them.
+- The hold repair of the clock tree stage stopped on four capture registers at
+  its estimate of mode B setup, which read at least 1.4 ns worse than sign-off.
+  The route stage now adds delay cells ahead of capture registers short of
+  0.35 ns of hold at global route.
+- A routed ECO stage for the same registers was tried on R16's database and
+  stopped in detailed routing (DRT-1010, a non-orthogonal Metal4 wire read
+  from the database), so the fix went into the route stage instead.
+
+The release run
+---------------
+
+``make signoff`` ran from a clean checkout of cae52ad with an empty build
+folder (R14c). Both levels were built to GDS, the hand-off views written, both
+levels signed off in order and every own check run, in about 2 h 40 min at 4
+threads. The partition's figures equal R12's (setup +0.42855 ns, hold
++0.038004 ns, cell area 290,660 um2), so its build repeats exactly. The
+chip's DRC found 0 markers with the partition taken as a black box, which
+confirms that R14's off-grid markers came from the kit SRAM's own pin seen
+through a partition checked flat.
