@@ -12,7 +12,7 @@ acq_channel,exceptions,11
 acq_channel,hold_slack_ns,0.038004
 acq_channel,max_delays_ns,62.5
 acq_channel,period_ns,10
-acq_channel,power_mw,8.3634
+acq_channel,power_mw,8.14172
 acq_channel,setup_slack_ns,0.428545
 acq_channel,synth_cells,18900
 acq_channel,timed_endpoints,16626
