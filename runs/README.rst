@@ -211,3 +211,14 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; KLayout deck 0 markers
      - 403,797 (chip)
      - chip-clock-trees.rst
+   * - R17
+     - 8ea7094
+     - acq_chip
+     - top rebuilt from its floorplan with diode rounds after routing and capture hold cells at global route; full sign-off with --record
+     - -0.067 (host outputs, fast), +0.210 (mode_a, slow), +0.494 (mode_b, slow)
+     - not recorded
+     - +0.033
+     - 0
+     - 0 router; KLayout deck 0 markers
+     - 404,920 (chip), 54.2%
+     - chip-clock-trees.rst

@@ -206,3 +206,43 @@ threads. The partition's figures equal R12's (setup +0.42855 ns, hold
 chip's DRC found 0 markers with the partition taken as a black box, which
 confirms that R14's off-grid markers came from the kit SRAM's own pin seen
 through a partition checked flat.
+
+Results of R17
+--------------
+
+R17 rebuilt the top from its floorplan at commit 8ea7094, with the route
+stage's diode rounds, the partition inputs' gate area and the capture hold
+cells, on R16's partition. Its sign-off ran with ``--record`` from a separate
+checkout whose pending list still carried the R16 rows.
+
+- The route stage inserted 93 delay cells ahead of 60 capture registers, from
+  a global-route estimate of up to -1.07 ns of mode A hold at the slow corner.
+  After extraction mode A hold is met (+0.245 ns in flat timing) and mode B
+  setup keeps +0.413 ns at the slow corner, so the estimate was about 0.6 ns
+  pessimistic and the cells took most of mode B's margin.
+- The router's check found no antenna violation after two diode rounds, and
+  sign-off's antenna check passed.
+- The adc_data[36] pad reached 1.299 ns of slew against 1.2 ns, which is
+  listed; the north strip beside it is full.
+- Slack is open only on the host link's outputs at the fast corner
+  (-0.067 ns), and clocks on the host link's port skew (0.629 ns).
+- The insertion and skew check passes: skew 0.559 ns (core_clk) and 0.417 ns
+  (smp_clk), capture 0.152 ns, mode B insertion 5.373 ns at the slow corner.
+- Flat timing keeps a shift hold miss of -0.196 ns on a write pointer
+  synchronizer in ``u_channel0``, whose two clock pins carry ``scan_clk`` with
+  different insertion; the partition's own shift run aligns its pins and
+  passes, and sign-off reads the partition by its timing view.
+
+Sign-off passed 24 checks. It failed antenna and levels only on the R16
+pending rows that it still carried (both checks pass), and electrical on the
+adc_data[36] pad; slack and clocks stay open:
+
+.. code-block:: text
+
+   setup_slack_mode_a_slow 0.21044   setup_slack_mode_b_slow 0.494282
+   hold_slack 0.033138 (worst of every mode and corner)
+   output_setup mode_a fast -0.066821 (u_host/host_valid to host_valid)
+   port_skew core_clk slow 0.62908 (u_host/host_data[0] at 4.636, mean 4.007)
+   drc_violations 0   router_violations 0   ir_drop_pct 0.377   clock_slew_ps 103.2
+   cell_area_um2 404919.6   wire_length_um 1774450   power_mw 66.61
+

@@ -22,16 +22,16 @@ acq_chip,bench_idle_to_ns,1.33002e+06
 acq_chip,bench_search_cycles,11542
 acq_chip,bench_workload_from_ns,4.61172e+06
 acq_chip,bench_workload_to_ns,5.68812e+06
-acq_chip,cell_area_um2,407353
+acq_chip,cell_area_um2,404920
 acq_chip,core_area_um2,8.26987e+06
 acq_chip,die_area_um2,1.28038e+07
-acq_chip,excepted_endpoints,6192
-acq_chip,exceptions,27
-acq_chip,hold_slack_ns,-0.611395
-acq_chip,max_delays_ns,54
+acq_chip,excepted_endpoints,6810
+acq_chip,exceptions,29
+acq_chip,hold_slack_ns,0.033138
+acq_chip,max_delays_ns,94
 acq_chip,period_ns,10
-acq_chip,power_mw,34.9591
-acq_chip,setup_slack_ns,-0.104713
+acq_chip,power_mw,66.6073
+acq_chip,setup_slack_ns,-0.066821
 acq_chip,synth_cells,19347
-acq_chip,timed_endpoints,23694
-acq_chip,wire_length_um,1.82286e+06
+acq_chip,timed_endpoints,23819
+acq_chip,wire_length_um,1.77445e+06
