@@ -28,7 +28,7 @@ A-1 to A-3 from our own reading while writing the interface.
        matched pad; data launch on the falling ``core_clk`` edge.
      - sign-off output slack on ``host_*`` in mode_a and mode_b at slow and
        fast; bench check of word order on both edges
-     - open: on the routed chip R16 output setup misses by 0.064 ns at the fast corner (host_valid) with 0.245 ns of output hold left at the slow corner in flat timing; a short delay cell after the line (R15) moved the edge by about 0.1 ns at fast and 0.22 ns at slow, and the delay cells slow down about 2.2 times from fast to slow against the pads, so no cell closes both corners
+     - open: on the routed chip R17 output setup misses by 0.067 ns at the fast corner (host_valid) with 0.245 ns of output hold left at the slow corner in flat timing; a short delay cell after the line (R15) moved the edge by about 0.1 ns at fast and 0.22 ns at slow, and the delay cells slow down about 2.2 times from fast to slow against the pads, so no cell closes both corners
    * - DR-2
      - serious
      - Edge table on the boundary generator's gated clock while writes were
@@ -90,7 +90,7 @@ A-1 to A-3 from our own reading while writing the interface.
        7 ns.
      - sign-off input hold and setup on ``adc_data`` in mode_a and mode_b at
        slow and fast
-     - R16: mode A capture hold -0.425 ns at the slow corner (adc_data[56] to pos_data[8], four endpoints); mode B setup met at slow (+0.806 ns in flat timing); the flow's hold repair stops at its estimate of mode B setup, which read 1.4 ns worse than sign-off; open
+     - R17: mode A and mode B met at slow and fast (worst hold of the chip +0.033 ns, mode B setup +0.494 ns at slow) after the route stage put delay cells ahead of capture registers short of hold at global route; R16 had missed mode A hold by 0.425 ns at four capture registers
    * - DR-8
      - minor
      - Mode B ``smp_clk`` insertion with two test multiplexers came to 5.7 to
@@ -99,7 +99,7 @@ A-1 to A-3 from our own reading while writing the interface.
        glitch-free multiplexer; strong trunk drivers on upper metal;
        insertion measured in every mode.
      - the insertion and skew script, every mode and corner
-     - R16, slow: insertion 4.49 ns (core_clk), 4.22 ns (smp_clk, mode A) and 5.56 ns (smp_clk, mode B); skew across partitions and top 0.572 ns (core_clk) and 0.415 ns (smp_clk), capture registers 0.094 ns; met
+     - R17, slow: insertion 4.48 ns (core_clk), 4.05 ns (smp_clk, mode A) and 5.37 ns (smp_clk, mode B); skew across partitions and top 0.559 ns (core_clk) and 0.417 ns (smp_clk), capture registers 0.152 ns; met
    * - DR-9
      - minor
      - Nineteen host pads with supplies need about 1,680 um of the east side,
