@@ -98,3 +98,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["mode_a", "mode_b"]
 reason = "in the functional modes scan_en holds every scan multiplexer away from scan_in, inside the partitions too, so no register takes it"
+
+# OFFSET PORT REGISTERS
+[[timing.offset]]
+name = ["u_host/direct$_DFF_NN0_"]
+reason = "host_clk's toggle register, clocked on the falling edge beside the host_clk pad so that the half period sets the forwarded edge's lag; in shift it heads scan chain 5 (falling-edge flops go first in a chain), and its arrival there includes the scan_clk pad's fall delay, 0.86 ns longer than its rise delay at the slow corner"
