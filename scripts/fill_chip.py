@@ -181,16 +181,16 @@ DEVICE_SMALL = Pattern("device small", 3.35, 3.0, [
 
 
 # Metal1 to Metal5: a square of up to 4.0 um (MFil.a2 5.0) on a 5 um step,
-# sized per layer, then 2 um squares in what is left. Metal1 adds bars on the
-# 3.78 um row pitch between the rails of filler cells, and 1 um squares
-# (MFil.a1) last.
+# sized per tile, then 2 um squares in what is left. Metal1 adds bars on the
+# 3.78 um row pitch between the rails of filler cells. Every layer takes 1 um
+# squares (MFil.a1) last, in the gaps between signal wires.
 def metal_patterns(number):
     layer = (number, 22)
     patterns = [Pattern("metal", 5.0, 5.0, [(layer, None)]),
                 Pattern("metal medium", 2.6, 2.6, [(layer, (0.3, 0.3, 2.3, 2.3))])]
     if number == METALS["Metal1"]:
-        patterns += [Pattern("metal rows", 5.0, 2.4, [(layer, (0.3, 0.3, 4.7, 2.1))], pitch=3.78),
-                     Pattern("metal small", 1.6, 1.6, [(layer, (0.3, 0.3, 1.3, 1.3))])]
+        patterns += [Pattern("metal rows", 5.0, 2.4, [(layer, (0.3, 0.3, 4.7, 2.1))], pitch=3.78)]
+    patterns += [Pattern("metal small", 1.6, 1.6, [(layer, (0.3, 0.3, 1.3, 1.3))])]
     return patterns
 
 
@@ -267,6 +267,9 @@ def fill_tile(name, tile):
     keepout, patterns = GROUPS[name]
     region = pya.Region(tile) - keepout(tile.enlarged(um(SEARCH), um(SEARCH)))
     result = {"free": region.area() * dbu * dbu}
+    if name in METALS and not name.startswith("TopMetal"):
+        drawn = shapes(tile, [(METALS[name], 0)], 0).merged() & pya.Region(tile)
+        result["drawn"] = drawn.area() * dbu * dbu
     for pattern in patterns:
         spots = []
         for attempt in range(3):
@@ -347,42 +350,51 @@ def shape_area(pattern, layer, sized=None):
 die_area = die.area() * dbu * dbu
 before = {}
 free = {}
-count = {}
 for task, result in results:
     if task[0] == "area":
         before[task[1]] = result
         continue
     free[task[1]] = free.get(task[1], 0.0) + result.pop("free")
-    for key, spots in result.items():
-        count[(task[1], key)] = count.get((task[1], key), 0) + len(spots) // 2
 
-# The big metal square is sized per layer to bring the layer to about 45% of
-# the die, between Mn.j (35%) and Mn.k (60%), from 1.0 um (MFil.a1) to 4.0 um
-# (64% of a free window, below MFil.k 75%). The footprints do not depend on it.
+# The big metal square is sized per tile to bring the tile's layer to about
+# 45%, between Mn.j (35%) and Mn.k (60%), from 1.0 um (MFil.a1) to 4.0 um
+# (64% of a free footprint, below MFil.k 75%). Over the partitions' logic the
+# signal wires, each with MFil.c's 0.42 um on both sides, leave few gaps wide
+# enough for a footprint: sized for the whole die, one square fitted the open
+# areas and left an 800 um window over the partitions at 24.0% of Metal3
+# against MFil.h's 25% (R20). Sized per tile, the tiles there take the largest
+# square and the open tiles a smaller one. The footprints do not depend on it.
 TARGET = 0.45
-squares = {}
-for name, number in METALS.items():
-    if name.startswith("TopMetal"):
-        continue
+
+
+def big_square(name, task, result):
+    number = METALS[name]
     big, *others = GROUPS[name][1]
-    wanted = TARGET * die_area - before[name]
-    wanted -= sum(count[(name, other.name)] * shape_area(other, (number, 22)) for other in others)
-    side = math.sqrt(max(wanted, 0.0) / max(count[(name, big.name)], 1))
+    tile = task[2]
+    wanted = TARGET * tile.area() * dbu * dbu - result["drawn"]
+    wanted -= sum(len(result[other.name]) // 2 * shape_area(other, (number, 22)) for other in others)
+    side = math.sqrt(max(wanted, 0.0) / max(len(result[big.name]) // 2, 1))
     side = min(4.0, max(1.0, math.floor(side / 0.01) * 0.01))
     offset = round((big.width - side) / 2, 3)
-    squares[name] = (offset, offset, offset + side, offset + side)
+    return (offset, offset, offset + side, offset + side)
 
-for task, result in results:
-    if task[0] == "tile":
-        for pattern in GROUPS[task[1]][1]:
-            insert(result[pattern.name], pattern, squares.get(task[1]))
 
+sides = {}
 added = {}
-for name, (keepout, patterns) in GROUPS.items():
-    for pattern in patterns:
+for task, result in results:
+    if task[0] != "tile":
+        continue
+    name = task[1]
+    sized = big_square(name, task, result) if "drawn" in result else None
+    if sized:
+        count_big = len(result[GROUPS[name][1][0].name]) // 2
+        if count_big:
+            sides.setdefault(name, []).append((sized[2] - sized[0], count_big))
+    for pattern in GROUPS[name][1]:
+        insert(result[pattern.name], pattern, sized)
         for layer, box in pattern.shapes:
             label = next(label for label, layers in MEASURED.items() if layer in layers)
-            area = count[(name, pattern.name)] * shape_area(pattern, layer, squares.get(name))
+            area = len(result[pattern.name]) // 2 * shape_area(pattern, layer, sized)
             added[label] = added.get(label, 0.0) + area
 
 # REPORT
@@ -391,8 +403,12 @@ for label in MEASURED:
     group = "Activ" if label == "GatPoly" else label
     print(f"fill_chip: {label:10} {100 * free[group] / die_area:6.1f} {100 * before[label] / die_area:7.1f}"
           f" {100 * (before[label] + added[label]) / die_area:6.1f}")
-for name, box in squares.items():
-    print(f"fill_chip: {name} square {box[2] - box[0]:.2f} um")
+for name, entries in sides.items():
+    mean = sum(side * n for side, n in entries) / sum(n for side, n in entries)
+    largest = sum(n for side, n in entries if side >= 4.0) / sum(n for side, n in entries)
+    print(f"fill_chip: {name} square {min(side for side, n in entries):.2f} to"
+          f" {max(side for side, n in entries):.2f} um, mean {mean:.2f} um,"
+          f" {100 * largest:.0f}% at 4.0 um")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
