@@ -145,11 +145,58 @@ R20
 ---
 
 The top rebuilt from commit c47f490 in a clean clone, on the R18 partition
-(whose stages were unchanged by their inputs' content), reached its final
-database and filled GDS (route 605 s, no stage failed). Its sign-off with
-``--record`` and ``--release``, the multiplexer switch with SDF and
-``make handoff`` were not run in this round, so the chip is not signed off
-and the release is not made.
+(whose stages were unchanged by their inputs' content), to its final database
+and filled GDS (route 605 s). Full ``signoff run --record``: 27 checks passed
+(``macros`` now among them), two failed:
+
+.. code-block:: text
+
+   FAIL  clocks  26 of 27 items passed
+         fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.2949 ns (at most 1.2),
+         u_host/direct$_DFF_NN0_/CLK at 4.367, mean 3.072; 1 of 4 port registers over
+   FAIL  drc     3 of 4 items passed
+         fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage
+         ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1600.00, 1200.00)
+
+Shift port skew. In shift the port registers are the chains' ends, and the
+falling-edge toggle register of ``host_clk`` heads chain 5, since the
+stitching puts falling-edge flops first. Its arrival includes the ``scan_clk``
+pad's fall delay (1.146 ns at slow against 0.289 ns for the rise), while the
+other three ends are rising-edge registers; R19 had 1.1951 ns, 5 ps inside the
+bar. The register is placed beside its pad for the host link's pin timing, so
+commit 2c4f4f0 lists it under ``[[timing.offset]]`` with that reason; the
+``clocks`` group then passes 27 of 27 on R20 (``--only clocks``). Its scan
+input from ``scan_in[5]`` is still timed: setup slack 5.43 ns, hold 15.9 ns at
+slow.
+
+Metal3 density. The window from (1,200, 800) to (2,000, 1,600) um lies over
+the two lower partitions' logic and the channel between them. The fill
+script sized its big square once for the whole die (3.35 um on Metal3),
+and over the logic the signal wires, each with 0.42 um of MFil.c on both sides,
+leave few gaps for a footprint: the window held 11.2% drawn Metal3 and 12.8%
+fill, 24.0% in all (R19: 25.7%). Commit 982df47 sizes the square per 200 um
+tile to bring each tile to 45% and puts 1 um squares in the gaps on every
+metal layer. Refilled from R20's unfilled GDS, the lowest windows are 30.0%
+(Metal3), 31.1% (Metal2), 40.1% (Metal4), 43.7% (Metal5) and 40.8% (Metal1),
+the highest 57.3% (limit 75%), and the layers reach 39 to 50% of the die
+(Metal2 39.1% against Mn.j's 35%). The windows were measured by a short
+script on 400 um cells, not by the kit's deck; the deck runs in the release.
+
+Multiplexer switch with SDF on R20's final netlists (``make check-mux-switch``):
+passes at both corners. At slow, div2's high phase is 9.889 ns at the
+multiplexer's output against 9.879 ns at its input, and adc_dclk's low phase
+5.472 against 5.462 ns; at fast, 9.990 against 9.980 ns and 5.702 against
+5.692 ns. The zero-delay run passes (minimum phase 6.25 ns, 17 switches, no
+sample lost or repeated). The ``mux_switch`` row leaves ``signoff/pending``.
+
+The chip's power figure is 107.2 mW (R19 107.2, R17 66.6): the top's standard
+cells 18.7 mW, the pads 15.8 mW (14.8 of it the 30 mA pad driving
+``adc_clk_out``'s 15 pF), the SRAM 0.1 mW, and each partition 18.18 mW from
+its own sign-off run. R17 counted the partitions at 8.14 mW, from the
+activity of the earlier bench's run ``test=workload``; since R18 the
+partition's main bench gives it from its run ``test=search``, which keeps the
+correlation search busy (18.18 mW). Power has no target; idle power is the
+project's own check.
 
 CI (``.ci/run`` with an empty HOME, clean clone of commit 4a55ffe's
 successor): 7 steps passed, 0 failed, including the partition's coverage and
