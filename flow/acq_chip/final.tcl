@@ -2,7 +2,7 @@ source flow/common/session.tcl
 source flow/acq_chip/settings.tcl
 
 set ::clock_tree_built 1
-open_stage [build_path route.odb]
+open_stage [build_path eco.odb]
 set_propagated_clock [all_clocks]
 
 # DATABASE, DEF AND NETLIST
