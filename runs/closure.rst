@@ -201,3 +201,60 @@ project's own check.
 CI (``.ci/run`` with an empty HOME, clean clone of commit 4a55ffe's
 successor): 7 steps passed, 0 failed, including the partition's coverage and
 mutants.
+
+R21: release run of commit 982df47
+-----------------------------------
+
+``make signoff`` from a clean clone of commit 982df47 (2c4f4f0's offset
+listing and the per-tile fill), 8 threads. The partition came out equal to
+R18 and passed ``signoff run --record`` (SIGNOFF PASS, 28 passed) and
+``--release``. The chip's ``--record`` run failed on ``slack`` alone; DRC,
+with the new fill, passed (3 of 3), as did ``clocks`` (27 of 27):
+
+.. code-block:: text
+
+   FAIL  slack  58 of 60 items passed
+         fail setup/mode_b/slow_1p08V_125C: -0.079041 ns (at least 0), adc_data[44] to
+         u_capture/pmt_data[44]$_DFF_PN0_/D; 2 of 5370 endpoints miss, by 0.11 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.01286 ns (at least 0), scan_in[4] to
+         u_ring/ring_out$_DFF_PN0_/SCD; 1 of 5277 endpoints miss
+
+The top's layout differs from R20's although the stage inputs were equal: the
+floorplan databases match, and the global placement databases differ from the
+legalization after scan stitching on (total displacement 40,693.8 against
+40,700.4 um). The flow therefore does not repeat exactly at the chip level,
+and a run's margins move with it: at global route the capture hold estimate
+for ``pmt_data[44]`` read -1.255 ns (R20: -0.540 ns), so it took three
+``dlygate4sd3_1`` cells where R20 took two (149 capture hold cells against 90).
+Sign-off then found 1.93 ns (slow) and 1.43 ns (fast) of mode A hold left on
+that register, and its mode B setup at slow 0.079 ns short. The cause of the
+difference in stitching or legalization is not found; it is listed as open.
+
+The chip's release run, and the own checks on R21, were stopped for the
+fix below, so R21 is recorded with the sign-off above only.
+
+R22: routed ECO on R21
+----------------------
+
+Commit 055f9fb adds the stage ``eco`` between route and final
+(``flow/acq_chip/eco.tcl``). It extracts the routed database, measures each
+mode at each corner in a session of its own, and then:
+
+* where a capture register's mode B setup at slow is under 0.15 ns, takes out
+  its capture hold cells one at a time, while mode A and mode B hold at both
+  corners keep 0.10 ns after the most such a cell delays (0.90 ns at slow,
+  0.45 ns at fast for ``dlygate4sd3_1``);
+* where an endpoint has under 0.05 ns of hold in any mode, puts delay cells
+  ahead of it for 0.10 ns, with a diode beside each, if its setup at slow in
+  every mode has room;
+* routes again the nets whose pins changed.
+
+On R21's route (in a copy of its build folder) the stage took 16 capture hold
+cells out and put one ``dlygate4sd2_1`` ahead of ``u_ring/ring_out``'s scan
+input, 393 s at 8 threads; the router ended with 0 violations and
+``check_antennas`` with 0. Its first version put no diode there, and sign-off
+``antenna`` failed (ratio 733 on Metal2 against 200 at the new cell's input);
+the diode cured it. The stage's own timing read up to 0.06 ns worse than
+sign-off's on mode B setup and up to 0.03 ns better on hold, which its
+targets cover. ``signoff run`` on the result: ``slack`` 60 of 60 and
+``antenna`` passed; the rest of that run is recorded below with R23.
