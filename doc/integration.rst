@@ -203,9 +203,6 @@ The host link's fast setup margin also bounds the duty-cycle error of
 ``core_clk`` that the link tolerates: the falling edge may come up to 0.44 ns
 early at the fast corner.
 
-The host link's setup at the fast corner is open (DR-1 in the design review)
-and is listed below under what is not signed off.
-
 Clocks
 ------
 

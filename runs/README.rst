@@ -244,3 +244,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; KLayout deck 0 markers
      - 406,440 (chip)
      - closure.rst
+   * - R20
+     - c47f490
+     - acq_chip
+     - top on the routed partition's abstract, div2 branch buffer; full sign-off with --record in a clean clone: 27 passed, failed clocks (shift port skew 1.295 ns) and drc (Metal3 window 24.0%)
+     - +0.153 (mode_a, slow), +0.332 (mode_b, slow)
+     - 0
+     - +0.057 (shift, fast)
+     - 0
+     - 0 router; 1 deck marker (M3Fil.h)
+     - 403,225 (chip)
+     - closure.rst
+   * - R21
+     - 982df47
+     - both
+     - release run, ``make signoff`` from a clean clone: partition SIGNOFF PASS with --record and --release; chip --record failed on slack only
+     - partition +0.292; chip -0.079 (mode_b, slow, adc_data[44] capture)
+     - -0.11 (chip)
+     - -0.013 (chip, shift, fast)
+     - 0
+     - 0 router; 0 deck markers
+     - 291,721; 406,199 (chip)
+     - closure.rst
+   * - R22
+     - 055f9fb
+     - acq_chip
+     - routed ECO on R21's route: 16 capture hold cells out, one delay cell and diode in
+     - slack check 60 of 60
+     - 0
+     - met
+     - 0
+     - 0 router
+     - -
+     - closure.rst
