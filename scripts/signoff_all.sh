@@ -34,22 +34,21 @@ signoff_level() {
 
 # SIGN-OFF
 # The chip's check 'levels' reads the partition's report, so the partition goes first.
-# The other three runs write folders of their own and go side by side, the chip's two
-# with most of the jobs, since their DRC takes the longest.
+# A release run's check 'record' compares its figures with runs/signoff.csv, which the
+# level's --record run writes, so each level's release follows its own record run. The
+# partition's release goes side by side with the chip's record run, in a folder of its own.
 step "signoff acq_channel" signoff_level acq_channel "" --record
-chip_jobs=$(( (jobs + 1) / 2 ))
-(failed=0; jobs=$chip_jobs; step "signoff acq_chip" signoff_level acq_chip "" --record; exit $failed) > build/signoff_step_chip.log 2>&1 &
-record_chip=$!
-(failed=0; jobs=$chip_jobs; step "release acq_chip" signoff_level acq_chip _release --release \
-  --out build/signoff/acq_chip_release; exit $failed) > build/signoff_step_chip_release.log 2>&1 &
-release_chip=$!
+chip_jobs=$(( jobs - 2 ))
 (failed=0; jobs=2; step "release acq_channel" signoff_level acq_channel _release --release \
   --out build/signoff/acq_channel_release; exit $failed) > build/signoff_step_channel_release.log 2>&1 &
 release_channel=$!
-for pid in $record_chip $release_chip $release_channel; do
-  wait $pid || failed=$((failed + 1))
-done
-cat build/signoff_step_chip.log build/signoff_step_chip_release.log build/signoff_step_channel_release.log
+jobs_all=$jobs
+jobs=$chip_jobs
+step "signoff acq_chip" signoff_level acq_chip "" --record
+wait $release_channel || failed=$((failed + 1))
+cat build/signoff_step_channel_release.log
+jobs=$jobs_all
+step "release acq_chip" signoff_level acq_chip _release --release --out build/signoff/acq_chip_release
 
 # OWN CHECKS ON THE FINAL NETLISTS
 # The mux switch check names its copies after the files, so the two final.v files
