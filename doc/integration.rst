@@ -61,7 +61,7 @@ corners, and the board supplies must stay inside the outer two.
 
 Every supply pad must be bonded. The core pads feed the TopMetal2 grid from
 eight points on all four sides, and the static IR drop of the top (0.918% in
-R19 against the 1.5% share of the top) was computed with all eight. The pads'
+R23 against the 1.5% share of the top) was computed with all eight. The pads'
 own current is not in that figure. The east side has two I/O supply pairs
 because it drives 19 outputs at up to 100 Mwords/s.
 
@@ -166,12 +166,12 @@ and ``scan_out`` 24 ns after an edge of ``scan_clk``, less the uncertainty of
 Measured slack at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives worst slacks from the sign-off timing reports of run R19
-(commit a6c5915, see the run table), with 5% OCV and extracted parasitics.
-Where an interface has no path of its own among the worst, its slack is no
-worse than the worst of its mode, which the first rows give.
+The table gives worst slacks from the sign-off timing reports of run R23
+(commit 055f9fb, release 1.0, see the run table), with 5% OCV and extracted
+parasitics. Where an interface has no path of its own among the worst, its
+slack is no worse than the worst of its mode, which the first rows give.
 
-.. list-table:: R19 slack, ns
+.. list-table:: R23 slack, ns
    :header-rows: 1
 
    * - check
@@ -179,28 +179,32 @@ worse than the worst of its mode, which the first rows give.
      - fast
      - worst path
    * - setup, mode A (every path)
-     - +0.393
-     - +2.696
+     - +0.321
+     - +0.390
      - inside the top (slow), host link (fast)
    * - setup, mode B (every path)
-     - +0.232
-     - +2.696
-     - ``adc_data[34]`` to its capture register (slow)
+     - +0.598
+     - +0.390
+     - host link (fast)
+   * - setup, shift (every path)
+     - +5.418
+     - +3.864
+     - scan ports
    * - hold, every mode (every path)
-     - +0.380
-     - +0.090
-     - capture register to the boundary generator
+     - +0.410
+     - +0.116
+     - in the sign-off hold reports of the run
    * - host link output setup
-     - +1.307
-     - +0.442
-     - ``host_valid`` (slow), ``host_data[8]`` (fast)
+     - +1.204
+     - +0.390
+     - ``host_valid``
    * - host link output hold
-     - +0.426
-     - +1.675
+     - +0.502
+     - +1.717
      - ``host_data[11]``
 
 The host link's fast setup margin also bounds the duty-cycle error of
-``core_clk`` that the link tolerates: the falling edge may come up to 0.44 ns
+``core_clk`` that the link tolerates: the falling edge may come up to 0.39 ns
 early at the fast corner.
 
 Clocks
