@@ -416,7 +416,7 @@ during shift.
      - 8
      - 6
 
-The lengths come from the scan shift check on R19's final netlists, which
+The lengths come from the scan shift check on R23's final netlists, which
 shifted a pattern through all six chains with random values on the
 functional inputs. A lockup latch (``sg13g2_dllrq_1``, open while
 its clock is low) follows the last flop of each clock branch except where a
@@ -487,26 +487,16 @@ The table names the chip's files. The partition's set has the same files with
      - none
      - ``scripts/pinout.tcl`` on the final database
 
-Not signed off
+Sign-off state
 --------------
 
-The design is not signed off. The rows of ``signoff/pending`` stand here as
-they are written there.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - item
-     - figure and cause
-   * - ``mux_switch``
-     - R19 final netlists: the zero-delay switch A to B to A passes (minimum
-       phase 6.25 ns, no lost or repeated sample); with SDF the fast corner
-       passes and adc_dclk passes at both corners, but at the slow corner
-       div2's high phase is 10 ps shorter at the mux output than at its input
-       (9.860 against 9.870 ns), a few ps in the cells' delays rounded to the
-       models' 10 ps step
-
-For the board, the multiplexer row means that in mode B a ``smp_clk`` high
-phase inside the chip can be a few ps shorter than ``div2``'s, which has
-no effect at the pins.
+Release 1.0 (commit 055f9fb, run R23) is SIGNOFF PASS at both levels with
+``--record``; the partition's ``--release`` run passes, and the chip's is
+recorded in ``runs/release-1.0.rst``. ``signoff/pending`` is empty. The own
+checks on R23's final netlists pass: the multiplexer switch (zero delay, and
+with SDF at slow and fast, ``runs/mux-switch.rst``), idle power (12.47%,
+``runs/idle-power.rst``), scan shift, four-state reset, insertion and skew,
+flat timing and the partition's outline; the density result is in the release
+record. What stays open (the flow not repeating exactly between runs, and the
+scan-chain head listed as an offset port register) is listed there too; none
+of it changes the pins.

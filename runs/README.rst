@@ -277,3 +277,14 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router
      - -
      - closure.rst
+   * - R23
+     - 055f9fb
+     - both
+     - release 1.0: ``make signoff`` from a clean clone; both levels SIGNOFF PASS with --record and --release (the chip's release run again after its record run), every own check passes; the chip's ECO stage found nothing to change
+     - partition +0.292; chip +0.321 (mode_a, slow), +0.598 (mode_b, slow)
+     - 0
+     - +0.065 (partition, fast); +0.116 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 291,721; 403,481 (chip)
+     - release-1.0.rst

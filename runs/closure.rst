@@ -256,5 +256,9 @@ input, 393 s at 8 threads; the router ended with 0 violations and
 ``antenna`` failed (ratio 733 on Metal2 against 200 at the new cell's input);
 the diode cured it. The stage's own timing read up to 0.06 ns worse than
 sign-off's on mode B setup and up to 0.03 ns better on hold, which its
-targets cover. ``signoff run`` on the result: ``slack`` 60 of 60 and
-``antenna`` passed; the rest of that run is recorded below with R23.
+targets cover. ``signoff run`` on the result (without ``--record``): 29 checks passed,
+``slack`` 60 of 60, ``antenna``, ``drc`` and ``lvs`` among them; it failed
+only ``record``, which compared its figures with R17's in ``runs/signoff.csv``
+(power 107.61 against 66.607 mW, die 12,390,400 against 12,803,800 um2,
+setup +0.216 against -0.067 ns). The release run R23 is in
+``release-1.0.rst``.
