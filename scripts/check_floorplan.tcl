@@ -577,6 +577,14 @@ if {$level eq "acq_channel"} {
   check_chip
 }
 
+# Every cell output drives a load: a cell, a macro or a port. The scan chains are stitched
+# by global placement, so from then on a flop's Q has at least the next flop's scan input.
+set dead [dead_outputs]
+result dead_outputs [expr {[llength $dead] == 0}] [expr {[llength $dead] == 0
+  ? "every cell output on a net has a load"
+  : "[llength $dead] cell outputs drive nothing: [join [lmap entry [lrange $dead 0 4] {
+      lindex $entry 0}] {, }]"}]
+
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL: $failures of the checks above failed for $db_file"
   exit 1

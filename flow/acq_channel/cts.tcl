@@ -24,6 +24,8 @@ if {$session eq "functional"} {
   clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+  # A buffer left with no load comes out; finish_stage stops the stage on any other.
+  utl::info FLW 112 "After the tree: [remove_dead_buffers tree] dead cells removed."
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   legalize
@@ -44,6 +46,8 @@ if {$session eq "functional"} {
   estimate_parasitics -placement
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.15 -repair_tns 100 \
     -max_buffer_percent 20
+  utl::info FLW 112 "After the repair: [remove_dead_buffers repair] dead cells removed."
+  check_dead_outputs "the nets after the functional repair"
   legalize
 
   write_db [build_path cts_functional.odb]

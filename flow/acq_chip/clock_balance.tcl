@@ -66,7 +66,7 @@ proc clock_sinks {net} {
 
 # The sinks below a clock net that lie in a box leave the tree for a buffer at their
 # centre, fed by a trunk from the net's driver, and clusters of at most eight get a buffer
-# each. Tree buffers left with no load are removed. Returns how many sinks moved.
+# each. Buffers left with no load are removed. Returns how many sinks moved.
 proc feed_box {net_name box step prefix waypoints} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -106,7 +106,9 @@ proc feed_box {net_name box step prefix waypoints} {
   $root setPlacementStatus PLACED
   [$root findITerm X] connect $leaf
   [$root findITerm A] connect [sta::sta_to_db_net [get_nets $net_name]]
-  remove_unloaded_clock_buffers
+  # The tree's buffers above the moved sinks may be left with no load: any cell, not only
+  # the tree builder's clkbuf_*, since its net repair names its buffers wire*.
+  remove_dead_buffers "strip $prefix"
 
   # Clusters along the strip's long side
   set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -124,27 +126,6 @@ proc feed_box {net_name box step prefix waypoints} {
 
   build_trunk $net_name ${prefix}_root/A sg13g2_buf_16 $step $prefix $waypoints
   return [llength $moved]
-}
-
-proc remove_unloaded_clock_buffers {} {
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match clkbuf_* [$inst getName]]} {
-        continue
-      }
-      set output [$inst findITerm X]
-      set net [$output getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-        set removed 1
-      }
-    }
-  }
 }
 
 # ARRIVALS

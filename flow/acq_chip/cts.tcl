@@ -3,6 +3,16 @@ source flow/common/place.tcl
 source flow/acq_chip/settings.tcl
 source flow/acq_chip/clock_balance.tcl
 
+# Each step that moves clock loads may leave a buffer that drives nothing (a rebuild
+# of release 1.0 left the sg13g2_buf_16 u_capture/wire2077, from the tree builder's net
+# repair, with no load after the capture strips). Such cells come out after each step,
+# and a session that leaves any cell output without a load stops.
+proc clean_dead_cells {step} {
+  set removed [remove_dead_buffers $step]
+  utl::info FLW 112 "After $step: $removed dead cells removed."
+  check_dead_outputs "the nets after $step"
+}
+
 # Generated clocks take their latency from one corner only when one is loaded, so the
 # tree is built with both and the timing repair runs in a session for each corner.
 if {![info exists ::env(REPAIR_CORNER)]} {
@@ -54,6 +64,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
     odb::dbNet_destroy $clone_net
     utl::info FLW 70 "Clone of $original_name removed."
   }
+  clean_dead_cells "the tree, delay buffer removal and clone merging"
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   legalize $legalize_reach
@@ -69,6 +80,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
         sg13g2_buf_16 $trunk_step clk_trunk_${partition}_$port
     }
   }
+  clean_dead_cells "the partition trunks"
 
   # CAPTURE STRIPS
   # The tree builder put the strips' branch points over the partitions, and legalizing
@@ -95,6 +107,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
       utl::info FLW 86 "Capture strip $strip, $branch branch: $moved registers."
     }
   }
+  clean_dead_cells "the capture strips"
 
   legalize $legalize_reach
 
@@ -104,6 +117,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_design -cap_margin 20 -slew_margin 10
+  clean_dead_cells "the tree's design repair"
   legalize $legalize_reach
   write_db [build_path cts_tree.odb]
 
@@ -152,6 +166,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   }
   balance_clock_trees $balance_roots 4
   balance_report $balance_roots
+  clean_dead_cells "the clock balance"
   write_db [build_path cts_balance.odb]
 } elseif {$::env(REPAIR_CORNER) eq "balance_shift"} {
   # SHIFT BALANCE
@@ -226,6 +241,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
     }
   }
   utl::info FLW 91 [format "Shift balance: %d buffers, mean port offset %.3f ns" $inserted $offset]
+  clean_dead_cells "the shift balance"
   legalize $legalize_reach
   write_db [build_path cts_balance_shift.odb]
 } else {
@@ -275,6 +291,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   report_worst_slack -min -digits 3
   report_checks -path_delay min_max -group_path_count 3 -format end
 
+  clean_dead_cells "the $session repair"
   if {$session ne "fast"} {
     write_db [build_path cts_$session.odb]
   } else {

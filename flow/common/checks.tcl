@@ -102,3 +102,96 @@ proc check_macros {} {
     utl::error FLW 13 "Illegal macro placement:\n[join $faults \n]"
   }
 }
+
+# DEAD CELLS
+# Cell outputs whose net has no load: no input or inout pin of a cell and no port. A pin
+# left without a net (an unused Q_N, say) is not counted, nor is a macro's output: the top
+# reads the line buffer status of channel 0 only, and the other partitions' pins stay
+# unread. Returns {instance/pin net dbInst}
+# triples in the order of the pin names.
+proc dead_outputs {{nets {}}} {
+  if {[llength $nets] == 0} {
+    set nets [[ord::get_db_block] getNets]
+  }
+  set dead {}
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers {}
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        lappend dead [list [$inst getName]/[[$driver getMTerm] getName] [$net getName] $inst]
+      }
+    }
+  }
+  return [lsort -index 0 $dead]
+}
+
+# Buffers, inverters and delay cells whose output drives nothing are taken out, and their
+# input nets looked at again, until none is left. Returns the number removed.
+proc remove_dead_buffers {{label ""}} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set dead {}
+    set gone {}
+    foreach entry [dead_outputs] {
+      lassign $entry pin net inst
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]
+          && ![$inst isDoNotTouch]} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    # In the order of the pin names, never of the handles, so that runs repeat.
+    foreach inst $dead {
+      if {[$inst getName] in $gone} {
+        continue
+      }
+      lappend gone [$inst getName]
+      set names "[$inst getName] ([[$inst getMaster] getName])"
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      utl::info FLW 110 "$label: dead cell $names removed."
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Fails the stage if any cell output on the given nets (every net by default) drives
+# nothing.
+proc check_dead_outputs {what {nets {}}} {
+  set dead [dead_outputs $nets]
+  if {[llength $dead] > 0} {
+    utl::error FLW 111 "[llength $dead] cell outputs on $what drive nothing, for example\
+      [join [lmap entry [lrange $dead 0 9] {
+        lassign $entry pin net
+        expr {"$pin ($net)"}}] {, }]."
+  }
+}

@@ -65,7 +65,12 @@ proc report_stage_timing {stage} {
   report_wns -digits 3
 }
 
+# Once the chains are stitched, no cell output may drive nothing: before that, scan
+# flops whose only load will be the chain have none.
 proc finish_stage {stage {chain_stitched 1}} {
+  if {$chain_stitched} {
+    check_dead_outputs "the nets of stage $stage"
+  }
   check_supplies
   check_macros
   check_endpoints $chain_stitched
