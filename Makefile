@@ -114,3 +114,34 @@ clean:
 include scripts/timing_checks.mk
 include scripts/power_checks.mk
 include scripts/fill.mk
+
+# Two builds of one commit compared stage by stage: make compare-builds OTHER_BUILD=folder
+.PHONY: compare-builds
+compare-builds:
+	test -n "$(OTHER_BUILD)" || (echo "compare-builds: set OTHER_BUILD to the other build folder"; exit 1)
+	python3 scripts/compare_builds.py build $(OTHER_BUILD) $(if $(COMPARE_LEVELS),--levels $(COMPARE_LEVELS))
+
+# Release pictures of both levels from their final databases and unfilled GDS, into runs/
+.PHONY: pictures
+PICTURE_WORK = build/pictures
+pictures:
+	for level in acq_channel acq_chip; do \
+	  gds=build/$$level/final.gds; \
+	  if [ $$level = acq_chip ]; then gds=build/acq_chip/final_nofill.gds; fi; \
+	  PICTURE_DB=build/$$level/final.odb PICTURE_LEVEL=$$level PICTURE_OUT=$(PICTURE_WORK) \
+	    openroad -no_init -exit scripts/picture_data.tcl || exit 1; \
+	  klayout -zz -r scripts/release_pictures.py -rd gds=$$gds -rd top=$$level \
+	    -rd classes=$(PICTURE_WORK)/$${level}_classes.txt -rd density=$(PICTURE_WORK)/$${level}_density.txt \
+	    -rd routed=runs/$${level}_routed.png -rd placed=runs/$${level}_density.png || exit 1; \
+	done
+
+# Per-layer wire RC for the top's global-route estimate, fitted to a routed build's
+# extraction (build/acq_chip/final.odb and final_typ.spef): make layer-rc LAYER_RC_SOURCE="..."
+.PHONY: layer-rc
+layer-rc:
+	mkdir -p build/layer_rc
+	echo 'read_db build/acq_chip/final.odb' > build/layer_rc/write_def.tcl
+	echo 'write_def build/layer_rc/acq_chip_final.def' >> build/layer_rc/write_def.tcl
+	openroad -no_init -exit build/layer_rc/write_def.tcl > build/layer_rc/write_def.log 2>&1
+	python3 scripts/fit_layer_rc.py build/layer_rc/acq_chip_final.def build/acq_chip/final_typ.spef \
+	  flow/acq_chip/layer_rc.tcl --source "$(LAYER_RC_SOURCE)"

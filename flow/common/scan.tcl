@@ -178,14 +178,17 @@ proc first_stage {flop} {
 # within each clock branch, with a lockup latch where the branch changes.
 proc stitch_scan_chain {name flops source sink lockup_master} {
   set block [ord::get_db_block]
+  # Branches are keyed and visited by net name. Keyed by the net's handle, which holds
+  # its address and so differs from run to run, the order of the branches, and with it
+  # the chain, changed between builds of the same commit.
   foreach flop $flops {
-    lappend branch([clock_branch $flop]) [list $flop {*}[$flop getLocation]]
+    lappend branch([[clock_branch $flop] getName]) [list $flop {*}[$flop getLocation]]
   }
 
   # No chain may end on the first stage of a synchronizer, nor on a falling-edge flop,
   # which would give the scan output half a shift cycle.
   set candidates {}
-  foreach root [array names branch] {
+  foreach root [lsort [array names branch]] {
     foreach entry $branch($root) {
       if {![first_stage [lindex $entry 0]] && ![falling_edge [lindex $entry 0]]} {
         lappend candidates [list {*}$entry $root]
@@ -206,7 +209,7 @@ proc stitch_scan_chain {name flops source sink lockup_master} {
   # Falling-edge branches go first, so no rising-edge flop ever feeds a falling-edge one.
   set roots {}
   set rising {}
-  foreach root [lsearch -all -inline -exact -not [array names branch] $last_branch] {
+  foreach root [lsearch -all -inline -exact -not [lsort [array names branch]] $last_branch] {
     if {[falling_edge [lindex $branch($root) 0 0]]} {
       lappend roots $root
     } else {
