@@ -4,7 +4,7 @@ acq_chip-cts: acq_chip-place
 	$(call tcl_stage,acq_chip,cts,$(CHIP_SDC),flow/acq_chip/clock_balance.tcl build/acq_chip/place.odb)
 
 acq_chip-route: acq_chip-cts
-	$(call tcl_stage,acq_chip,route,$(CHIP_SDC),build/acq_chip/cts.odb)
+	$(call tcl_stage,acq_chip,route,$(CHIP_SDC),flow/acq_chip/layer_rc.tcl build/acq_chip/cts.odb)
 
 # Timing measured on the extracted routed database, and its last misses fixed
 acq_chip-eco: acq_chip-route

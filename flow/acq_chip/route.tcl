@@ -4,6 +4,15 @@ source flow/acq_chip/settings.tcl
 
 set ::clock_tree_built 1
 open_stage [build_path cts.odb]
+
+# WIRE RC OF THE ESTIMATE
+# The kit's flow values (setRC.tcl) give Metal2 2.54 and Metal3 1.54 ohm/um, against
+# 0.44 in this chip's extraction, and 1.3 to 1.8 times its capacitance on Metal2 to Metal4.
+# On the capture clock's long nets that made the global-route estimate of mode A hold 1.0
+# ns worse than sign-off's (runs/capture-hold.rst): the sample clock's pad net alone read
+# 0.518 ns of wire delay against 0.097. The route stage takes the layer values fitted to
+# the extraction instead (scripts/fit_layer_rc.py, make layer-rc).
+source flow/acq_chip/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
@@ -125,7 +134,7 @@ repair_design -cap_margin 40 -slew_margin 10
 # inputs. That estimate read at least 1.4 ns worse than sign-off in R16, where four capture
 # registers kept a mode A hold miss of up to 0.43 ns at the slow corner with 2.0 ns of mode
 # B setup to spare. Capture registers short of the target at the slow corner get delay
-# cells ahead of their data pin.
+# cells ahead of their data pin, judged with the fitted wire RC above.
 set hold_target 0.35
 array set cell_delay {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
