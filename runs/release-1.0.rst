@@ -166,6 +166,18 @@ What failed, went unchecked or stays open
 * The capture hold estimate at global route read up to 1.3 ns from sign-off
   (R21); the ECO removes the excess after routing rather than the estimate
   being mended.
+* The top's clock tree stage can leave a clock buffer with no load, and no
+  check stops it. Its clean-up after the capture strips removed only cells
+  named ``clkbuf_*``, so a buffer of the tree builder's net repair (named
+  ``wire*``) stays when the strips take all its registers: a rebuild of
+  db3886c (release 1.0's flow) left ``u_capture/wire2077``, a
+  ``sg13g2_buf_16`` on ``clknet_3_5_1_smp_pmt_gclk``, driving nothing from
+  ``cts_tree.odb`` to ``final.odb``, and the own checks ``clock_tree``,
+  ``flat_timing`` and ``idle_power`` then failed on its output's missing
+  parasitics. Whether it happens depends on the tree that the builder makes,
+  so R23 passed. Mended in release 1.1 (``release-1.1.rst``).
+* The dead-buffer item above, the non-repeating build and the estimate are
+  addressed in release 1.1.
 * In shift, ``host_clk``'s falling-edge toggle register heads scan chain 5
   and is listed under ``[[timing.offset]]``; without the listing the port
   skew in shift at slow was 1.295 ns against 1.2 (R20).

@@ -34,21 +34,30 @@ signoff_level() {
 
 # SIGN-OFF
 # The chip's check 'levels' reads the partition's report, so the partition goes first.
-# A release run's check 'record' compares its figures with runs/signoff.csv, which the
-# level's --record run writes, so each level's release follows its own record run. The
-# partition's release goes side by side with the chip's record run, in a folder of its own.
-step "signoff acq_channel" signoff_level acq_channel "" --record
-chip_jobs=$(( jobs - 2 ))
-(failed=0; jobs=2; step "release acq_channel" signoff_level acq_channel _release --release \
-  --out build/signoff/acq_channel_release; exit $failed) > build/signoff_step_channel_release.log 2>&1 &
-release_channel=$!
-jobs_all=$jobs
-jobs=$chip_jobs
-step "signoff acq_chip" signoff_level acq_chip "" --record
-wait $release_channel || failed=$((failed + 1))
-cat build/signoff_step_channel_release.log
-jobs=$jobs_all
-step "release acq_chip" signoff_level acq_chip _release --release --out build/signoff/acq_chip_release
+# A release run's check 'record' compares its figures with runs/signoff.csv.
+# SIGNOFF_RECORD=1 (default): each level's --record run writes the record, and its release
+# run follows; the partition's release goes side by side with the chip's record run, in a
+# folder of its own.
+# SIGNOFF_RECORD=0: a rebuild of a commit whose record is committed. The flow repeats
+# exactly at a fixed thread count, so each level's --release run compares with the
+# committed record, and no record run is made.
+if [ "${SIGNOFF_RECORD:-1}" = 0 ]; then
+  step "release acq_channel" signoff_level acq_channel "" --release
+  step "release acq_chip" signoff_level acq_chip "" --release
+else
+  step "signoff acq_channel" signoff_level acq_channel "" --record
+  chip_jobs=$(( jobs - 2 ))
+  (failed=0; jobs=2; step "release acq_channel" signoff_level acq_channel _release --release \
+    --out build/signoff/acq_channel_release; exit $failed) > build/signoff_step_channel_release.log 2>&1 &
+  release_channel=$!
+  jobs_all=$jobs
+  jobs=$chip_jobs
+  step "signoff acq_chip" signoff_level acq_chip "" --record
+  wait $release_channel || failed=$((failed + 1))
+  cat build/signoff_step_channel_release.log
+  jobs=$jobs_all
+  step "release acq_chip" signoff_level acq_chip _release --release --out build/signoff/acq_chip_release
+fi
 
 # OWN CHECKS ON THE FINAL NETLISTS
 # The mux switch check names its copies after the files, so the two final.v files

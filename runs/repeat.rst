@@ -1,0 +1,95 @@
+Repeatable builds
+=================
+
+Up to release 1.0, two builds of the chip from the same commit at the same
+thread count did not give the same chip (R20, R21 and R23 in
+``closure.rst``). This record gives the comparison, the cause, the fix and
+the comparison after it.
+
+The comparison
+--------------
+
+``make compare-builds OTHER_BUILD=FOLDER`` (``scripts/compare_builds.py``)
+compares ``build/`` with another build folder, level by level, output by
+output in the order the flow writes them: for each level synthesis's netlist
+and database, every stage database (the top's clock tree sessions one by one),
+the final netlist, the three SPEF files and the GDS (and the top's unfilled
+GDS), and the partition's timing views. A database whose bytes differ is
+written out as DEF in both folders and the first differing line is named with
+its section and instance or net. Text files are compared without the lines
+that hold the build folder's path or a date: Yosys's ``(* src = ... *)``
+attributes, SPEF's ``*DATE``, ``*VERSION`` and ``*PROGRAM``, Liberty's
+``date`` and ``revision``, and comment lines with a date. GDS files are
+compared by KLayout's layout diff, which does not read the library's time
+stamps. A missing output fails the comparison, as does any difference; it
+prints ``COMPARE BUILDS PASS`` only when every output of both levels is equal.
+
+Before: R24
+-----------
+
+Two clean builds of commit db3886c (release 1.0's flow), ``make handoff`` at
+``THREADS=8`` side by side, in ``/var/cache/acq_repA`` and
+``/var/cache/acq_repB``. Build B was stopped in the chip's route once the
+first difference was known. The comparison (``repeat-R24.txt``):
+
+.. code-block:: text
+
+   acq_channel: all 20 stage outputs equal
+   acq_chip:
+     equal   synth.v
+     equal   synth.odb
+     equal   floorplan.odb
+     equal   pdn.odb
+     DIFFER  global_place.odb: first difference in COMPONENTS, instance scan_lockup_4_1, DEF line 2023 / 2023:
+         A:     - scan_lockup_4_1 sg13g2_dllrq_1 + PLACED ( 1504320 1357020 ) N ;
+         B:     - scan_lockup_4_1 sg13g2_dllrq_1 + PLACED ( 1715520 1791720 ) FS ;
+     DIFFER  place.odb: first difference in COMPONENTS, DEF line 1641 / 1641:
+         A: COMPONENTS 20852 ;
+         B: COMPONENTS 20847 ;
+   acq_chip: first differing stage output global_place.odb; 4 of 22 equal
+   COMPARE BUILDS FAIL
+
+The partition repeats exactly, GDS included (its ``synth.v`` differs only in
+the source attributes' path). The chip's first difference is the place of a
+lockup latch, which the scan stitching puts at the flop that ends a clock
+branch: the chain's order differs.
+
+Cause
+-----
+
+``stitch_scan_chain`` (``flow/common/scan.tcl``)
+grouped a chain's flops in a Tcl array keyed by their clock branch's net
+*handle* and visited the branches in ``array names`` order. An OpenROAD Tcl
+handle holds the object's address (``_00c2c8c424560000_p_odb__dbMaster`` and
+``_00320421d1550000_p_odb__dbMaster`` for the same master in two runs of one
+script), and with address-space randomisation on (``randomize_va_space`` 2)
+the addresses differ from run to run; the array's order follows the hash of
+the key string, so the branches came in another order in each run. The
+partition's chain has two branches, one of which must end it, so its order
+could not change; the chip's chains 4 and 5 have 5 and 8.
+
+The flow's other places that iterate or sort were read for the same fault:
+every other Tcl array and dict is keyed by names or instance paths, and
+``lsort -unique`` on handles only counts; ``scripts/fill_chip.py`` keeps
+integer cell indices in Python sets for membership only (no string hash
+order); no stage takes a seed, a name or a file from the time, the process id
+or a directory listing; every OpenROAD session and the fill take the pinned
+``THREADS``. The route stage reads ``flow/acq_chip/layer_rc.tcl``, which is
+one of its declared inputs.
+
+Fix
+---
+
+Commit 7b8a85c keys the branches by net name and visits them sorted; with it
+the chip's ``global_place.odb`` and every later output repeat (below), so the
+global placer itself repeats at a fixed thread count. The
+dead-cell removal that came with release 1.1 removes cells in the order of
+their pin names, never of their handles.
+
+After: R26 and R27
+------------------
+
+R26 (the release run of commit 59f2c67, ``release-1.1.rst``) and R27 (a
+second clean clone of the same commit, ``make handoff``, ``THREADS=8``, side
+by side with R26), compared with ``make compare-builds``: see
+``repeat-R26-R27.txt`` and the summary in ``release-1.1.rst``.
