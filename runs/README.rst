@@ -1,10 +1,18 @@
 Runs
 ====
 
-The pictures ``acq_channel_routed.png`` (from the partition's GDS) and
-``acq_chip_placed.png`` (from the top's placed DEF with the kit's and the
-partition's LEF views) are written by ``scripts/layout_picture.py`` in
-KLayout.
+The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
+in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
+level's final database and unfilled GDS, here from R26 (release 1.1):
+
+* ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
+  (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
+  instance drawn over it: pads and bond pads grey, partitions blue, SRAMs
+  green, the edge table orange, capture registers and the strips' clock cells
+  magenta, the host link's registers purple;
+* ``acq_chip_density.png`` and ``acq_channel_density.png``: the standard-cell
+  placement density in 20 um bins (fill and tap cells left out), from white
+  (empty) through yellow to dark red (full), macros and pads grey.
 
 One row per run that decided something. Slack is the worst setup slack at the
 slow corner with 5% OCV and the constraints' uncertainty; a dash is a figure
@@ -288,3 +296,25 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers, density clean
      - 291,721; 403,481 (chip)
      - release-1.0.rst
+   * - R24
+     - db3886c
+     - both
+     - two clean builds (``make handoff``, 8 threads, side by side; B stopped in the chip's route): the partition repeats, every output equal; the chip differs first at ``global_place.odb`` (``scan_lockup_4_1``), from the scan stitching's branch order
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repeat.rst, repeat-R24.txt
+   * - R25
+     - 59f2c67
+     - acq_chip
+     - the chip's stages with the dead-cell removal, the sorted stitching and the fitted wire RC at route (partition and chip to the clock tree equal to R26's): 33 clkbuf_* cells and ``u_capture/wire2079`` removed after the strips; 29 capture hold cells at route (95 in R24 A); the ECO stage changed nothing
+     - -
+     - -
+     - capture registers, mode A, own session: +0.190 (slow), +0.552 (fast)
+     - -
+     - -
+     - -
+     - capture-hold.rst
