@@ -12,7 +12,8 @@ the lines that hold a date, a version or the path of the build folder (listed
 in IGNORED below). GDS files are compared by KLayout's layout diff ($PYTHON_EXE
 has the klayout module), which ignores the library's time stamps.
 
-A file missing in one folder is a difference; a file missing in both is
+The hand-off views (build/handoff: LEF, Liberty and SDC of each level and the
+pinout) are compared after the levels. A file missing in one folder is a difference; a file missing in both is
 reported as absent and fails the comparison too, since a build that repeats
 has every stage output. The first differing stage of each level is printed,
 and the run exits 1 if any file differs or is absent.
@@ -41,6 +42,10 @@ STAGES = {
         "route.odb", "eco.odb", "final.odb", "final.v", "final_slow.spef",
         "final_typ.spef", "final_fast.spef", "final_nofill.gds", "final.gds",
     ],
+    # make handoff's views of both levels
+    "handoff": [f"{level}/{name}" for level in ("acq_channel", "acq_chip") for name in (
+        f"{level}.lef", f"{level}_slow.lib", f"{level}_typ.lib", f"{level}_fast.lib",
+        f"{level}_mode_a.sdc", f"{level}_mode_b.sdc", f"{level}_shift.sdc")] + ["pinout.rst"],
 }
 
 # Lines left out of text comparisons: Yosys's source attributes (they hold the
@@ -204,7 +209,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("build_a")
     parser.add_argument("build_b")
-    parser.add_argument("--levels", default="acq_channel,acq_chip")
+    parser.add_argument("--levels", default="acq_channel,acq_chip,handoff")
     parser.add_argument("--keep", help="folder for the DEF files (default: a temporary one)")
     args = parser.parse_args()
 

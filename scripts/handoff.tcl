@@ -20,10 +20,15 @@ switch $step {
 
     # Each mode's constraints and each corner's timing model come from a session of their
     # own, since the modes differ in case analysis and several corners mix the latencies.
-    foreach {next arguments} {sdc {mode_a mode_b shift} lib {slow typ fast}} {
+    # The timing models are written on one thread: at 8 the top's arcs of its forwarded
+    # clock outputs (adc_clk_out and host_clk, each timed against itself) came out in
+    # another order and with other values in 2 of 9 runs from the same database (R27);
+    # on one thread 14 of 14 runs gave the same file.
+    foreach {next arguments threads} [list sdc {mode_a mode_b shift} $::env(THREADS) \
+        lib {slow typ fast} 1] {
       foreach argument $arguments {
         exec env HANDOFF_STEP=$next HANDOFF_ARG=$argument openroad -no_init \
-          -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
+          -threads $threads -exit [info script] >@ stdout 2>@ stderr
       }
     }
   }
