@@ -17,16 +17,16 @@ acq_chip,bench_idle_to_ns,1.33002e+06
 acq_chip,bench_search_cycles,11542
 acq_chip,bench_workload_from_ns,4.61172e+06
 acq_chip,bench_workload_to_ns,5.68812e+06
-acq_chip,cell_area_um2,403481
+acq_chip,cell_area_um2,401723
 acq_chip,core_area_um2,8.11139e+06
 acq_chip,die_area_um2,1.23904e+07
-acq_chip,excepted_endpoints,6776
+acq_chip,excepted_endpoints,6770
 acq_chip,exceptions,29
-acq_chip,hold_slack_ns,0.116409
+acq_chip,hold_slack_ns,0.116197
 acq_chip,max_delays_ns,94
 acq_chip,period_ns,10
-acq_chip,power_mw,107.171
-acq_chip,setup_slack_ns,0.321032
+acq_chip,power_mw,106.868
+acq_chip,setup_slack_ns,0.280552
 acq_chip,synth_cells,19347
-acq_chip,timed_endpoints,23814
-acq_chip,wire_length_um,1.79622e+06
+acq_chip,timed_endpoints,23811
+acq_chip,wire_length_um,1.79503e+06
