@@ -66,7 +66,7 @@ changed part of the specification alone before it was built.
        at slow and fast are added and must show that the multiplexer shortens
        no phase below its selected input's.
      - switch simulation A to B to A, zero-delay and SDF, on the final netlist
-     - zero-delay switch passes on the final netlists of R16 (minimum phase 6.25 ns, no lost or repeated sample); with SDF the output's low phase of adc_dclk is shorter than the input's by 40 ps at the slow corner (5.401 against 5.441 ns) and 20 ps at the fast corner (5.671 against 5.691 ns), from the rise and fall delays of the gates in the path. After the cell changes (``runs/mux-switch-cells.rst``), R23 (release 1.0): zero-delay and SDF at slow and fast pass; the shortest phase at the output is 5.491 ns against 5.461 ns at the input (adc_dclk, slow) (``runs/mux-switch.rst``); met
+     - zero-delay switch passes on the final netlists of R16 (minimum phase 6.25 ns, no lost or repeated sample); with SDF the output's low phase of adc_dclk is shorter than the input's by 40 ps at the slow corner (5.401 against 5.441 ns) and 20 ps at the fast corner (5.671 against 5.691 ns), from the rise and fall delays of the gates in the path. After the cell changes (``runs/mux-switch-cells.rst``), R23 (release 1.0): zero-delay and SDF at slow and fast pass; the shortest phase at the output is 5.491 ns against 5.461 ns at the input (adc_dclk, slow) (``runs/mux-switch.rst``); R26 (release 1.1): all four pass, 5.472 ns at the output against 5.462 ns at the input (adc_dclk, slow); met
    * - DR-5
      - serious
      - Registering every partition port made ``scan_en`` and ``test_mode``
@@ -87,7 +87,7 @@ changed part of the specification alone before it was built.
        set by the size rule, SRAM halo 10 um, strip at most 30 um; the die
        grows if the core still overruns, and the miss is reported.
      - first-synthesis count in the run record; floorplan check
-     - partition 17,450 cells, outline 1,413.72 x 706.86 um; the core needs 2,937 um against 2,880 um, so the die grew to 3,637.44 x 3,520 um. With the outline on the core less its SRAMs and halos (1,383.48 x 691.74 um) and the top's margins sized from what passes there, the die is the pad-limited 3,520 x 3,520 um from R19 on, and R23 (release 1.0) passes the outline check and the die goal (``runs/die-size.rst``); met
+     - partition 17,450 cells, outline 1,413.72 x 706.86 um; the core needs 2,937 um against 2,880 um, so the die grew to 3,637.44 x 3,520 um. With the outline on the core less its SRAMs and halos (1,383.48 x 691.74 um) and the top's margins sized from what passes there, the die is the pad-limited 3,520 x 3,520 um from R19 on, and R23 (release 1.0) and R26 (release 1.1) pass the outline check and the die goal (``runs/die-size.rst``); met
    * - DR-7
      - minor
      - Mode A capture hold sized at the fast corner gives about 3.6 ns of data
@@ -96,7 +96,7 @@ changed part of the specification alone before it was built.
        7 ns.
      - sign-off input hold and setup on ``adc_data`` in mode_a and mode_b at
        slow and fast
-     - R17: mode A and mode B met at slow and fast (worst hold of the chip +0.033 ns, mode B setup +0.494 ns at slow) after the route stage put delay cells ahead of capture registers short of hold at global route; R16 had missed mode A hold by 0.425 ns at four capture registers. The estimate at global route stays far from sign-off (R21: mode B setup -0.079 ns with 1.93 ns of mode A hold left); the routed ECO stage now takes the excess out on the extracted route, and R23 (release 1.0) meets mode A and mode B at slow and fast (hold +0.116 ns, mode B setup +0.598 ns at slow)
+     - R17: mode A and mode B met at slow and fast (worst hold of the chip +0.033 ns, mode B setup +0.494 ns at slow) after the route stage put delay cells ahead of capture registers short of hold at global route; R16 had missed mode A hold by 0.425 ns at four capture registers. The estimate at global route stays far from sign-off (R21: mode B setup -0.079 ns with 1.93 ns of mode A hold left); the routed ECO stage now takes the excess out on the extracted route, and R23 (release 1.0) meets mode A and mode B at slow and fast (hold +0.116 ns, mode B setup +0.598 ns at slow). The estimate's error came from the kit's wire RC (``runs/capture-hold.rst``); with values fitted to the extraction, R26 (release 1.1) put in 29 capture hold cells at route, the ECO stage took none out, and sign-off meets both modes at slow and fast (hold +0.209 ns at slow in mode A, +0.116 ns at fast; mode B setup +0.583 ns at slow)
    * - DR-8
      - minor
      - Mode B ``smp_clk`` insertion with two test multiplexers came to 5.7 to
@@ -105,7 +105,7 @@ changed part of the specification alone before it was built.
        glitch-free multiplexer; strong trunk drivers on upper metal;
        insertion measured in every mode.
      - the insertion and skew script, every mode and corner
-     - R17, slow: insertion 4.48 ns (core_clk), 4.05 ns (smp_clk, mode A) and 5.37 ns (smp_clk, mode B); skew across partitions and top 0.559 ns (core_clk) and 0.417 ns (smp_clk), capture registers 0.152 ns; R23 (release 1.0): 4.385, 4.244 and 5.596 ns, skew 0.281 and 0.459 ns, capture registers 0.088 ns; met
+     - R17, slow: insertion 4.48 ns (core_clk), 4.05 ns (smp_clk, mode A) and 5.37 ns (smp_clk, mode B); skew across partitions and top 0.559 ns (core_clk) and 0.417 ns (smp_clk), capture registers 0.152 ns; R23 (release 1.0): 4.385, 4.244 and 5.596 ns, skew 0.281 and 0.459 ns, capture registers 0.088 ns; R26 (release 1.1): 4.421, 4.263 and 5.545 ns, skew 0.299 and 0.467 ns, capture registers 0.075 ns; met
    * - DR-9
      - minor
      - Nineteen host pads with supplies need about 1,680 um of the east side,

@@ -61,7 +61,7 @@ corners, and the board supplies must stay inside the outer two.
 
 Every supply pad must be bonded. The core pads feed the TopMetal2 grid from
 eight points on all four sides, and the static IR drop of the top (0.918% in
-R23 against the 1.5% share of the top) was computed with all eight. The pads'
+R26 against the 1.5% share of the top) was computed with all eight. The pads'
 own current is not in that figure. The east side has two I/O supply pairs
 because it drives 19 outputs at up to 100 Mwords/s.
 
@@ -166,12 +166,12 @@ and ``scan_out`` 24 ns after an edge of ``scan_clk``, less the uncertainty of
 Measured slack at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives worst slacks from the sign-off timing reports of run R23
-(commit 055f9fb, release 1.0, see the run table), with 5% OCV and extracted
+The table gives worst slacks from the sign-off timing reports of run R26
+(commit 59f2c67, release 1.1, see the run table), with 5% OCV and extracted
 parasitics. Where an interface has no path of its own among the worst, its
 slack is no worse than the worst of its mode, which the first rows give.
 
-.. list-table:: R23 slack, ns
+.. list-table:: R26 slack, ns
    :header-rows: 1
 
    * - check
@@ -179,28 +179,29 @@ slack is no worse than the worst of its mode, which the first rows give.
      - fast
      - worst path
    * - setup, mode A (every path)
-     - +0.321
-     - +0.390
+     - +0.281
+     - +0.393
      - inside the top (slow), host link (fast)
    * - setup, mode B (every path)
-     - +0.598
-     - +0.390
-     - host link (fast)
+     - +0.583
+     - +0.393
+     - host link
    * - setup, shift (every path)
-     - +5.418
-     - +3.864
+     - +5.636
+     - +3.963
      - scan ports
    * - hold, every mode (every path)
-     - +0.410
+     - +0.209
      - +0.116
-     - in the sign-off hold reports of the run
+     - ``adc_data[58]`` to its capture register in mode A (slow), inside the
+       top (fast)
    * - host link output setup
-     - +1.204
-     - +0.390
+     - +1.210
+     - +0.393
      - ``host_valid``
    * - host link output hold
-     - +0.502
-     - +1.717
+     - +0.524
+     - +1.727
      - ``host_data[11]``
 
 The host link's fast setup margin also bounds the duty-cycle error of
@@ -416,7 +417,7 @@ during shift.
      - 8
      - 6
 
-The lengths come from the scan shift check on R23's final netlists, which
+The lengths come from the scan shift check on R26's final netlists, which
 shifted a pattern through all six chains with random values on the
 functional inputs. A lockup latch (``sg13g2_dllrq_1``, open while
 its clock is low) follows the last flop of each clock branch except where a
@@ -490,13 +491,11 @@ The table names the chip's files. The partition's set has the same files with
 Sign-off state
 --------------
 
-Release 1.0 (commit 055f9fb, run R23) is SIGNOFF PASS at both levels with
-``--record``; the partition's ``--release`` run passes, and the chip's is
-recorded in ``runs/release-1.0.rst``. ``signoff/pending`` is empty. The own
-checks on R23's final netlists pass: the multiplexer switch (zero delay, and
-with SDF at slow and fast, ``runs/mux-switch.rst``), idle power (12.47%,
-``runs/idle-power.rst``), scan shift, four-state reset, insertion and skew,
-flat timing and the partition's outline; the density result is in the release
-record. What stays open (the flow not repeating exactly between runs, and the
-scan-chain head listed as an offset port register) is listed there too; none
-of it changes the pins.
+Release 1.1 (commit 59f2c67, run R26) is SIGNOFF PASS at both levels with
+``--record`` and then with ``--release`` (``runs/release-1.1.rst``).
+``signoff/pending`` is empty. The own checks on R26's final netlists pass: the
+multiplexer switch (zero delay, and with SDF at slow and fast), idle power
+(12.16%), scan shift, four-state reset, insertion and skew, flat timing, the
+partition's outline and the chip's density after fill. Two clean builds of
+the commit give the same chip (``runs/repeat.rst``). What stays open is
+listed in the release record; none of it changes the pins.

@@ -318,3 +318,25 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - -
      - capture-hold.rst
+   * - R26
+     - 59f2c67
+     - both
+     - release 1.1: ``make signoff`` from a clean clone; both levels SIGNOFF PASS with --record and then --release, every own check passes; 29 capture hold cells at route and none taken out by the ECO stage; equal to R27 in every stage output
+     - partition +0.292; chip +0.281 (mode_a, slow), +0.583 (mode_b, slow)
+     - 0
+     - +0.065 (partition, fast); +0.116 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 291,720; 401,723 (chip)
+     - release-1.1.rst
+   * - R27
+     - 59f2c67
+     - both
+     - second clean clone, ``make handoff`` beside R26's build: every stage output of both levels equal to R26's; the top's Liberty views differ (timing-model writer on 8 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - repeat.rst, repeat-R26-R27.txt

@@ -11,42 +11,48 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 1.0 (run R23, drawn from its filled GDS): the pad
-ring with bond pads outside, the four partitions in two rows with their three
-SRAMs each along the outer edges, and the band between them with the edge
-table. The routed partition alone is `runs/acq_channel_routed.png` (R23).
+The routed chip of release 1.1 (run R26), drawn from its unfilled GDS without
+text: the pad ring and bond pads (grey), the four partitions in two rows
+(blue), the edge table between them (orange), the capture registers along the
+west and north core edges with their strips' clock cells (magenta) and the
+host link's registers on the east side (purple), over the routed metal.
+`runs/acq_chip_density.png` and `runs/acq_channel_density.png` map the
+placement density of each level, and `runs/acq_channel_routed.png` is the
+routed partition (`runs/README.rst` says how they are drawn).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 055f9fb. `make signoff` from a clean clone of it (run
-R23, `runs/release-1.0.rst`) built both levels from RTL to filled GDS and the
-hand-off views, and gave:
+Release 1.1 is commit 59f2c67 (tag `v1.1`). `make signoff` from a clean clone
+of it (run R26, `runs/release-1.1.rst`) built both levels from RTL to filled
+GDS and the hand-off views, and gave:
 
-- `acq_channel`: SIGNOFF PASS with `--record` (29 passed) and with `--release`
-  (29 passed);
-- `acq_chip`: SIGNOFF PASS with `--record` (29 passed). Its `--release` run,
-  which the script of that commit ran beside the record run, failed only on
-  `record`: it compared its figures with the previous record in
-  `runs/signoff.csv` (R17's) before the record run had written R23's. Run
-  again in the same checkout once the record was written, it gave SIGNOFF
-  PASS, 30 passed, `record` among them. Commit c956e22 puts each release run
-  after its record run;
+- `acq_channel`: SIGNOFF PASS with `--record` (28 passed) and with
+  `--release` (29 passed, `record` among them);
+- `acq_chip`: SIGNOFF PASS with `--record` (29 passed) and then with `--release`
+  (30 passed, `record` among them: 20 of 20 figures within 2% of the record);
 - the own checks: all pass (four-state reset, multiplexer switch with and
   without SDF, scan shift, insertion and skew, flat timing, idle power,
-  outline, density).
+  outline, density); the run ended "0 failed" after 2 h 25 min at 8 threads.
 
-Release 1.0 is signed off: both levels are SIGNOFF PASS with `--record` and
-`--release` (the chip's release from the second run above), and every own
-check passes. `signoff/pending` is empty. What stays open is listed at the end
-of `runs/release-1.0.rst`, first among it that the chip's flow does not repeat
-exactly between runs at a fixed thread count; the ECO stage measures each
-run's own route and closes what that moves.
+Against release 1.0 it changes no RTL, constraint or limit; the flow now
+removes clock buffers left without a load and stops any stage on a cell
+output that drives nothing, repeats exactly at a fixed thread count (R26 and
+R27, two clean builds, are equal in every stage output of both levels,
+`runs/repeat.rst`), and estimates wire delay at the top's global route with
+values fitted to the extraction, so that the capture hold cells put in at
+route need no removal after it (29 cells, none taken out by the ECO stage,
+`runs/capture-hold.rst`). What stays open is listed at the end of
+`runs/release-1.1.rst`: first among it, the top's Liberty views did not
+repeat between builds (fixed after the release, in 71c7211).
+
+Release 1.0 (commit 055f9fb, tag `v1.0`, run R23, `runs/release-1.0.rst`)
+stays buildable from its tag.
 
 ## Targets and measured results
 
-Figures come from run R23 (commit 055f9fb, `runs/README.rst`): `signoff run`
-on both levels, and "own" figures from the project's own checks on R23's final
-netlists and parasitics.
+Figures come from run R26 (commit 59f2c67, release 1.1, `runs/README.rst`,
+`runs/release-1.1.rst`): `signoff run` on both levels, and "own" figures from
+the project's own checks on R26's final netlists and parasitics.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -54,31 +60,34 @@ netlists and parasitics.
 | tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact) | bench, R4 | met |
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz | chip bench | met |
 | coverage of the RTL | 90% of lines and branches | partition 100% lines, 99.2% branches; chip 98.9% lines, 98.3% branches | sign-off | met |
-| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 100%; chip 29 of 30 (96.7%), control 80% | sign-off, also at the release | met |
+| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 100%; chip 29 of 30 (96.7%), control 80% | sign-off | met |
 | partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.292 ns (slow) | sign-off | met |
 | partition hold, every mode | slack at least 0 | +0.065 ns (fast) | sign-off | met |
 | partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um | own (`make check-outline`) and sign-off goals | met |
 | partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.037%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.321 ns (mode_a, slow), +0.598 ns (mode_b, slow), +0.390 ns (fast) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.116 ns (fast) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.390 ns (fast, host_valid), +1.204 ns (slow); hold +0.502 ns (slow, host_data[11]), +1.717 ns (fast) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 118 ps; 0.493 ns worst | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.385 ns (core_clk), 4.244 ns (smp_clk, mode A), 5.596 ns (smp_clk, mode B) | own | met |
-| skew across partitions and top | 0.8 ns | 0.281 ns (core_clk), 0.459 ns (smp_clk), slow; inside each partition 0.047 and 0.147 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | 0.088 ns (slow) | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.316 ns (mode_a, slow), hold +0.065 ns (fast) | own | met |
-| idle standard-cell power | at most 15% of full load | 11.00 against 88.24 mW (12.47%), mode A | own (`runs/idle-power.rst`) | met |
-| chip static IR drop | 1.5% | 0.918% | sign-off | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.281 ns (mode_a, slow), +0.583 ns (mode_b, slow), +0.393 ns (fast) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.116 ns (fast), +0.209 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.393 ns (fast, host_valid), +1.210 ns (slow); hold +0.524 ns (slow, host_data[11]), +1.727 ns (fast) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 109 ps; 0.520 ns worst (shift, limit 1.2), 0.138 ns in mode A and B | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.421 ns (core_clk), 4.263 ns (smp_clk, mode A), 5.545 ns (smp_clk, mode B) | own | met |
+| skew across partitions and top | 0.8 ns | 0.299 ns (core_clk), 0.467 ns (smp_clk), slow; inside each partition 0.047 and 0.147 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.075 ns (slow) | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.276 ns (mode_a, slow), hold +0.065 ns (fast) | own | met |
+| idle standard-cell power | at most 15% of full load | 10.70 against 87.98 mW (12.16%), mode A | own | met |
+| chip static IR drop | 1.5% | 0.918% (VDD), 0.811% (VSS) | sign-off | met |
 | chip LVS, DRC with density, antennas | clean | clean; 0 router markers, 0 deck markers (filled, with seal ring) | sign-off | met |
-| chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS; Metal1 to Metal5 at 45.0, 39.1, 45.9, 50.4 and 49.8%, Activ 36.0% | own (`make check-density`) | met |
+| chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS; Metal1 to Metal5 at 45.0, 39.1, 45.9, 50.3 and 49.8%, Activ 36.0% | own (`make check-density`) | met |
 | channels between partitions | at most 40 um | 29.64 um | floorplan | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.491 ns against 5.461 at the input (adc_dclk, slow) | own | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.462 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,260 and 1,261 | own | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | both levels SIGNOFF PASS with --record; partition --release SIGNOFF PASS; chip --release SIGNOFF PASS, 30 passed, `record` among them | sign-off | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R26 and R27: every stage output of both levels equal (databases, netlists, SPEF, GDS); the top's Liberty views differ, written on one thread since 71c7211 | own (`make compare-builds`, `runs/repeat.rst`) | met for the build; the top's views open until a release run of 71c7211 |
+| no dead cells | no cell output without a load | every stage of R26 passed its check (a stage stops on one); the clock tree stage removed 34 cells left without a load | flow, `make acq_chip-check` | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R26) | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
 
 ## Layout of the repository
 
@@ -115,10 +124,14 @@ parasitics), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 per mode of both levels, in `build/handoff/`). The chip's last stage before
 `final` is `eco` (`flow/acq_chip/eco.tcl`), which measures the extracted route
 mode by mode and corner by corner and fixes its last setup and hold misses.
-The thread count is pinned (`THREADS`, default 8). At a fixed count the
-partition repeats exactly; the chip does not (R20, R21 and R23 differ from
-the legalization after scan stitching on, cause not found), which is why the
-ECO stage measures each run's own route.
+The thread count is pinned (`THREADS`, default 8), and at a fixed count both
+levels repeat exactly: `make compare-builds OTHER_BUILD=FOLDER` compares
+`build/` with another build folder stage by stage and names the first output
+that differs (`runs/repeat.rst`). Every stage stops on a cell output that
+drives nothing. The top's route stage estimates wire delay with per-layer
+values fitted to the extraction (`flow/acq_chip/layer_rc.tcl`, written by
+`make layer-rc` from a routed build; `runs/capture-hold.rst`). `make
+pictures` draws the release pictures into `runs/`.
 
 `make signoff` rebuilds both levels and runs `signoff run` on each, then the
 project's own checks on the final netlists: four-state reset
@@ -127,6 +140,10 @@ project's own checks on the final netlists: four-state reset
 (`make check-scan-shift`), insertion and skew (`make check-clock-tree`), flat
 timing (`make check-flat-timing`), idle power (`make check-idle-power`), the
 partition's outline (`make check-outline`) and the chip's density after fill
-(`make check-density`). It took 2 h 40 min at 8 threads for release 1.0
-(`runs/release-1.0.rst`) and runs outside CI. The floorplan
+(`make check-density`). For release 1.1 it took 2 h 25 min at 8 threads
+(`runs/release-1.1.rst`: 42 min of builds, 72 min of sign-off, each level's
+`--record` run followed by its `--release` run, and 32 min of own checks) and
+runs outside CI. With a record committed for the same design, `make signoff
+SIGNOFF_RECORD=0` runs only the `--release` checks against it, which the
+repeatable build makes valid. The floorplan
 checks are `make acq_channel-check` and `make acq_chip-check`.
