@@ -16,8 +16,8 @@ changes the flow in three places, each from a report:
 
 * dead cells: buffers left without a load are removed after each step of the
   top's clock tree stage that moves clock loads, and every stage stops on a
-  cell output that drives nothing (commit 3f32527; ``release-1.0.rst`` lists
-  the weakness);
+  cell output that drives nothing (commit 3f32527; ``dead-cells.rst``;
+  ``release-1.0.rst`` lists the weakness);
 * repeatable builds: the scan stitching visits clock branches by net name, not
   by handle (commit 7b8a85c; ``repeat.rst``);
 * the capture hold estimate: the top's route stage estimates wire delay with
