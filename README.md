@@ -46,7 +46,8 @@ route need no removal after it (29 cells, none taken out by the ECO stage,
 repeat between builds (fixed after the release, in 71c7211).
 
 Release 1.0 (commit 055f9fb, tag `v1.0`, run R23, `runs/release-1.0.rst`)
-stays buildable from its tag.
+stays at its tag, unchanged; it builds with the same tools and kit, and was
+last built from it in R23 (R24 built db3886c, the same design and flow).
 
 ## Targets and measured results
 
