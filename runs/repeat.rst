@@ -90,6 +90,36 @@ After: R26 and R27
 ------------------
 
 R26 (the release run of commit 59f2c67, ``release-1.1.rst``) and R27 (a
-second clean clone of the same commit, ``make handoff``, ``THREADS=8``, side
-by side with R26), compared with ``make compare-builds``: see
-``repeat-R26-R27.txt`` and the summary in ``release-1.1.rst``.
+second clean clone of the same commit, ``make handoff`` at ``THREADS=8`` side
+by side with R26's build, each in its own folder under ``/var/cache``),
+compared with ``make compare-builds`` (``repeat-R26-R27.txt``, 39 s):
+
+.. code-block:: text
+
+   acq_channel: all 20 stage outputs equal
+   acq_chip: all 22 stage outputs equal
+   COMPARE BUILDS PASS
+
+Every database, from synthesis through the seven clock tree sessions, route,
+ECO and final, is equal byte for byte, and so are both levels' final
+netlists and the partition's GDS. The SPEF files differ only in their
+``*DATE`` line, Yosys's netlists only in their ``(* src = ... *)``
+attributes (the checkout's path), and the chip's two GDS files in their bytes
+(the writer's time stamps) while KLayout's layout diff finds them equal. The
+build of R25 (``capture-hold.rst``), made in a third folder from the same
+flow, had the same ``cts.odb`` and ``route.odb`` as R26.
+
+What still differs
+------------------
+
+The hand-off views (``repeat-R26-R27-handoff.txt``): the top's Liberty views
+``acq_chip_slow.lib``, ``acq_chip_typ.lib`` and ``acq_chip_fast.lib``. The
+timing-model writer, run on 8 threads, wrote the arcs of the forwarded clock
+outputs ``adc_clk_out`` and ``host_clk``, each timed against itself, in
+another order and with other values (for example a ``cell_fall`` of 1.740 ns
+against 0.217 ns) in 2 of 9 runs of the same session on R27's final
+database; on one thread, 14 of 14 runs wrote the same file. The cause is the
+writer's threaded search, not its inputs. Commit 71c7211 writes the views on
+one thread; until a release run of that commit or later repeats them, this
+stays listed as open in ``release-1.1.rst``. Both levels' LEF views, every
+SDC, the partition's Liberty views and the pinout are equal.
