@@ -159,9 +159,11 @@ Liberty views (``acq_chip_slow.lib``, ``_typ``, ``_fast``). The timing-model
 writer, run on 8 threads, wrote the arcs of the forwarded clock outputs
 ``adc_clk_out`` and ``host_clk``, each timed against itself, in another order
 and with other values in 2 of 9 runs of the same session on the same
-database; on one thread 14 of 14 runs wrote the same file. Commit 71c7211,
-after this release's commit, writes the views on one thread. The partition's
-views, the chip's LEF and every SDC are equal.
+database; on one thread 14 of 14 runs wrote the same file there. Commit
+71c7211, after this release's commit, writes the views on one thread, which
+does not cure it: in R28 (below) the one-thread slow view holds -3.9e33 for
+one of those arcs. The partition's views, the chip's LEF and every SDC are
+equal.
 
 Run time
 --------
@@ -209,8 +211,12 @@ constraints per mode. ``build/handoff/pinout.rst`` is equal to the committed
 What failed, went unchecked or stays open
 -----------------------------------------
 
-* The top's Liberty views of this release's commit are not repeatable, as
-  above; fixed after it (71c7211), not yet exercised by a release run.
+* The top's Liberty views are not repeatable: the timing-model writer gives
+  the self-timed arcs of the forwarded clock outputs ``adc_clk_out`` and
+  ``host_clk`` values that differ from run to run, up to a meaningless
+  -3.9e33 (R28); writing them on one thread (71c7211) did not cure it, and the
+  cause inside the writer is not found. Those arcs of ``acq_chip_*.lib`` are
+  not to be used; the rest of the views, and everything sign-off reads, repeat.
 * The capture hold estimate now reads within -0.06 to +0.56 ns of the
   extraction near its target (``capture-hold.rst``), on the pessimistic side
   but for two registers; the remaining error sits in the capacitance of the

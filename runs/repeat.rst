@@ -118,8 +118,15 @@ timing-model writer, run on 8 threads, wrote the arcs of the forwarded clock
 outputs ``adc_clk_out`` and ``host_clk``, each timed against itself, in
 another order and with other values (for example a ``cell_fall`` of 1.740 ns
 against 0.217 ns) in 2 of 9 runs of the same session on R27's final
-database; on one thread, 14 of 14 runs wrote the same file. The cause is the
-writer's threaded search, not its inputs. Commit 71c7211 writes the views on
-one thread; until a release run of that commit or later repeats them, this
-stays listed as open in ``release-1.1.rst``. Both levels' LEF views, every
-SDC, the partition's Liberty views and the pinout are equal.
+database; on one thread, 14 of 14 runs there wrote the same file. Commit
+71c7211 writes the views on one thread, but that does not cure it: R28, a
+third clean build (of 8b028ce, with that change; ``repeat-R28-R26.txt``),
+is equal to R26 in every stage output of both levels, and its top's slow view,
+written on one thread, holds -3.9e33 for the ``cell_fall`` of
+``adc_clk_out``'s falling-edge arc to itself, where R27's one-thread runs held
+-9.710 ns. The writer's values for these degenerate arcs (an output that is
+itself the source of the clock it is timed against) are not defined by its
+inputs; the cause lies inside the timing-model writer and is not found. The
+top's Liberty views stay listed as open in ``release-1.1.rst``; every other
+arc in them, both levels' LEF views, every SDC, the partition's Liberty views
+and the pinout are equal.

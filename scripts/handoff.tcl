@@ -22,8 +22,10 @@ switch $step {
     # own, since the modes differ in case analysis and several corners mix the latencies.
     # The timing models are written on one thread: at 8 the top's arcs of its forwarded
     # clock outputs (adc_clk_out and host_clk, each timed against itself) came out in
-    # another order and with other values in 2 of 9 runs from the same database (R27);
-    # on one thread 14 of 14 runs gave the same file.
+    # another order and with other values in 2 of 9 runs from the same database (R27),
+    # and on one thread 14 of 14 runs there gave the same file. One thread does not cure
+    # it: R28's view, on one thread, holds -3.9e33 ns for adc_clk_out's falling-edge arc
+    # to itself (runs/repeat.rst). Those arcs of the top's views stay listed as open.
     foreach {next arguments threads} [list sdc {mode_a mode_b shift} $::env(THREADS) \
         lib {slow typ fast} 1] {
       foreach argument $arguments {

@@ -42,8 +42,9 @@ R27, two clean builds, are equal in every stage output of both levels,
 values fitted to the extraction, so that the capture hold cells put in at
 route need no removal after it (29 cells, none taken out by the ECO stage,
 `runs/capture-hold.rst`). What stays open is listed at the end of
-`runs/release-1.1.rst`: first among it, the top's Liberty views did not
-repeat between builds (fixed after the release, in 71c7211).
+`runs/release-1.1.rst`: first among it, the top's Liberty hand-off views do
+not repeat between builds in the arcs of its forwarded clock outputs timed
+against themselves, whose values the timing-model writer leaves undefined.
 
 Release 1.0 (commit 055f9fb, tag `v1.0`, run R23, `runs/release-1.0.rst`)
 stays at its tag, unchanged; it builds with the same tools and kit, and was
@@ -85,7 +86,7 @@ the project's own checks on R26's final netlists and parasitics.
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.462 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,260 and 1,261 | own | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R26 and R27: every stage output of both levels equal (databases, netlists, SPEF, GDS); the top's Liberty views differ, written on one thread since 71c7211 | own (`make compare-builds`, `runs/repeat.rst`) | met for the build; the top's views open until a release run of 71c7211 |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R26, R27 and R28: every stage output of both levels equal (databases, netlists, SPEF, GDS); the top's Liberty views differ in the self-timed arcs of its forwarded clock outputs | own (`make compare-builds`, `runs/repeat.rst`) | met for the build; the top's views open |
 | no dead cells | no cell output without a load | every stage of R26 passed its check (a stage stops on one); the clock tree stage removed 34 cells left without a load | flow, `make acq_chip-check` | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R26) | flow (`runs/capture-hold.rst`) | met |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
