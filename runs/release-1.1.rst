@@ -34,8 +34,7 @@ Verdicts
      - verdict
    * - ``acq_channel``, ``--record``
      - SIGNOFF PASS, 28 passed (lock, frozen, rebuilt, levels, faults and
-       record not applicable; the clone has no lock to compare, so ``lock``
-       is not applicable where release 1.0's run counted 29)
+       record not applicable; the clone has no lock to compare)
    * - ``acq_channel``, ``--release``
      - SIGNOFF PASS, 29 passed, ``record`` among them
    * - ``acq_chip``, ``--record``

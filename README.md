@@ -82,7 +82,7 @@ the project's own checks on R26's final netlists and parasitics.
 | channels between partitions | at most 40 um | 29.64 um | floorplan | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
-| mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
+| mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (R26, `runs/release-1.1.rst`; how the check works: `runs/mux-switch.rst`) | met |
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.462 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,260 and 1,261 | own | met |
