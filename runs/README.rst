@@ -340,3 +340,14 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - -
      - repeat.rst, repeat-R26-R27.txt
+   * - R28
+     - 8b028ce
+     - both
+     - ``make signoff SIGNOFF_RECORD=0`` from a clean clone: both levels SIGNOFF PASS with --release against the committed record (29 and 30 passed), every own check passes, 1 h 53 min; every stage output equal to R26's; the top's Liberty views differ again (one arc -3.9e33 on one thread)
+     - partition +0.292; chip +0.281 (mode_a, slow)
+     - 0
+     - +0.065 (partition, fast); +0.116 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 291,720; 401,723 (chip)
+     - release-1.1.rst, repeat-R28-R26.txt

@@ -194,8 +194,30 @@ R27's build and CI (``.ci/run`` on a clean clone of 71c7211, 11 min 43 s, 7 of
 With the committed record, a rebuild of this commit can skip the record runs:
 ``make signoff SIGNOFF_RECORD=0`` (commit 3a884e2, after this release's
 commit) runs each level's ``--release`` against ``runs/signoff.csv`` as
-committed, which the repeat comparison above makes valid; that mode has not
-been run yet.
+committed, which the repeat comparison above makes valid; R28 below ran it.
+
+Rebuild against the committed record: R28
+------------------------------------------
+
+R28 is ``make signoff SIGNOFF_RECORD=0`` from a clean clone of commit 8b028ce
+(this release's flow, with R26's record committed and the timing views
+written on one thread), ``THREADS=8``, ``SIGNOFF_JOBS=12``, an empty HOME,
+started at 05:45:58. It makes no record run: each level's ``--release`` run
+compares with ``runs/signoff.csv`` as committed.
+
+* builds to filled GDS and hand-off views: 41 min (to 06:27:01);
+* ``acq_channel --release``: SIGNOFF PASS, 29 passed, ``record`` among them
+  (5 min);
+* ``acq_chip --release``: SIGNOFF PASS, 30 passed, ``record`` among them
+  (32 min);
+* own checks: all pass, with the same figures as R26 (flat timing +0.276 ns
+  setup, idle power 12.16%, density 0 markers; 35 min);
+* ``make signoff`` in all: 1 h 53 min, "0 failed"; ``runs/signoff.csv``
+  unchanged in the clone.
+
+``make compare-builds`` of R28 against R26 (``repeat-R28-R26.txt``): every
+stage output of both levels equal; of the hand-off views only the top's three
+Liberty views differ, as listed below.
 
 Hand-off files
 --------------
@@ -224,5 +246,4 @@ What failed, went unchecked or stays open
   when the flow's routing changes.
 * In shift, ``host_clk``'s falling-edge toggle register heads scan chain 5 and
   stays listed under ``[[timing.offset]]``, as in release 1.0.
-* ``make signoff SIGNOFF_RECORD=0`` has not been run.
 * ``make lvs`` of the flow is not used; sign-off's LVS is.

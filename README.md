@@ -147,5 +147,6 @@ partition's outline (`make check-outline`) and the chip's density after fill
 `--record` run followed by its `--release` run, and 32 min of own checks) and
 runs outside CI. With a record committed for the same design, `make signoff
 SIGNOFF_RECORD=0` runs only the `--release` checks against it, which the
-repeatable build makes valid. The floorplan
+repeatable build makes valid: R28, a clean clone of 8b028ce, passed that way in
+1 h 53 min. The floorplan
 checks are `make acq_channel-check` and `make acq_chip-check`.
