@@ -2,7 +2,7 @@
 # Each target fails when its check fails or cannot run.
 CHECK_WORK ?= build/checks
 
-.PHONY: check-reset-x check-mux-switch check-scan-shift
+.PHONY: check-reset-x check-mux-switch check-scan-shift check-liberty-views
 
 # FOUR-STATE RESET
 # Chip and partition from the RTL, or from the netlists listed here (the chip's
@@ -52,3 +52,13 @@ ifneq ($(filter acq_chip,$(SCAN_LEVELS)),)
 	scripts/check_scan_shift.sh --netlist $(SCAN_WORK)/acq_chip.v --netlist $(SCAN_WORK)/acq_channel.v \
 	  --top acq_chip --chains 6 --work $(SCAN_WORK)/acq_chip
 endif
+
+# HAND-OFF TIMING VIEWS
+# Every Liberty view in build/handoff (make handoff runs the same check): no arc
+# related to its own pin, no value that is not finite or beyond 1,000 ns.
+# tests/fixtures/handoff/self_timed_arc.lib is a bad input that it fails.
+LIBERTY_VIEWS ?= $(sort $(wildcard build/handoff/*/*.lib))
+
+check-liberty-views:
+	@test -n "$(LIBERTY_VIEWS)" || (echo "check-liberty-views: no view in build/handoff; run make handoff"; exit 1)
+	python3 scripts/check_liberty_view.py $(LIBERTY_VIEWS)

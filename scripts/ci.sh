@@ -36,6 +36,10 @@ step "lock" signoff lock
 step "acq_chip function" signoff_step build/ci/acq_chip_function signoff/acq_chip.toml --only lock,design,bench,coverage,mutants
 step "acq_channel function" signoff_step build/ci/acq_channel_function signoff/acq_channel.toml --only lock,design,bench,coverage,mutants
 
+# OWN CHECK ON ITS BAD INPUT
+step "liberty view check fails its bad input" bash -c \
+  '! python3 scripts/check_liberty_view.py tests/fixtures/handoff/self_timed_arc.lib'
+
 # FLOW
 step "acq_channel through global placement" make ci-flow THREADS="$jobs"
 step "acq_chip synthesis" make acq_chip-synth THREADS="$jobs" CHIP_PARTITION=abstract
