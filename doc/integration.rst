@@ -450,7 +450,13 @@ Hand-off views
 ``build/handoff/acq_chip/`` and ``build/handoff/acq_channel/``
 (``scripts/handoff.tcl``), and the chip's pinout into ``build/handoff/``.
 The table names the chip's files. The partition's set has the same files with
-``acq_channel`` in the names, made from its own final stage.
+``acq_channel`` in the names, made from its own final stage, except its
+abstract and Liberty views: those are the views that the top was built and
+signed off with (``flow/acq_channel/views.tcl``), written one corner a session
+from the flow's constraints with the clock ports' driving cell left out, so
+that no arc counts it. ``make handoff`` runs ``scripts/check_liberty_view.py``
+on every Liberty view it hands off and stops on an arc related to its own
+pin or a value that is not finite.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +489,15 @@ The table names the chip's files. The partition's set has the same files with
    * - ``acq_chip_slow.lib``, ``acq_chip_typ.lib``, ``acq_chip_fast.lib``
      - mode A at each corner
      - ``write_timing_model`` with that corner's Liberty and SPEF and the
-       mode A constraints, clocks propagated
+       mode A constraints, clocks propagated, in a session for each corner,
+       without the generated clocks defined on output ports (``adc_clk_out``
+       and ``host_clk``), for which the writer makes arcs from a pin to
+       itself with tables it never sets (``runs/repeat.rst``). ``host_clk``
+       then has its toggle register's arc from ``core_clk``'s falling edge;
+       ``adc_clk_out`` has no arc, since the writer makes arcs only from
+       clocks defined on ports: its timing is in the SDC and SPEF. The views
+       hold no setup or hold arc for inputs captured by internal generated
+       clocks (``adc_data`` on ``smp_clk``) for the same reason
    * - ``pinout.rst`` (chip only, also copied to ``doc/``)
      - none
      - ``scripts/pinout.tcl`` on the final database

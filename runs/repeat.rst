@@ -109,8 +109,8 @@ attributes (the checkout's path), and the chip's two GDS files in their bytes
 build of R25 (``capture-hold.rst``), made in a third folder from the same
 flow, had the same ``cts.odb`` and ``route.odb`` as R26.
 
-What still differs
-------------------
+What differed: the top's Liberty views
+--------------------------------------
 
 The hand-off views (``repeat-R26-R27-handoff.txt``): the top's Liberty views
 ``acq_chip_slow.lib``, ``acq_chip_typ.lib`` and ``acq_chip_fast.lib``. The
@@ -124,9 +124,80 @@ third clean build (of 8b028ce, with that change; ``repeat-R28-R26.txt``),
 is equal to R26 in every stage output of both levels, and its top's slow view,
 written on one thread, holds -3.9e33 for the ``cell_fall`` of
 ``adc_clk_out``'s falling-edge arc to itself, where R27's one-thread runs held
--9.710 ns. The writer's values for these degenerate arcs (an output that is
-itself the source of the clock it is timed against) are not defined by its
-inputs; the cause lies inside the timing-model writer and is not found. The
-top's Liberty views stay listed as open in ``release-1.1.rst``; every other
-arc in them, both levels' LEF views, every SDC, the partition's Liberty views
-and the pinout are equal.
+-9.710 ns. Every other arc in them, both levels' LEF views, every SDC, the
+partition's Liberty views and the pinout are equal.
+
+Cause
+~~~~~
+
+``adc_clk_out`` and ``host_clk`` are generated clocks defined on output ports
+(``constraints/acq_chip/adc.sdc`` and ``host.sdc``). The writer
+(``write_timing_model``, OpenSTA's timing-model maker, in the step that makes
+clock-to-output arcs) collects, for each output port, the latest arrival of
+each clock edge that reaches it, and makes an arc from each port that
+carries that clock. For a clock defined on the output port itself, that port
+is the output, so the arc is related to its own pin. It then writes the
+tables of both output transitions for each edge, without asking whether the
+edge produced that transition: a rising edge of the forwarded clock reaches
+its port rising only, so the falling table of the rising-edge arc (and the
+rising table of the falling-edge arc) is read from a record whose value was
+never set. Such a record starts with only its "exists" flags cleared, so the
+value is whatever the memory held: -INF, -3.9e33, -9.710 ns or a leftover
+that looks plausible (1.740 ns). That is why the values differ between runs on
+one thread as well, and why they followed neither the thread count nor the
+inputs. The arcs are also ordered by the clock edges' addresses.
+
+Probes on R26's final database (``scripts/handoff.tcl``'s ``lib`` step of
+59f2c67, slow corner, 7 to 10 s a run): seven runs on one thread gave one
+file; three on 8 threads gave two others. All differences lie in the two
+self-timed arcs of ``adc_clk_out`` (lines 64 to 107) and of ``host_clk``
+(178 to 221), and one one-thread run held ``-INF`` in the falling-edge arc's
+``cell_rise``. The same probe found a second effect of these clocks: with
+``host_clk`` defined, the core clock's negative-unate minimum clock tree path
+reads -0.040 ns in the view (``report_clock_latency`` gives -0.29 ns for the
+fall-to-rise latency of ``u_host/direct$_DFF_NN0_/CLK``, whose maximum is
+5.21 ns), half a period below the 4.960 ns (4.71 ns) read without it.
+
+Fix
+~~~
+
+Commit 554053f: the ``lib`` step deletes every generated clock whose source is
+an output port of the chip before it writes the view ("Timing view without
+the forwarded clock adc_clk_out", message FLW-0131). Those clocks constrain
+only the digitizer's and the host's side of their buses, whose port delays
+the writer leaves out in any case. ``host_clk`` then gets the arc of its
+toggle register from ``core_clk``'s falling edge (9.927 ns rising, 9.890 ns
+falling at slow with 2 pF), the same figures as the defined halves of the old
+self-timed arcs; ``adc_clk_out``, which the divider's internal clock reaches,
+gets no arc (the writer makes arcs only from clocks defined on ports). Every
+other arc is unchanged but the core clock's negative-unate minimum tree path
+above. With the clocks deleted, runs on 8 threads gave one file at each corner
+(three at slow and fast, two at typical), and the views are again written at the pinned thread count.
+
+The same commit hands off the partition's views from
+``build/acq_channel/views`` (the views the top was built and signed off with,
+written one corner a session from constraints whose clock ports have no
+driving cell), where ``make handoff`` used to write a second set from mode
+A's constraints, whose clock ports keep their driving cell (up to 23 ps on
+each arc; the abstract LEF was the same).
+
+``scripts/check_liberty_view.py`` (run by ``make handoff`` on every view it
+writes, and by ``make check-liberty-views``) fails a view with an arc
+related to its own pin, a table value that is not finite or beyond 1,000 ns,
+a timing group other than a clock tree path without ``related_pin``, or a
+line it does not read. On its bad input:
+
+.. code-block:: text
+
+   $ python3 scripts/check_liberty_view.py tests/fixtures/handoff/self_timed_arc.lib
+   FAIL tests/fixtures/handoff/self_timed_arc.lib: 2 problems (1 pins, 2 timing groups)
+     line 45: pin adc_clk_out: timing arc related to itself
+     line 65: pin adc_clk_out: timing arc related to itself
+   LIBERTY VIEW CHECK FAIL: 1 of 1 views
+
+and on a one-thread probe view of 59f2c67's step, the same four self-timed
+arcs and "pin adc_clk_out: value -inf outside +/-1000". CI runs the first of
+these and passes when the check fails. On R26's final databases with the new
+``make handoff``, run twice into two folders: ``LIBERTY VIEW CHECK PASS`` for
+the three views of each level, and ``compare_builds.py --levels handoff``
+found all 14 view files equal (the pinout was not written in that probe).
