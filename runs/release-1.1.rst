@@ -235,9 +235,17 @@ What failed, went unchecked or stays open
 * The top's Liberty views are not repeatable: the timing-model writer gives
   the self-timed arcs of the forwarded clock outputs ``adc_clk_out`` and
   ``host_clk`` values that differ from run to run, up to a meaningless
-  -3.9e33 (R28); writing them on one thread (71c7211) did not cure it, and the
-  cause inside the writer is not found. Those arcs of ``acq_chip_*.lib`` are
-  not to be used; the rest of the views, and everything sign-off reads, repeat.
+  -3.9e33 (R28); writing them on one thread (71c7211) did not cure it. Those
+  arcs of this release's ``acq_chip_*.lib`` are not to be used; the rest of
+  the views, and everything sign-off reads, repeat. After the release the
+  cause was found (the writer fills, for a clock defined on an output port,
+  the table of the transition that the clock's edge does not make from a
+  value it never sets) and mended by commit 554053f, which writes the views
+  without those clocks and checks every hand-off view (``repeat.rst``).
+* The partition's hand-off Liberty views of this release are written from
+  mode A's constraints, whose clock ports keep their driving cell, and differ
+  by up to 23 ps an arc from the views the top was signed off with
+  (``build/acq_channel/views``). Commit 554053f hands off the latter.
 * The capture hold estimate now reads within -0.06 to +0.56 ns of the
   extraction near its target (``capture-hold.rst``), on the pessimistic side
   but for two registers; the remaining error sits in the capacitance of the
@@ -247,3 +255,8 @@ What failed, went unchecked or stays open
 * In shift, ``host_clk``'s falling-edge toggle register heads scan chain 5 and
   stays listed under ``[[timing.offset]]``, as in release 1.0.
 * ``make lvs`` of the flow is not used; sign-off's LVS is.
+* A stricter reading of the kit's antenna deck, which credits no gate with
+  its driver's diffusion, finds one SRAM data input in the partition at a
+  cumulative ratio of 205.8 against 200 (``antenna-strict.rst``, run on R26
+  after the release); the kit's rule passes it, and the net's driver is
+  joined on the layer that carries the ratio. Not repaired.
