@@ -512,4 +512,6 @@ multiplexer switch (zero delay, and with SDF at slow and fast), idle power
 (12.16%), scan shift, four-state reset, insertion and skew, flat timing, the
 partition's outline and the chip's density after fill. Two clean builds of
 the commit give the same chip (``runs/repeat.rst``). What stays open is
-listed in the release record; none of it changes the pins.
+listed in the release record; none of it changes the pins. Release 1.1.1
+(commit 554053f, run R29) has the same design, build and figures, and the
+hand-off views described above, which repeat between builds.

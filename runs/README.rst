@@ -351,3 +351,14 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers, density clean
      - 291,720; 401,723 (chip)
      - release-1.1.rst, repeat-R28-R26.txt
+   * - R29
+     - 554053f
+     - both
+     - release 1.1.1: ``make signoff SIGNOFF_RECORD=0`` from a clean clone: both levels SIGNOFF PASS with --release against the committed record (29 and 30 passed), every own check passes, 1 h 50 min; every stage output and every hand-off file equal to R26's (its views rewritten by 554053f), the top's Liberty views included
+     - partition +0.292; chip +0.281 (mode_a, slow)
+     - 0
+     - +0.065 (partition, fast); +0.116 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 291,720; 401,723 (chip)
+     - release-1.1.rst, repeat-R29-R26.txt

@@ -219,6 +219,37 @@ compares with ``runs/signoff.csv`` as committed.
 stage output of both levels equal; of the hand-off views only the top's three
 Liberty views differ, as listed below.
 
+Release 1.1.1: R29
+------------------
+
+Release 1.1.1 is commit 554053f (tag ``v1.1.1``): this release's design and
+flow, with the hand-off views mended (``repeat.rst``): the top's Liberty
+views are written without the generated clocks defined on its output ports,
+the partition hands off the views the top was signed off with, and ``make
+handoff`` checks every view with ``scripts/check_liberty_view.py``. R29 is
+``make signoff SIGNOFF_RECORD=0`` from a clean clone of it, ``THREADS=8``,
+``SIGNOFF_JOBS=12``, an empty HOME, started at 08:07:37 on 2026-12-24, with
+CI (``.ci/run`` on a second clean clone of 554053f, empty HOME,
+``CI_JOBS=4``: 8 of 8 passed in 17 min) beside it for its first 17 minutes:
+
+* builds to filled GDS and hand-off views: 35 min (to 08:42:55);
+  "LIBERTY VIEW CHECK PASS: 3 views" for each level, and "Timing view
+  without the forwarded clock adc_clk_out" (and ``host_clk``) for each of the
+  top's three corners;
+* ``acq_channel --release``: SIGNOFF PASS, 29 passed, ``record`` among them;
+* ``acq_chip --release``: SIGNOFF PASS, 30 passed, ``record`` among them;
+* own checks: all pass with R26's figures (flat timing worst setup +0.276 ns
+  at mode_a slow and hold +0.065 ns at fast, idle power 10.6995 against
+  87.9814 mW, 12.16%; scan chains 1,783 x 4, 1,260 and 1,261);
+* ``make signoff`` in all: 1 h 50 min (``time``: 110 min 5 s), "0 failed";
+  ``runs/signoff.csv`` unchanged in the clone.
+
+``compare_builds.py`` of R29 against R26's build, with R26's hand-off views
+rewritten on its final databases by 554053f's ``scripts/handoff.tcl``
+(``repeat-R29-R26.txt``, 44 s): all 20 stage outputs of the partition, all
+22 of the chip and all 15 hand-off files equal, "COMPARE BUILDS PASS". The
+top's Liberty views are now equal between builds.
+
 Hand-off files
 --------------
 

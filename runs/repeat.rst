@@ -201,3 +201,10 @@ these and passes when the check fails. On R26's final databases with the new
 ``make handoff``, run twice into two folders: ``LIBERTY VIEW CHECK PASS`` for
 the three views of each level, and ``compare_builds.py --levels handoff``
 found all 14 view files equal (the pinout was not written in that probe).
+
+R29, a clean build of 554053f (``make signoff SIGNOFF_RECORD=0``,
+``release-1.1.rst``), against R26's build with its views rewritten by the
+same script (``repeat-R29-R26.txt``): every stage output of both levels and
+all 15 hand-off files equal, "COMPARE BUILDS PASS". Nothing that a build
+writes differs any more between two builds of one commit at a fixed thread
+count, once the dates and paths listed above are set aside.

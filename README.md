@@ -20,6 +20,21 @@ host link's registers on the east side (purple), over the routed metal.
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
 
+## Release 1.1.1
+
+Release 1.1.1 is commit 554053f (tag `v1.1.1`): release 1.1's design and flow
+with hand-off views that repeat. The timing-model writer filled the self-timed
+arcs of the top's forwarded clock outputs (`adc_clk_out`, `host_clk`) with
+values it never set; the top's Liberty views are now written without those
+generated clocks, the partition hands off the views the top was signed off
+with, and `make handoff` checks every view it writes (`runs/repeat.rst`).
+`make signoff SIGNOFF_RECORD=0` from a clean clone of it (run R29,
+`runs/release-1.1.rst`) gave SIGNOFF PASS with `--release` against the
+committed record at both levels (`acq_channel` 29 passed, `acq_chip` 30
+passed, `record` among them) and every own check passing, in 1 h 50 min at 8
+threads; every stage output of both levels and every hand-off file is equal
+to R26's (`runs/repeat-R29-R26.txt`), so R26's figures below stand for it.
+
 ## Release 1.1
 
 Release 1.1 is commit 59f2c67 (tag `v1.1`). `make signoff` from a clean clone
@@ -42,9 +57,8 @@ R27, two clean builds, are equal in every stage output of both levels,
 values fitted to the extraction, so that the capture hold cells put in at
 route need no removal after it (29 cells, none taken out by the ECO stage,
 `runs/capture-hold.rst`). What stays open is listed at the end of
-`runs/release-1.1.rst`: first among it, the top's Liberty hand-off views do
-not repeat between builds in the arcs of its forwarded clock outputs timed
-against themselves, whose values the timing-model writer leaves undefined.
+`runs/release-1.1.rst`. Its top's Liberty hand-off views do not repeat in the
+self-timed arcs of the forwarded clock outputs; release 1.1.1 mends that.
 
 Release 1.0 (commit 055f9fb, tag `v1.0`, run R23, `runs/release-1.0.rst`)
 stays at its tag, unchanged; it builds with the same tools and kit, and was
@@ -54,7 +68,9 @@ last built from it in R23 (R24 built db3886c, the same design and flow).
 
 Figures come from run R26 (commit 59f2c67, release 1.1, `runs/README.rst`,
 `runs/release-1.1.rst`): `signoff run` on both levels, and "own" figures from
-the project's own checks on R26's final netlists and parasitics.
+the project's own checks on R26's final netlists and parasitics. R29 (commit
+554053f, release 1.1.1) is equal to R26 in every stage output and passed the
+same checks with the same figures.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -86,7 +102,7 @@ the project's own checks on R26's final netlists and parasitics.
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.462 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,260 and 1,261 | own | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R26, R27 and R28: every stage output of both levels equal (databases, netlists, SPEF, GDS); the top's Liberty views differ in the self-timed arcs of its forwarded clock outputs | own (`make compare-builds`, `runs/repeat.rst`) | met for the build; the top's views open |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R26, R27, R28 and R29: every stage output of both levels equal (databases, netlists, SPEF, GDS); with 554053f every hand-off file too (R29 against R26, Liberty views included) | own (`make compare-builds`, `runs/repeat.rst`) | met |
 | no dead cells | no cell output without a load | every stage of R26 passed its check (a stage stops on one); the clock tree stage removed 34 cells left without a load | flow, `make acq_chip-check` | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R26) | flow (`runs/capture-hold.rst`) | met |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
@@ -142,11 +158,12 @@ project's own checks on the final netlists: four-state reset
 (`make check-scan-shift`), insertion and skew (`make check-clock-tree`), flat
 timing (`make check-flat-timing`), idle power (`make check-idle-power`), the
 partition's outline (`make check-outline`) and the chip's density after fill
-(`make check-density`). For release 1.1 it took 2 h 25 min at 8 threads
+(`make check-density`); `make handoff` checks every Liberty view it writes
+(`make check-liberty-views`). For release 1.1 it took 2 h 25 min at 8 threads
 (`runs/release-1.1.rst`: 42 min of builds, 72 min of sign-off, each level's
 `--record` run followed by its `--release` run, and 32 min of own checks) and
 runs outside CI. With a record committed for the same design, `make signoff
 SIGNOFF_RECORD=0` runs only the `--release` checks against it, which the
 repeatable build makes valid: R28, a clean clone of 8b028ce, passed that way in
-1 h 53 min. The floorplan
+1 h 53 min, and R29 (release 1.1.1) in 1 h 50 min. The floorplan
 checks are `make acq_channel-check` and `make acq_chip-check`.
