@@ -9,7 +9,9 @@ level's final database and unfilled GDS, here from R26 (release 1.1):
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
   instance drawn over it: pads and bond pads grey, partitions blue, SRAMs
   green, the edge table orange, capture registers and the strips' clock cells
-  magenta, the host link's registers purple;
+  magenta, the host link's registers purple; in the chip's picture the
+  SRAMs inside each partition instance are read from the GDS (the top's
+  database holds the partition as an abstract) and drawn green over it;
 * ``acq_chip_density.png`` and ``acq_channel_density.png``: the standard-cell
   placement density in 20 um bins (fill and tap cells left out), from white
   (empty) through yellow to dark red (full), macros and pads grey.

@@ -2,7 +2,8 @@
 #   klayout -zz -r scripts/release_pictures.py -rd gds=GDS -rd top=CELL -rd classes=FILE
 #     -rd density=FILE -rd routed=PNG -rd placed=PNG [-rd width=800]
 # routed: the layout's metal without any text, with each class of instance drawn over it
-# in a colour of its own (see CLASSES). placed: the placement density in bins, from
+# in a colour of its own (see CLASSES), and at the top the SRAMs inside each partition
+# instance, read from the GDS. placed: the placement density in bins, from
 # white (empty) through yellow to red (full), with macros and pads in grey.
 import pya
 
@@ -103,6 +104,21 @@ for name, values in boxes:
     if name == "cell":
         continue
     top_cell.shapes(class_layers.get(name, class_layers["other"])).insert(dbox(layout, values))
+# SRAMs inside the hardened partitions, which the top's database holds only as abstracts:
+# each partition instance's SRAM instances, from the GDS, drawn over the partition.
+partition_srams = 0
+for inst in top_cell.each_inst():
+    inner = [child for child in inst.cell.each_inst() if child.cell.name.startswith("RM_IHPSG13_")]
+    # (an SRAM's own cell holds cells of the same prefix; only other cells count)
+    if inst.cell.name == top or inst.cell.name.startswith("RM_IHPSG13_") or not inner:
+        continue
+    for child in inner:
+        box = inst.dcplx_trans * child.dbbox()
+        top_cell.shapes(class_layers["sram"]).insert(box.to_itype(layout.dbu))
+        partition_srams += 1
+if any(name == "partition" for name, _ in boxes) and partition_srams == 0:
+    raise RuntimeError(f"partitions in {classes} but no SRAM found inside them in {gds}")
+print(f"release_pictures: {partition_srams} SRAMs inside partition instances")
 die_box = pya.DBox(*die)
 show(layout, top_cell, nodes, routed, die_box)
 

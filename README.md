@@ -13,7 +13,8 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 The routed chip of release 1.1 (run R26), drawn from its unfilled GDS without
 text: the pad ring and bond pads (grey), the four partitions in two rows
-(blue), the edge table between them (orange), the capture registers along the
+(blue) with their three SRAMs each (green), the edge table between them
+(orange), the capture registers along the
 west and north core edges with their strips' clock cells (magenta) and the
 host link's registers on the east side (purple), over the routed metal.
 `runs/acq_chip_density.png` and `runs/acq_channel_density.png` map the
