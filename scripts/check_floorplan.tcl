@@ -4,6 +4,7 @@ set ::env(FLOW_SDC) ""
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/common/floorplan.tcl
+source flow/common/spares.tcl
 source flow/$level/settings.tcl
 source scripts/check_pinout.tcl
 
@@ -162,18 +163,23 @@ proc check_partition {} {
   set logic_area [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
   set design_area 0.0
   set placed_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     if {[is_standard_cell $inst]} {
       set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
       set placed_area [expr {$placed_area + $area}]
-      if {![is_repair_cell $inst]} {
+      if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+      } elseif {![is_repair_cell $inst]} {
         set design_area [expr {$design_area + $area}]
       }
     }
   }
-  set utilization [expr {100 * $design_area / $logic_area}]
+  # Judged with the spares counted
+  set utilization [expr {100 * ($design_area + $spare_area) / $logic_area}]
   result utilization [expr {abs($utilization - 52.0) <= 1.5}] [format \
-    "%.1f%% of %.0f um2 (52%%), %.1f%% with repair cells" $utilization $logic_area \
+    "%.1f%% of %.0f um2 with spares (52%%), %.1f%% without, %.1f%% with repair cells" \
+    $utilization $logic_area [expr {100 * $design_area / $logic_area}] \
     [expr {100 * $placed_area / $logic_area}]]
 
   # Pins on the south edge, grouped in order
@@ -252,7 +258,7 @@ proc check_scan_flops {enable {plain_patterns {}}} {
   set flops 0
   set loose {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register $inst]} {
+    if {![is_register $inst] || [is_spare $inst]} {
       continue
     }
     set name [plain_name [$inst getName]]
@@ -576,6 +582,111 @@ if {$level eq "acq_channel"} {
 } else {
   check_chip
 }
+
+# SPARES
+# Every group whole: each role of flow/common/spares.tcl once, dont_touch and fixed, each
+# input on the group's tie net and no output on a net. No register (spares aside) farther
+# than spare_reach (Manhattan) from a group's centre. Area against the standard cells'.
+proc check_spares {} {
+  global block spare_group_cells spare_tie_master spare_reach
+  set roles [concat [dict keys $spare_group_cells] tie]
+  set faults {}
+  set groups {}
+  set cell_area 0.0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![is_standard_cell $inst] || [[$inst getMaster] getMTermCount] <= 2} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $group $role
+    set expected [expr {$role eq "tie" ? $spare_tie_master
+      : ([dict exists $spare_group_cells $role] ? [dict get $spare_group_cells $role] : "")}]
+    if {[$master getName] ne $expected} {
+      lappend faults "[$inst getName] is [$master getName]"
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    set tie_net [format "spare_%s_tie_lo" $group]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$role eq "tie"} {
+        if {$net eq "NULL" || [$net getName] ne $tie_net} {
+          lappend faults "[$inst getName] does not drive $tie_net"
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || [$net getName] ne $tie_net} {
+          lappend faults "[$inst getName]/[$mterm getName] is not on $tie_net"
+        }
+      } elseif {$net ne "NULL"} {
+        lappend faults "[$inst getName]/[$mterm getName] drives [$net getName]"
+      }
+    }
+  }
+  set centres {}
+  dict for {group found} $groups {
+    if {[lsort $found] ne [lsort $roles]} {
+      lappend faults "group $group holds [lsort $found]"
+    }
+    set lx {}; set ly {}; set ux {}; set uy {}
+    foreach role $found {
+      set box [[$block findInst [format "spare_%s_%s" $group $role]] getBBox]
+      lappend lx [$box xMin]; lappend ly [$box yMin]; lappend ux [$box xMax]; lappend uy [$box yMax]
+    }
+    lappend centres [list $group [um [expr {([tcl::mathfunc::min {*}$lx] + [tcl::mathfunc::max {*}$ux]) / 2.0}]] \
+      [um [expr {([tcl::mathfunc::min {*}$ly] + [tcl::mathfunc::max {*}$uy]) / 2.0}]]]
+  }
+  set farthest 0.0
+  set far_name none
+  foreach entry [spare_register_locations] {
+    lassign $entry name x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre group gx gy
+      set d [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest eq ""} {
+      set far_name $name
+      set farthest inf
+      break
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_name $name
+    }
+  }
+  if {[dict size $groups] == 0} {
+    lappend faults "no spare group"
+  } elseif {$farthest eq "inf" || $farthest > $spare_reach} {
+    lappend faults [format "register %s is %s um from the nearest group (%.0f)" $far_name \
+      [expr {$farthest eq "inf" ? $farthest : [format %.1f $farthest]}] $spare_reach]
+  }
+  result spares [expr {[llength $faults] == 0}] [expr {[llength $faults] \
+    ? [join [lrange $faults 0 4] "; "] : [format "%d groups, %.0f um2, %.2f%% of %.0f um2 of\
+      standard cells; farthest register %.1f um from a group (%.0f)" [dict size $groups] \
+      $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $farthest $spare_reach]}]
+}
+check_spares
 
 # Every cell output drives a load: a cell, a macro or a port. The scan chains are stitched
 # by global placement, so from then on a flop's Q has at least the next flop's scan input.

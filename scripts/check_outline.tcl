@@ -80,13 +80,19 @@ set logic_area [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set own_area 0.0
 set added_area 0.0
 set added_cells 0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![$inst isPlaced]} {
     continue
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[regexp {(^|/)((fanout|load_slew|wire|rebuffer|split|clone|hold|max_length|input|output|place)[0-9]+|clkbuf_.*|clkload[0-9]+|delaybuf_.*)$} \
+  # Spares (flow/common/spares.tcl): named spare_* and dont_touch
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  } elseif {[regexp {(^|/)((fanout|load_slew|wire|rebuffer|split|clone|hold|max_length|input|output|place)[0-9]+|clkbuf_.*|clkload[0-9]+|delaybuf_.*)$} \
       [$inst getName]]} {
     set added_area [expr {$added_area + $area}]
     incr added_cells
@@ -94,11 +100,14 @@ foreach inst [$block getInsts] {
     set own_area [expr {$own_area + $area}]
   }
 }
-set own_pct [expr {100 * $own_area / $logic_area}]
-set all_pct [expr {100 * ($own_area + $added_area) / $logic_area}]
+# Judged with the spares counted
+set bare_pct [expr {100 * $own_area / $logic_area}]
+set own_pct [expr {100 * ($own_area + $spare_area) / $logic_area}]
+set all_pct [expr {100 * ($own_area + $spare_area + $added_area) / $logic_area}]
 result utilization [expr {abs($own_pct - $utilization_pct) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2 by the design's cells (%.1f%% +/- %.1f), %.1f%% with %d flow buffers" \
-    $own_pct $logic_area $utilization_pct $utilization_tolerance $all_pct $added_cells]
+  [format "%.1f%% of %.0f um2 by the design's cells and %d spares (%.1f%% +/- %.1f), %.1f%%\
+    without spares, %.1f%% with %d flow buffers" $own_pct $logic_area $spare_cells \
+    $utilization_pct $utilization_tolerance $bare_pct $all_pct $added_cells]
 
 if {$failures > 0} {
   puts "OUTLINE CHECK FAIL: $failures of the checks above failed for $db_file"

@@ -35,3 +35,7 @@ set place_density 0.62
 set routing_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set scan_lockup_master sg13g2_dllrq_1
+
+# SPARES (flow/common/spares.tcl)
+set spare_grid {6 2}                   ;# columns and rows over the standard-cell area
+set spare_reach 500.0                  ;# um, Manhattan, from any register to a group's centre

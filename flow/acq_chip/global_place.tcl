@@ -1,6 +1,7 @@
 source flow/common/session.tcl
 source flow/common/place.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/acq_chip/settings.tcl
 source flow/acq_chip/pad_neighbours.tcl
 
@@ -31,10 +32,25 @@ foreach chain $scan_chains members [list [lrange $flops 0 $half-1] [lrange $flop
 if {[buffer_input_pads] > 0} {
   place_pad_neighbours FIRM
 }
+
+# SPARES
+# Beside the top's own logic: a greedy cover of its registers, the band's units, the
+# capture strips on the west and north and the host registers on the east, from the
+# register nearest the core's centre.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] \
+  [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
+lassign [spare_cover_points [spare_register_locations] $centre $spare_min_groups $spare_reach] \
+  spare_points farthest
+utl::info FLW 122 [format "%d spare groups; no register farther than %.1f um from one." \
+  [llength $spare_points] $farthest]
+set spares [create_spares $spare_points]
 global_connect
 
 # A legal placement lets the checks judge keep-outs and the grid here.
 legalize $legalize_reach
+fix_spares $spares
 check_power_nets
 
 estimate_parasitics -placement

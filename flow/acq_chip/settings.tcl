@@ -124,6 +124,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set scan_lockup_master sg13g2_dllrq_1
 set legalize_reach {800 800}          ;# repeaters over a partition move past its edge
 
+# SPARES (flow/common/spares.tcl)
+set spare_min_groups 18                ;# about 1% of the top's standard-cell area
+set spare_reach 500.0                  ;# um, Manhattan, from any register to a group's centre
+
 # CLOCK TREE
 set clock_routing_layers Metal3-TopMetal1
 set clock_estimate_layer Metal5

@@ -1,3 +1,19 @@
+# SPARES
+# A spare is a cell named spare_* that is dont_touch (flow/common/spares.tcl). Its outputs
+# have no net and its flops no clock; nothing else is passed so.
+proc is_spare {inst} {
+  return [expr {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]}]
+}
+
+# A pin of a spare, as a timing report names it (spare_00_ff0/D)
+proc is_spare_pin {name} {
+  if {![regexp {^(spare_[^/]+)/[^/]+$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  return [expr {$inst ne "NULL" && [is_spare $inst]}]
+}
+
 # Scan data pins stay open from scan replacement until the chain is stitched, and a
 # forwarded clock ends on the output port where it is defined.
 proc check_endpoints {{chain_stitched 1}} {
@@ -14,7 +30,7 @@ proc check_endpoints {{chain_stitched 1}} {
   foreach line [split $log \n] {
     set object [string trim $line]
     if {![string match "  *" $line] || (!$chain_stitched && [string match */SCD $object])
-        || $object in $clock_sources} {
+        || $object in $clock_sources || [is_spare_pin $object]} {
       continue
     }
     lappend open $object
@@ -107,13 +123,35 @@ proc check_macros {} {
 # Cell outputs whose net has no load: no input or inout pin of a cell and no port. A pin
 # left without a net (an unused Q_N, say) is not counted, nor is a macro's output: the top
 # reads the line buffer status of channel 0 only, and the other partitions' pins stay
-# unread. Returns {instance/pin net dbInst}
-# triples in the order of the pin names.
+# unread. When all nets are searched, a standard cell none of whose outputs has a net is
+# dead too (its pin is given as instance/* and its net as "none"), unless it is a spare:
+# named spare_* and dont_touch. Returns {instance/pin net dbInst} triples in the order of
+# the pin names.
 proc dead_outputs {{nets {}}} {
+  set dead {}
   if {[llength $nets] == 0} {
     set nets [[ord::get_db_block] getNets]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![string match CORE* [$master getType]] || [is_spare $inst]} {
+        continue
+      }
+      set outputs 0
+      set connected 0
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "OUTPUT"} {
+          incr outputs
+          if {[$iterm getNet] ne "NULL"} {
+            incr connected
+          }
+        }
+      }
+      if {$outputs > 0 && $connected == 0} {
+        lappend dead [list [$inst getName]/* none $inst]
+      }
+    }
   }
-  set dead {}
   foreach net $nets {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
