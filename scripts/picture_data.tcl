@@ -18,6 +18,11 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Spare cells (flow/common/spares.tcl)
+proc is_spare_cell {inst} {
+  return [expr {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]}]
+}
+
 # Instance classes. The top: partitions, the edge table (its SRAM), pads and bond pads, the
 # capture registers and their strip clock cells, the host link's registers and the rest
 # of the standard cells. The partition: SRAMs and standard cells.
@@ -38,6 +43,9 @@ proc instance_class {inst} {
   }
   if {![string match CORE* $type]} {
     return other
+  }
+  if {[is_spare_cell $inst]} {
+    return spare
   }
   if {[regexp {^sg13g2_(fill|decap)_} [$master getName]] || [string match *tap* [$master getName]]} {
     return fill

@@ -2,7 +2,7 @@
 #   klayout -zz -r scripts/release_pictures.py -rd gds=GDS -rd top=CELL -rd classes=FILE
 #     -rd density=FILE -rd routed=PNG -rd placed=PNG [-rd width=800]
 # routed: the layout's metal without any text, with each class of instance drawn over it
-# in a colour of its own (see CLASSES), and at the top the SRAMs inside each partition
+# in a colour of its own (see CLASSES), spares enlarged, and at the top the SRAMs inside each partition
 # instance, read from the GDS. placed: the placement density in bins, from
 # white (empty) through yellow to red (full), with macros and pads in grey.
 import pya
@@ -16,6 +16,7 @@ CLASSES = [
     ("partition", 0x1E88E5, 0x0D47A1, 3),
     ("sram", 0x43A047, 0x1B5E20, 3),
     ("edge_table", 0xFB8C00, 0xE65100, 0),
+    ("spare", 0x00E5FF, 0x006064, 0),
     ("other", 0x000000, 0x000000, 1),
 ]
 # Metal layers of the kit's GDS, drawn in greys under the classes
@@ -100,9 +101,17 @@ for offset, (name, fill, frame, dither) in enumerate(CLASSES):
     li = layout.layer(1000 + offset, 0)
     class_layers[name] = li
     nodes.append(node(li, layout, fill, frame, dither, 1))
+# A spare group spans a few pixels, so each spare cell is drawn at least a 120th of the
+# die's width across, centred on itself.
+spare_size = (die[2] - die[0]) / 120.0
 for name, values in boxes:
     if name == "cell":
         continue
+    if name == "spare":
+        x = (values[0] + values[2]) / 2.0
+        y = (values[1] + values[3]) / 2.0
+        half = max(spare_size, values[2] - values[0]) / 2.0
+        values = (x - half, y - half, x + half, y + half)
     top_cell.shapes(class_layers.get(name, class_layers["other"])).insert(dbox(layout, values))
 # SRAMs inside the hardened partitions, which the top's database holds only as abstracts:
 # each partition instance's SRAM instances, from the GDS, drawn over the partition.
