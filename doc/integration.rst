@@ -332,7 +332,8 @@ switch modes in this order:
    specification, section Tracker loop).
 #. Write ``ACQ_CTRL.run`` = 1. Acquisition restarts with a forward line. The
    lock flag (``ACQ_STATUS[2]``) shows when the tracker has settled at the new
-   rate.
+   rate. From release 1.3, write ``ACQ_STATUS`` with bit 4 set once it has,
+   so that the lock-lost flag (``ACQ_STATUS[4]``) then tells of a later loss.
 
 A write of ``CLK_SEL`` outside ``IDLE`` is refused, so a switch can never cut
 a line.
@@ -501,6 +502,49 @@ pin or a value that is not finite.
    * - ``pinout.rst`` (chip only, also copied to ``doc/``)
      - none
      - ``scripts/pinout.tcl`` on the final database
+
+Metal-only changes
+------------------
+
+From release 1.2 both levels hold spare cells, so that a change of function
+can be made on the routed chip in metal only. A group holds two reset flops
+(``sg13g2_dfrbpq_1``), two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
+A21O, an O21AI, a BUF2, a delay cell (``sg13g2_dlygate4sd3_1``) and the tie
+cell that holds their inputs low. The partition has 12 groups on a 6 x 2 grid
+under its SRAM row, and the top has 18 beside its logic, the capture strips
+and the host corridor, so that no register is more than 500 um from a group
+(``runs/spares.rst`` gives the places and the reasoning). Spare cells are
+named ``spare_GG_ROLE``, are ``dont_touch`` and fixed, and their outputs have
+no net. Spare flops are off the clock tree and the scan chains, so a flop that
+a change takes needs its clock, reset and data pins connected, and is not
+scanned.
+
+A change is made as follows.
+
+#. Change the RTL, model and bench in a patch under ``eco/NAME/`` (the
+   sources stay as released, so that ``make`` still rebuilds the base), and
+   specify the change.
+#. Synthesize the patched RTL with the base's settings (``make eco-synth``)
+   and find the registers whose fan-in cone differs from the base's netlist.
+   Map only those cones onto the cells of the nearest spare group.
+#. Write the mapping as ``eco/NAME/patch.txt``. Each line is one of
+   ``net NAME PIN`` (the base's net on a pin), ``clock NAME PIN`` (the leaf of
+   that pin's clock tree nearest the spare), ``connect SPARE/PIN NAME`` (a
+   spare's pin onto a net, a new one if the name is not declared) and
+   ``move PIN NAME`` (a design pin onto another net).
+#. ``make eco`` checks the base against its recorded SHA-256 figures
+   (``runs/release-1.2-base.sha256``, ``scripts/base_digest.py``) and stops on
+   any difference, applies the patch with ``flow/acq_chip/eco_metal.tcl``
+   (connects the pins, routes the touched nets again, stops if any cell was
+   added, removed, moved or resized), streams and fills the GDS, and writes the
+   mask change list (``scripts/mask_changes.py``). The list fails if any layer
+   below Metal1 differs.
+#. ``make signoff-eco`` rebuilds the base from its tag in a checkout of its
+   own, runs ``make eco`` on it and signs off. Sign-off of the changed chip
+   (``signoff/acq_chip_eco.toml``) adds the ``frozen`` check against the base's
+   final database (base layers, placement, pins, pin order and outline kept),
+   proves the changed netlist against the new synthesis (``equiv``) and runs
+   the new bench. The project's own checks run on the changed netlists.
 
 Sign-off state
 --------------

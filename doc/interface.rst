@@ -293,10 +293,11 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on write.
    * - 0x101
      - ``ACQ_STATUS``
      - sample
-     - RO
+     - RO, [4] W1C
      - 0
      - [1:0] state: 0 ``IDLE``, 1 ``ARMED``, 2 ``RUNNING``, 3 ``STOPPING``;
-       [2] tracker locked; [3] a start is pending
+       [2] tracker locked; [3] a start is pending; [4] lock lost since the
+       flag was last cleared, write 1 to clear (new in release 1.3)
    * - 0x102
      - ``PAIRS_DROPPED``
      - sample
@@ -403,7 +404,9 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on write.
      - 0
      - largest ``SEARCH_CYCLES`` since reset
 
-Writes to RO registers are accepted and ignored (``done`` = 1).
+Writes to RO registers are accepted and ignored (``done`` = 1). A write to
+``ACQ_STATUS`` is accepted in the same way, and only its bit 4 has an effect
+(see Tracker).
 
 Acquisition
 -----------
@@ -570,6 +573,16 @@ the error filter settles first; a load does not clear the flag. With the
 reset gains and an exact preset the flag sets 69,632 to 82,560 samples after
 reset (0.87 to 1.03 ms in mode A), depending on the mirror's starting phase.
 
+Lock lost. ``ACQ_STATUS[4]`` records a loss of lock that is regained before
+software reads ``ACQ_STATUS`` again. If ``ACQ_STATUS[2]`` is 1 in cycle m - 1
+and 0 in cycle m, ``ACQ_STATUS[4]`` is set from cycle m + 1. It holds until a
+write to ``ACQ_STATUS`` with data bit 4 set, and reads 0 from the cycle after
+the one in which that write acts. A clearing write that acts in cycle m leaves
+the flag set. Nothing else changes the flag. A rise of the lock flag, a write
+with bit 4 clear and the other bits of a write leave it as it is. The flag
+resets to 0 with the sample domain, and a read of ``ACQ_STATUS`` returns the
+flag of the cycle in which the read acts. The flag is new in release 1.3.
+
 Writing ``FREQ_HI`` loads the preset from ``{FREQ_HI, FREQ_LO}`` and clears J.
 The reset preset 0x000346DC is a 4 kHz mirror at 80 MHz. The reset values of
 ``LOOP_CFG`` and ``LOCK_THRESH`` and the constant ``AMP_SHIFT`` come from the
@@ -695,6 +708,9 @@ Outcomes where requests meet
        next forward line start of an accepted pair
    * - sample reset during acquisition
      - see Resets: acquisition stops, queued jobs complete
+   * - loss of lock in the cycle in which a clearing write to
+       ``ACQ_STATUS`` acts
+     - see Tracker: ``ACQ_STATUS[4]`` stays set
    * - two ring frames closer than 12 cycles
      - the second frame may see ``busy`` and be discarded
    * - the line buffer being written is also addressed by a read

@@ -600,3 +600,16 @@ listed plainly:
   513 counts a set flag can never clear.
 * A mirror at rest (e = 0) reads as locked after the hold-off. A condition on
   the in-phase product's sign would prevent it; it is not in the design.
+
+Lock lost flag. The tracker can regain its lock as little as 4,096 samples
+(51 us in mode A) after the lock flag falls, so a loss of lock between two
+reads of ``ACQ_STATUS`` left no trace before release 1.3. Release 1.3 adds the
+sticky flag ``ACQ_STATUS[4]``, defined in the interface note, section Tracker.
+It is kept in the ring's sample side (``acq_ring_smp``), and the tracker is
+unchanged. Two registers on ``smp_clk`` with the sample domain's reset hold
+it:
+
+* ``locked_delay`` takes ``locked`` every cycle.
+* ``lock_lost`` is set when ``locked_delay`` is 1 and ``locked`` is 0, and
+  cleared by a write to ``ACQ_STATUS`` with data bit 4 set. Setting takes
+  priority, to avoid clearing a fall that no read has shown yet.

@@ -13,6 +13,8 @@ implants, Activ, GatPoly, contacts and the rest, fill included) must be equal,
 and the script exits 1 if one is not, or if a file cannot be read.
 """
 import argparse
+import os
+import re
 import sys
 import time
 
@@ -20,18 +22,32 @@ import klayout.db as db
 
 # Metal1 and above in the kit's GDS numbering: Metal1, Via1, Metal2, Via2, Metal3,
 # Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-METAL_LAYERS = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3",
-                49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5", 125: "TopVia1",
-                126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
-NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 14: "pSD", 31: "NWell",
-         46: "PWell", 44: "ThickGateOx", 28: "SalBlock", 9: "Passiv", 39: "SealRing",
-         235: "prBoundary", 189: "EdgeSeal"}
+METAL_LAYERS = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
+# Layer names from the kit's KLayout layer properties, read where the kit lies
+LAYER_PROPERTIES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                                "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
 SITE = 0.48
 
 
+def layer_names():
+    names = {}
+    try:
+        with open(LAYER_PROPERTIES) as f:
+            text = f.read()
+    except OSError:
+        return names
+    for name, source in re.findall(r"<name>([^<]*)</name>\s*<source>([^<@]*)", text):
+        match = re.fullmatch(r"\s*(\d+)/(\d+)\s*", source)
+        if match:
+            names[(int(match.group(1)), int(match.group(2)))] = name
+    return names
+
+
+NAMES = layer_names()
+
+
 def layer_name(layer, datatype):
-    name = METAL_LAYERS.get(layer, NAMES.get(layer, "layer"))
-    return f"{name} {layer}/{datatype}"
+    return f"{NAMES.get((layer, datatype), 'layer')} {layer}/{datatype}"
 
 
 def shift_cell(base, out):

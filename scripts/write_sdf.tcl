@@ -6,12 +6,15 @@ source flow/common/session.tcl
 source flow/$level/settings.tcl
 
 # One corner a session, since a generated clock's latency mixes loaded corners.
+# SDF_DIR: the folder of final.odb and its SPEF (default build/LEVEL), SDF_OUT: of the SDF
+set db_dir [expr {[info exists ::env(SDF_DIR)] ? $::env(SDF_DIR) : [file dirname [build_path final.odb]]}]
+set out_dir [expr {[info exists ::env(SDF_OUT)] ? $::env(SDF_OUT) : "build/checks/sdf"}]
 set ::clock_tree_built 1
-read_db [build_path final.odb]
+read_db $db_dir/final.odb
 foreach lib $liberty($corner) {
   read_liberty $lib
 }
 read_sdc constraints/$level/mode_b.sdc
-read_spef [build_path final_$corner.spef]
-file mkdir build/checks/sdf
-write_sdf -no_timestamp -divider / build/checks/sdf/${level}_$corner.sdf
+read_spef $db_dir/final_$corner.spef
+file mkdir $out_dir
+write_sdf -no_timestamp -divider / $out_dir/${level}_$corner.sdf
