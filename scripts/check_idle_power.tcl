@@ -23,16 +23,30 @@ if {$::env(POWER_PARTITION_SPEF) ne ""} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set parasitics [sta::redirect_string_end]
+# An output that drives nothing (a spare's) has no wire either.
+proc drives_nothing {name} {
+  if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+    && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
 set unannotated_top 0
 set unannotated_partitions 0
 set section none
 foreach line [split $parasitics "\n"] {
   if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> partially]} {
     set section [expr {$partially eq "" ? "unannotated" : "partial"}]
-  } elseif {$section eq "unannotated" && [regexp {^\s*u_channel[0-3]/\S+} $line]} {
-    incr unannotated_partitions
+  } elseif {$section eq "unannotated" && [regexp {^\s*(u_channel[0-3]/\S+)} $line -> driver]} {
+    if {![drives_nothing $driver]} {
+      incr unannotated_partitions
+    }
   } elseif {$section eq "unannotated" && [regexp {^\s*(\S+)\s*$} $line -> driver]
-      && ![regexp {^([^/]+|u_pad_[^/]+/pad)$} $driver]} {
+      && ![regexp {^([^/]+|u_pad_[^/]+/pad)$} $driver] && ![drives_nothing $driver]} {
     incr unannotated_top
   }
 }

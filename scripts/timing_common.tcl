@@ -130,17 +130,32 @@ proc read_design {} {
     fail "parasitic annotation report not understood"
   }
   # A chip port and its pad's outer pin meet at the bond pad with no routed wire, so
-  # those drivers carry no parasitics. Any other unannotated driver fails.
+  # those drivers carry no parasitics, nor does an output that drives nothing (a spare's).
+  # Any other unannotated driver fails.
   set open {}
   foreach line [split $log \n] {
     if {[regexp {^ (\S+)$} $line -> driver]
-        && !($::level eq "acq_chip" && ([string first / $driver] < 0 || [string match */pad $driver]))} {
+        && !($::level eq "acq_chip" && ([string first / $driver] < 0 || [string match */pad $driver]))
+        && ![drives_nothing $driver]} {
       lappend open $driver
     }
   }
   if {[llength $open] > 0 && $::parasitics eq "spef"} {
     fail "[llength $open] of $unannotated unannotated drivers have no parasitics: [lrange $open 0 9]"
   }
+}
+
+# An output pin with no net, or on a net with no load
+proc drives_nothing {name} {
+  if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+    && [llength [get_ports -quiet -of_objects $net]] == 0}]
 }
 
 # CONSTRAINTS
