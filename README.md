@@ -11,15 +11,35 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 1.1 (run R26), drawn from its unfilled GDS without
+The routed chip of release 1.2 (run R30), drawn from its unfilled GDS without
 text: the pad ring and bond pads (grey), the four partitions in two rows
 (blue) with their three SRAMs each (green), the edge table between them
 (orange), the capture registers along the
-west and north core edges with their strips' clock cells (magenta) and the
-host link's registers on the east side (purple), over the routed metal.
+west and north core edges with their strips' clock cells (magenta), the
+host link's registers on the east side (purple) and the top's 18 spare
+groups (cyan, drawn enlarged), over the routed metal.
 `runs/acq_chip_density.png` and `runs/acq_channel_density.png` map the
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
+
+## Release 1.2
+
+Release 1.2 is tag `v1.2` (commit 13251bf; its flow is commit 5341960): both
+levels carry spare cells for a later change in metal only, 12 groups in the
+partition and 18 at the top, each of two reset flops, NAND2, NOR2, inverters,
+a multiplexer, XOR, AND-OR, OR-AND, a buffer and a hold delay cell, about 1% of
+each level's standard-cell area, with no register more than 500 um from a
+group (`runs/spares.rst`). It changes no RTL, constraint or limit. `make
+signoff` from a clean clone (run R30, `runs/release-1.2.rst`) gave SIGNOFF PASS
+with `--record` at both levels (`acq_channel` 28 passed, `acq_chip` 29) and
+with `--release` (`acq_channel` 29 passed, `acq_chip` 30, `record` among
+them). Of the own checks, eight passed in R30 and three (insertion and skew,
+flat timing, idle power) failed because they counted the spares' open outputs
+as drivers without parasitics; with that mended in commit e2b6210 they pass on
+the same build (R31), so R30's `make signoff` itself ended "3 failed".
+A second build of the same flow (R31) is equal to R30 in every stage output
+and hand-off file, and `runs/release-1.2-base.sha256` records the SHA-256 of
+each level's final database and GDS, which identify its base layers.
 
 ## Release 1.1.1
 
@@ -67,11 +87,12 @@ last built from it in R23 (R24 built db3886c, the same design and flow).
 
 ## Targets and measured results
 
-Figures come from run R26 (commit 59f2c67, release 1.1, `runs/README.rst`,
-`runs/release-1.1.rst`): `signoff run` on both levels, and "own" figures from
-the project's own checks on R26's final netlists and parasitics. R29 (commit
-554053f, release 1.1.1) is equal to R26 in every stage output and passed the
-same checks with the same figures.
+Figures come from run R30 (release 1.2, the flow of commit 5341960,
+`runs/release-1.2.rst`): `signoff run` on both levels, and "own" figures from
+the project's own checks on R30's final netlists and parasitics, the insertion,
+flat timing and idle power checks run with commit e2b6210 on R31, a build equal
+to R30. Release 1.3 changes the chip in metal only; its figures are in
+`runs/release-1.3.rst`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -80,33 +101,34 @@ same checks with the same figures.
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz | chip bench | met |
 | coverage of the RTL | 90% of lines and branches | partition 100% lines, 99.2% branches; chip 98.9% lines, 98.3% branches | sign-off | met |
 | mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 100%; chip 29 of 30 (96.7%), control 80% | sign-off | met |
-| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.292 ns (slow) | sign-off | met |
-| partition hold, every mode | slack at least 0 | +0.065 ns (fast) | sign-off | met |
-| partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um | own (`make check-outline`) and sign-off goals | met |
+| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.307 ns (slow) | sign-off | met |
+| partition hold, every mode | slack at least 0 | +0.067 ns (fast) | sign-off | met |
+| partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um; 52.7% with the spares, 52.1% without | own (`make check-outline`) and sign-off goals | met |
 | partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.037%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.281 ns (mode_a, slow), +0.583 ns (mode_b, slow), +0.393 ns (fast) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.116 ns (fast), +0.209 ns (slow, a capture register in mode A) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.393 ns (fast, host_valid), +1.210 ns (slow); hold +0.524 ns (slow, host_data[11]), +1.727 ns (fast) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 109 ps; 0.520 ns worst (shift, limit 1.2), 0.138 ns in mode A and B | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.421 ns (core_clk), 4.263 ns (smp_clk, mode A), 5.545 ns (smp_clk, mode B) | own | met |
-| skew across partitions and top | 0.8 ns | 0.299 ns (core_clk), 0.467 ns (smp_clk), slow; inside each partition 0.047 and 0.147 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | 0.075 ns (slow) | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.276 ns (mode_a, slow), hold +0.065 ns (fast) | own | met |
-| idle standard-cell power | at most 15% of full load | 10.70 against 87.98 mW (12.16%), mode A | own | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.242 ns (mode_a, slow), +0.647 ns (mode_b, slow), +0.397 ns (fast) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.108 ns (fast), +0.101 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.397 ns (fast, host_valid), +1.218 ns (slow); hold +0.516 ns (slow, host_data[10]), +1.723 ns (fast) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 98 ps; 0.512 ns worst (shift, limit 1.2) | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.419 ns (core_clk), 4.283 ns (smp_clk, mode A), 5.615 ns (smp_clk, mode B) | own | met |
+| skew across partitions and top | 0.8 ns | 0.303 ns (core_clk), 0.475 ns (smp_clk), slow; inside each partition 0.049 and 0.149 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.062 ns (slow) | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.240 ns (mode_a, slow), hold +0.067 ns (fast) | own | met |
+| idle standard-cell power | at most 15% of full load | 10.72 against 88.02 mW (12.18%), mode A | own | met |
 | chip static IR drop | 1.5% | 0.918% (VDD), 0.811% (VSS) | sign-off | met |
 | chip LVS, DRC with density, antennas | clean | clean; 0 router markers, 0 deck markers (filled, with seal ring) | sign-off | met |
 | chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS; Metal1 to Metal5 at 45.0, 39.1, 45.9, 50.3 and 49.8%, Activ 36.0% | own (`make check-density`) | met |
 | channels between partitions | at most 40 um | 29.64 um | floorplan | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
-| mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (R26, `runs/release-1.1.rst`; how the check works: `runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.462 at the input (adc_dclk, slow) | own | met |
+| mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (how the check works: `runs/mux-switch.rst`) | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.471 ns against 5.451 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,260 and 1,261 | own | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R26, R27, R28 and R29: every stage output of both levels equal (databases, netlists, SPEF, GDS); with 554053f every hand-off file too (R29 against R26, Liberty views included) | own (`make compare-builds`, `runs/repeat.rst`) | met |
-| no dead cells | no cell output without a load | every stage of R26 passed its check (a stage stops on one); the clock tree stage removed 34 cells left without a load | flow, `make acq_chip-check` | met |
-| capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R26) | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R30 and R31: every stage output of both levels and every hand-off file equal (`runs/repeat-R30-R31.txt`); before, R26 to R29 | own (`make compare-builds`, `runs/repeat.rst`) | met |
+| no dead cells | no cell output without a load | every stage of R30 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R30, as R26) | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 1.2 (R30): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
+| spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 0.92%, farthest register 193.6 um; top 18 groups, 1.01%, 497.7 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | met |
 
 ## Layout of the repository
 
