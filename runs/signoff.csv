@@ -30,3 +30,21 @@ acq_chip,setup_slack_ns,0.24211
 acq_chip,synth_cells,19347
 acq_chip,timed_endpoints,23810
 acq_chip,wire_length_um,1.79492e+06
+acq_chip_eco,bench_idle_from_ns,1.18002e+06
+acq_chip_eco,bench_idle_to_ns,1.33002e+06
+acq_chip_eco,bench_search_cycles,11542
+acq_chip_eco,bench_workload_from_ns,4.61172e+06
+acq_chip_eco,bench_workload_to_ns,5.68812e+06
+acq_chip_eco,cell_area_um2,405346
+acq_chip_eco,core_area_um2,8.11139e+06
+acq_chip_eco,die_area_um2,1.23904e+07
+acq_chip_eco,excepted_endpoints,6776
+acq_chip_eco,exceptions,29
+acq_chip_eco,hold_slack_ns,0.095482
+acq_chip_eco,max_delays_ns,94
+acq_chip_eco,period_ns,10
+acq_chip_eco,power_mw,106.982
+acq_chip_eco,setup_slack_ns,0.242149
+acq_chip_eco,synth_cells,19371
+acq_chip_eco,timed_endpoints,23822
+acq_chip_eco,wire_length_um,1.79749e+06
