@@ -549,13 +549,14 @@ A change is made as follows.
 Sign-off state
 --------------
 
-Release 1.1 (commit 59f2c67, run R26) is SIGNOFF PASS at both levels with
-``--record`` and then with ``--release`` (``runs/release-1.1.rst``).
-``signoff/pending`` is empty. The own checks on R26's final netlists pass: the
-multiplexer switch (zero delay, and with SDF at slow and fast), idle power
-(12.16%), scan shift, four-state reset, insertion and skew, flat timing, the
-partition's outline and the chip's density after fill. Two clean builds of
-the commit give the same chip (``runs/repeat.rst``). What stays open is
-listed in the release record; none of it changes the pins. Release 1.1.1
-(commit 554053f, run R29) has the same design, build and figures, and the
-hand-off views described above, which repeat between builds.
+Release 1.3 (run R32, ``runs/release-1.3.rst``) is release 1.2's chip with
+``ACQ_STATUS[4]`` made in metal only. Its chip (``signoff/acq_chip_eco.toml``)
+is SIGNOFF PASS with ``--record``, ``frozen`` and ``equiv`` among its checks,
+and the partition, unchanged, with ``--record`` and ``--release``; the own
+checks on the changed netlists pass. Release 1.2 (tag ``v1.2``, run R30,
+``runs/release-1.2.rst``) is SIGNOFF PASS at both levels with ``--record`` and
+then with ``--release``, and its own checks pass (three of them with the
+mended checks of commit e2b6210, on an equal build). ``signoff/pending`` is
+empty. What stays open is listed in the release records; none of it changes
+the pins. Releases 1.1 (commit 59f2c67, run R26) and 1.1.1 (commit 554053f,
+run R29) stay at their tags.

@@ -3,13 +3,14 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R26 (release 1.1):
+level's final database and unfilled GDS, here from R31, equal to R30 (release 1.2):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
   instance drawn over it: pads and bond pads grey, partitions blue, SRAMs
   green, the edge table orange, capture registers and the strips' clock cells
-  magenta, the host link's registers purple; in the chip's picture the
+  magenta, the host link's registers purple, spare cells cyan (enlarged to a
+  120th of the die so that a group shows); in the chip's picture the
   SRAMs inside each partition instance are read from the GDS (the top's
   database holds the partition as an abstract) and drawn green over it;
 * ``acq_chip_density.png`` and ``acq_channel_density.png``: the standard-cell
@@ -364,3 +365,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers, density clean
      - 291,720; 401,723 (chip)
      - release-1.1.rst, repeat-R29-R26.txt
+   * - R30
+     - 5341960
+     - both
+     - release 1.2 (spare cells): ``make signoff`` from a clean clone: both levels SIGNOFF PASS with --record (28 and 29 passed) and --release (29 and 30 passed); 8 own checks pass, and insertion, flat timing and idle power fail on the spares' open outputs (passed with e2b6210 on R31); 2 h 44 min
+     - partition +0.307; chip +0.242 (mode_a, slow)
+     - 0
+     - +0.067 (partition, fast); +0.101 (chip, mode_a slow)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 294,519; 405,346 (chip)
+     - release-1.2.rst, spares.rst
+   * - R31
+     - 5341960
+     - both
+     - the same flow in the development checkout (``make handoff``): every stage output and hand-off file equal to R30's; the own checks of e2b6210 (insertion, flat timing +0.240 ns, idle power 12.18%) pass on it
+     - as R30
+     - 0
+     - as R30
+     - 0
+     - as R30
+     - as R30
+     - repeat-R30-R31.txt
+   * - R32
+     - e2b6210
+     - chip
+     - release 1.3 (lock-lost flag in metal only) on R30's base: base digests equal; ``make eco`` 13 min 41 s, 11 spares used, 19 nets routed again; mask change list passes (13 metal and fill layers changed); ``acq_chip_eco`` --record SIGNOFF PASS (30 passed, ``frozen`` 0 changes, 52 nets rerouted); the partition --record and --release pass; every own check passes
+     - +0.242 (mode_a, slow)
+     - 0
+     - +0.095 (mode_a, slow)
+     - 0
+     - 0 router; 0 antenna; 0 deck markers
+     - 405,346 (chip, unchanged)
+     - release-1.3.rst, mask-changes-1.3.txt

@@ -207,3 +207,13 @@ SIGNOFF_RECORD=0` runs only the `--release` checks against it, which the
 repeatable build makes valid: R28, a clean clone of 8b028ce, passed that way in
 1 h 53 min, and R29 (release 1.1.1) in 1 h 50 min. The floorplan
 checks are `make acq_channel-check` and `make acq_chip-check`.
+
+The metal-only change of release 1.3: `make eco` (base build in `ECO_BASE`,
+by default `build/eco/v1.2/build`) checks the base against
+`runs/release-1.2-base.sha256`, applies `eco/lock_lost/patch.txt` to its
+final database, fills the GDS and writes the mask change list into
+`build/eco/`; `make signoff-eco` first rebuilds tag `v1.2` in
+`build/eco/v1.2`, then runs `make eco` and `scripts/signoff_eco.sh`
+(`signoff run` of the partition and of `signoff/acq_chip_eco.toml`, and the
+own checks on the changed netlists). CI runs the patched bench
+(`make eco-source`).
