@@ -551,8 +551,8 @@ Sign-off state
 
 Release 1.3 (run R32, ``runs/release-1.3.rst``) is release 1.2's chip with
 ``ACQ_STATUS[4]`` made in metal only. Its chip (``signoff/acq_chip_eco.toml``)
-is SIGNOFF PASS with ``--record``, ``frozen`` and ``equiv`` among its checks,
-and the partition, unchanged, with ``--record`` and ``--release``; the own
+is SIGNOFF PASS with ``--record`` and then ``--release``, ``frozen`` and
+``equiv`` among its checks, and the partition, unchanged, likewise; the own
 checks on the changed netlists pass. Release 1.2 (tag ``v1.2``, run R30,
 ``runs/release-1.2.rst``) is SIGNOFF PASS at both levels with ``--record`` and
 then with ``--release``, and its own checks pass (three of them with the

@@ -390,7 +390,7 @@ the run did not produce. Records of the runs are beside this file.
    * - R32
      - e2b6210
      - chip
-     - release 1.3 (lock-lost flag in metal only) on R30's base: base digests equal; ``make eco`` 13 min 41 s, 11 spares used, 19 nets routed again; mask change list passes (13 metal and fill layers changed); ``acq_chip_eco`` --record SIGNOFF PASS (30 passed, ``frozen`` 0 changes, 52 nets rerouted); the partition --record and --release pass; every own check passes
+     - release 1.3 (lock-lost flag in metal only) on R30's base: base digests equal; ``make eco`` 13 min 41 s, 11 spares used, 19 nets routed again; mask change list passes (13 metal and fill layers changed); ``acq_chip_eco`` SIGNOFF PASS with --record (30 passed, ``frozen`` 0 changes, 52 nets rerouted) and --release (31 passed); the partition --record and --release pass; every own check passes
      - +0.242 (mode_a, slow)
      - 0
      - +0.095 (mode_a, slow)

@@ -124,7 +124,7 @@ Verdicts
      - SIGNOFF PASS, 30 passed, ``frozen`` among them (lock, rebuilt, faults
        and record not applicable), 35 min
    * - ``acq_chip_eco``, ``--release``, after the record run
-     - running at the time of this record's first version (started 18:47:56)
+     - SIGNOFF PASS, 31 passed, ``record`` among them (35 min)
 
 ``scripts/signoff_eco.sh`` first ran the chip's record run into a folder that
 still held files from a run of the first trial, which had been stopped;
@@ -220,6 +220,15 @@ The worst hold is still the capture register ``u_capture/pos_data[3]`` behind
 which we did not trace. The ``frozen`` check counts 0 cells added, removed,
 resized or moved and 52 nets rerouted: the 19 nets the patch touched and 33
 neighbours that the detailed router moved.
+
+Run time
+--------
+
+``make eco`` 13 min 41 s and ``make eco-masks-bad`` 4 min (17:39 to 17:57);
+the partition's record and release runs 11 min; the chip's record run 35 min
+with the own checks beside it (about 35 min) and its release run 35 min
+(18:13 to 19:23). In all about 1 h 45 min, against 2 h 44 min for release
+1.2's ``make signoff`` with its two builds.
 
 How it went
 -----------

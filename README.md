@@ -34,7 +34,7 @@ final database once that equals its recorded SHA-256 figures. No cell was
 added, removed, moved or resized, and every layer below Metal1 is equal to
 release 1.2's (`runs/mask-changes-1.3.txt`); 13 layers from Metal1 to Metal5,
 their fill included, changed. Run R32 (commit e2b6210, `runs/release-1.3.rst`)
-gave SIGNOFF PASS with `--record` at both levels (`acq_channel` 28 passed on release 1.2's partition, `acq_chip_eco` 30 passed, `frozen` and `equiv` among them), with `--release` for the partition (29 passed), and every own check passing on the changed netlists; the chip's `--release` run is recorded in `runs/release-1.3.rst`. `make signoff-eco` rebuilds tag `v1.2` in a checkout of its
+gave SIGNOFF PASS with `--record` at both levels (`acq_channel` 28 passed on release 1.2's partition, `acq_chip_eco` 30 passed, `frozen` and `equiv` among them), then with `--release` (29 and 31 passed, `record` among them), and every own check passing on the changed netlists. Tag `v1.3` is this record's commit. `make signoff-eco` rebuilds tag `v1.2` in a checkout of its
 own, makes the change and signs it off; the integration notes say how to make
 such a change (section Metal-only changes).
 
@@ -143,7 +143,7 @@ to R30. Release 1.3 changes the chip in metal only; its figures are in
 | repeatable build | two clean builds at a fixed thread count give equal outputs | R30 and R31: every stage output of both levels and every hand-off file equal (`runs/repeat-R30-R31.txt`); before, R26 to R29 | own (`make compare-builds`, `runs/repeat.rst`) | met |
 | no dead cells | no cell output without a load | every stage of R30 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 29 cells at route, 0 taken out, 0 hold cells added (R30, as R26) | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 1.2 (R30): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 1.2 (R30): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them); release 1.3 (R32): `acq_channel` 28 and 29, `acq_chip_eco` 30 and 31 | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 0.92%, farthest register 193.6 um; top 18 groups, 1.01%, 497.7 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | met |
 | lock-lost flag in metal only (release 1.3) | a sticky `ACQ_STATUS[4]` on release 1.2's base layers, signed off | bench `+test=lock_lost` passes (fails 6 checks on release 1.2's RTL); `frozen`: 0 cells added, removed, resized or moved, 52 nets rerouted; every layer below Metal1 equal, 13 metal and fill layers changed (R32) | sign-off (`signoff/acq_chip_eco.toml`), own (`make eco`, `scripts/mask_changes.py`) | met |
 
