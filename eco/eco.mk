@@ -8,6 +8,7 @@ ECO_NAME = lock_lost
 ECO_DIR = eco/$(ECO_NAME)
 ECO_BUILD = build/eco
 ECO_TAG = v1.2
+ECO_TAG_COMMIT = 13251bf # the commit of tag v1.2, in case a checkout lacks the tag
 ECO_BASE_TREE = $(ECO_BUILD)/$(ECO_TAG)
 ECO_BASE ?= $(ECO_BASE_TREE)/build
 ECO_SOURCE = $(ECO_BUILD)/source
@@ -25,7 +26,9 @@ signoff-eco: eco-base-build
 
 eco-base-build:
 	rm -rf $(ECO_BASE_TREE)
-	git clone --quiet --branch $(ECO_TAG) . $(ECO_BASE_TREE)
+	git clone --quiet . $(ECO_BASE_TREE)
+	git -C $(ECO_BASE_TREE) checkout --quiet $(ECO_TAG_COMMIT)
+	test -z "$$(git tag --list $(ECO_TAG))" || test "$$(git rev-parse $(ECO_TAG)^{commit})" = "$$(git -C $(ECO_BASE_TREE) rev-parse HEAD)"
 	$(MAKE) -C $(ECO_BASE_TREE) handoff THREADS=$(THREADS)
 
 # PATCHED SOURCES

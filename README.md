@@ -22,6 +22,11 @@ groups (cyan, drawn enlarged), over the routed metal.
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
 
+## Releases
+
+Tags and commits: `v1.0` 055f9fb, `v1.1` 59f2c67, `v1.1.1` 554053f, `v1.2`
+13251bf, `v1.3` 41dbb3c.
+
 ## Release 1.3
 
 Release 1.3 adds `ACQ_STATUS[4]`, a sticky lock-lost flag (write one to clear;
@@ -34,7 +39,7 @@ final database once that equals its recorded SHA-256 figures. No cell was
 added, removed, moved or resized, and every layer below Metal1 is equal to
 release 1.2's (`runs/mask-changes-1.3.txt`); 13 layers from Metal1 to Metal5,
 their fill included, changed. Run R32 (commit e2b6210, `runs/release-1.3.rst`)
-gave SIGNOFF PASS with `--record` at both levels (`acq_channel` 28 passed on release 1.2's partition, `acq_chip_eco` 30 passed, `frozen` and `equiv` among them), then with `--release` (29 and 31 passed, `record` among them), and every own check passing on the changed netlists. Tag `v1.3` is this record's commit. `make signoff-eco` rebuilds tag `v1.2` in a checkout of its
+gave SIGNOFF PASS with `--record` at both levels (`acq_channel` 28 passed on release 1.2's partition, `acq_chip_eco` 30 passed, `frozen` and `equiv` among them), then with `--release` (29 and 31 passed, `record` among them), and every own check passing on the changed netlists. Tag `v1.3` is commit 41dbb3c, the record of R32 on e2b6210's flow and patch. `make signoff-eco` rebuilds tag `v1.2` in a checkout of its
 own, makes the change and signs it off; the integration notes say how to make
 such a change (section Metal-only changes).
 
