@@ -258,7 +258,10 @@ What failed, went unchecked or stays open
 * The same-cycle case rests on the bench's calibration of the ring's
   latency, which assumes that a read and a write in one frame act in the same
   sample cycle.
-* The base was R30's build, checked by its SHA-256 figures; ``make
-  eco-base-build`` (a build of tag ``v1.2`` itself in ``build/eco/v1.2``)
-  was not run in this release run.
+* The base was R30's build, checked by its SHA-256 figures. A clean clone of
+  tag ``v1.2`` itself (13251bf), built by ``make handoff`` at 8 threads after
+  R32 (R33, 50 min on a loaded machine), gives the same four figures
+  (``BASE DIGEST PASS: 4 files``). ``make signoff-eco``, which does the same
+  in ``build/eco/v1.2`` and then the change and sign-off, was not run end to
+  end.
 * What release 1.2 leaves open stays open (``release-1.2.rst``).
