@@ -260,7 +260,7 @@ What failed, went unchecked or stays open
   sample cycle.
 * The base was R30's build, checked by its SHA-256 figures. A clean clone of
   tag ``v1.2`` itself (13251bf), built by ``make handoff`` at 8 threads after
-  R32 (R33, 50 min on a loaded machine), gives the same four figures
+  R32 (R33, 47 min on a loaded machine), gives the same four figures
   (``BASE DIGEST PASS: 4 files``). ``make signoff-eco``, which does the same
   in ``build/eco/v1.2`` and then the change and sign-off, was not run end to
   end.
