@@ -5,7 +5,7 @@ module acq_ch_corr #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // pass command
   input  logic        start,
@@ -149,7 +149,7 @@ module acq_ch_corr #(
   acq_clock_gate u_accumulator_gate (
     .clk(clk),
     .enable(product_valid || unloading),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(accumulator_clk)
   );
 

@@ -4,6 +4,7 @@ module acq_ch_fifo #(
   parameter int DEPTH_BITS = 3
 ) (
   input  logic             test_mode,
+  input  logic             scan_en,
 
   // write side
   input  logic             smp_clk,
@@ -84,7 +85,8 @@ module acq_ch_fifo #(
 
   // STORAGE
   // Each entry has a clock gate of its own and is clocked only in the cycle that
-  // writes it.
+  // writes it. Scan capture clocks an entry only when it is written, as in
+  // function, so scan_en and not test_mode opens the gates.
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
 
@@ -94,7 +96,7 @@ module acq_ch_fifo #(
     acq_clock_gate u_gate (
       .clk(smp_clk),
       .enable(entry_write[k]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(entry_clk[k])
     );
 
@@ -142,7 +144,7 @@ module acq_ch_fifo #(
   acq_clock_gate u_read_gate (
     .clk(core_clk),
     .enable(!empty),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(read_clk)
   );
 

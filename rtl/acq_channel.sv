@@ -159,6 +159,7 @@ module acq_channel #(
     .DEPTH_BITS(3)
   ) u_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .smp_clk(smp_clk),
     .smp_rst_n(smp_rst_n),
     .write(word_write),
@@ -230,7 +231,7 @@ module acq_channel #(
   ) u_corr (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .start(pass_go),
     .pass(corr_pass_q),
     .forward_buf(corr_fbuf_q),

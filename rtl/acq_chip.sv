@@ -290,6 +290,7 @@ module acq_chip (
     .scan_clk_pad(scan_clk_pad),
     .rst_n_pad(rst_n_pad),
     .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .clk_sel(clk_sel),
     .clk_sel_now(clk_sel_now),
     .core_rst_n(core_rst_n),

@@ -1,4 +1,4 @@
-// Root clock gate with a test enable.
+// Latch-based clock gate with a test enable.
 module acq_clock_gate (
   input  logic clk,
   input  logic enable,

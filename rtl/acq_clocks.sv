@@ -6,6 +6,7 @@ module acq_clocks (
   input  logic       scan_clk_pad,
   input  logic       rst_n_pad,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic [1:0] clk_sel,           // ring domain
   output logic [1:0] clk_sel_now,       // one bit from each source's domain
   input  logic       core_rst_n,
@@ -113,45 +114,47 @@ module acq_clocks (
   end
 
   // SAMPLE ROOT GATES
+  // scan_en opens the gates for shift only, so in capture each gate follows its
+  // leaf and a stuck enable shows in the captured pattern.
   acq_clock_gate u_gate_smp_ch0 (
     .clk(smp_clk),
     .enable(smp_gate_leaf[0]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[0])
   );
 
   acq_clock_gate u_gate_smp_ch1 (
     .clk(smp_clk),
     .enable(smp_gate_leaf[1]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[1])
   );
 
   acq_clock_gate u_gate_smp_ch2 (
     .clk(smp_clk),
     .enable(smp_gate_leaf[2]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[2])
   );
 
   acq_clock_gate u_gate_smp_ch3 (
     .clk(smp_clk),
     .enable(smp_gate_leaf[3]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[3])
   );
 
   acq_clock_gate u_gate_smp_bnd (
     .clk(smp_clk),
     .enable(smp_gate_leaf[4]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[4])
   );
 
   acq_clock_gate u_gate_smp_pmt (
     .clk(smp_clk),
     .enable(smp_gate_leaf[5]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(smp_gclk[5])
   );
 
@@ -159,42 +162,42 @@ module acq_clocks (
   acq_clock_gate u_gate_core_ch0 (
     .clk(core_clk),
     .enable(core_gate_leaf[0]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[0])
   );
 
   acq_clock_gate u_gate_core_ch1 (
     .clk(core_clk),
     .enable(core_gate_leaf[1]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[1])
   );
 
   acq_clock_gate u_gate_core_ch2 (
     .clk(core_clk),
     .enable(core_gate_leaf[2]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[2])
   );
 
   acq_clock_gate u_gate_core_ch3 (
     .clk(core_clk),
     .enable(core_gate_leaf[3]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[3])
   );
 
   acq_clock_gate u_gate_core_peak (
     .clk(core_clk),
     .enable(core_gate_leaf[4]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[4])
   );
 
   acq_clock_gate u_gate_core_host (
     .clk(core_clk),
     .enable(core_gate_leaf[5]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(core_gclk[5])
   );
 

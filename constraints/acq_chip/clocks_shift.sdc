@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 1.20 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # TEST MODE
-# test_mode puts scan_clk on every root, opens every clock gate and bypasses
-# the reset synchronizers. With scan_en high every scan register shifts.
+# test_mode puts scan_clk on every root and bypasses the reset synchronizers.
+# With scan_en high every scan register shifts and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

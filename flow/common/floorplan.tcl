@@ -44,7 +44,7 @@ proc insert_scan_flops {scan_enable {excluded {}}} {
     unset_dont_touch $kept
   }
 
-  # The clock gates have an SCE pin too, which stays on test_mode.
+  # The clock gates have an SCE pin too, which keeps its RTL connection.
   set flops 0
   foreach inst [[ord::get_db_block] getInsts] {
     set enable [$inst findITerm SCE]
