@@ -49,7 +49,8 @@
     "plusargs": [
       "+test=search",
       "+test=pixels",
-      "+test=reset"
+      "+test=reset",
+      "+test=fifo_full"
     ]
   },
   "spec": "doc/specification.rst",

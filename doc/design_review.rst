@@ -11,7 +11,9 @@ review of the smaller floorplan, each made from the requirements and the
 changed part of the specification alone before it was built. G-1 to G-3 come
 from a review of release 2.0's register-level clock gates and clock-tree
 buffers, made from the requirements, the changed part of the specification
-and the changed RTL and tree scripts while the release was first built.
+and the changed RTL and tree scripts while the release was first built. J-1
+comes from our own reading of the RTL while the chip bench was strengthened
+for release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -354,17 +356,37 @@ and the changed RTL and tree scripts while the release was first built.
        stuck-at fault on a gate's enable (entry k never or always written, the
        accumulators never or always clocked) captures like a good part. As
        enable multiplexers these faults were observable.
-     - None in release 2.0: the bank gates take the root gates' test enable.
-       Driving their test enable from ``scan_en`` instead would let capture
-       see the enables; it is open for a later release.
-     - not covered: no fault simulation is run
-     - open
+     - From release 2.1 ``scan_en`` is the test enable of the bank gates and
+       of the root gates, so capture clocks each bank by its own enable. The
+       multiplexer's source gates keep a test enable of 0, being off every
+       scan clock path.
+     - own scan check on the final partition netlist: one capture cycle per
+       gate with its enable high and one with it low (release run R39); no
+       fault simulation is run
+     - RESULT_G2
    * - G-3
      - minor
      - The specification said that every gate stands open while its domain is
        in reset; the bank gates are closed then, since their enables reset
        low. The wrapper's first line still names it a root gate.
      - The specification now says that the bank gates close in reset and why
-       that is harmless. The wrapper's line is left as built in release 2.0.
+       that is harmless. From release 2.1 the wrapper's first line names a
+       latch-based clock gate.
      - reading
-     - specification corrected; wrapper line open
+     - closed
+   * - J-1
+     - minor
+     - The line report joins in ``acq_control`` wait for all four partitions,
+       but every input that decides a report is shared by the partitions, so
+       in simulation the four reports of a start, end or drop arrive in one
+       cycle and no sequence at the chip's ports makes a join hold a partial
+       set. Chip mutant 16 (``seen[3]`` inverted in the drop join) changes
+       only that partial state, so no chip bench can catch it.
+     - None in the design: the join is kept for silicon, where the
+       partitions' FIFO synchronizers can take a word a cycle apart. The
+       specification (Top units and internal signals) gives the reason, and
+       an assertion in ``acq_ctl_join`` requires the four reports to come
+       together in every simulation of the RTL.
+     - every chip bench run (the assertion); seen to fail on an RTL copy
+       that delays partition 3's drop report by one cycle
+     - mutant 16 stays a survivor with this reason

@@ -389,20 +389,47 @@ host link while acquisition is off. From release 2.0, gates inside each
 partition also stop three register banks in every cycle in which they hold:
 each of the FIFO's 8 storage entries (``smp_clk``), the FIFO's read register
 and the correlator's accumulators (``core_clk``). All are the kit's
-``sg13g2_slgcp_1`` behind ``acq_clock_gate``, with ``test_mode`` as the test
-enable, so every gate stands open in test mode and scan shift clocks every
-register. Nothing of them shows at the partition's pins, and its timing views
-already hold the gated branches' latency. Each gate's enable is timed against
-its clock pin (the cell's setup and hold arcs) in every mode and corner by
-sign-off. The integrator has no constraint to add for them.
+``sg13g2_slgcp_1`` behind ``acq_clock_gate``. Nothing of them shows at the
+partition's pins, and its timing views already hold the gated branches'
+latency. Each gate's enable is timed against its clock pin (the cell's setup
+and hold arcs) in every mode and corner by sign-off. The integrator has no
+constraint to add for them.
+
+From release 2.1 the test enable of every gate on a scan clock path is
+``scan_en``, so shift clocks every register and a capture cycle clocks each
+gate's registers only when its functional enable is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - test enable
+     - in capture (``scan_en`` low)
+   * - FIFO storage entries, FIFO read register, correlator accumulators
+       (inside each partition)
+     - ``scan_en``
+     - the bank is clocked when its enable, made from scan flops, is high
+   * - root gates of the partitions, boundary generator, capture registers,
+       peak unit and host link
+     - ``scan_en``
+     - the unit is clocked when its leaf register holds 1, so a pattern for a
+       partition sets that partition's two leaves
+   * - the sample clock multiplexer's two source gates
+     - held at 0
+     - not on a scan clock path, since the test multiplexer replaces their
+       output
+
+Release 2.0 used ``test_mode``, which left every gate open through capture.
+The partition's ``scan_en`` port now reaches clock gate enables as well as
+scan flops, and its shift mode times those paths.
 
 Test
 ----
 
-``test_mode`` high puts ``scan_clk`` on every clock root, opens every clock
-gate and bypasses the reset synchronizers, so ``rst_n`` reaches every register
-directly. In test mode the ring's ``RESET`` bits are ignored. ``scan_en`` high
-makes every scan flop take its scan input. The divider and the multiplexer's
+``test_mode`` high puts ``scan_clk`` on every clock root and bypasses the reset
+synchronizers, so ``rst_n`` reaches every register directly. In test mode the
+ring's ``RESET`` bits are ignored. ``scan_en`` high makes every scan flop take
+its scan input and opens every clock gate. The divider and the multiplexer's
 select registers run on the raw sources and are on no chain, which is why the
 tester holds the functional clocks low during shift. ``rst_n`` must stay high
 during shift.
@@ -453,9 +480,11 @@ paths untimed or only bounded:
   their scan input, so they are bounded to one scan period (40 ns) with no
   hold check.
 * ``rst_n`` is bounded to 20 ns with no hold check.
-* A change of ``scan_en`` or ``test_mode`` is timed in no mode, since every
-  mode holds them constant. The tester must let ``scan_en`` settle between
-  shift and capture.
+* At the top a change of ``scan_en`` or ``test_mode`` is timed in no mode,
+  since every mode holds them constant. The tester must let ``scan_en`` settle
+  between shift and capture. Inside each partition the shift mode leaves
+  ``scan_en`` free, so its paths to the scan flops and to the bank gates'
+  test enables are timed there.
 * The capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in no mode.
 
 In the functional modes ``scan_in`` is a static input bounded to 24 ns, and

@@ -75,12 +75,13 @@ Chip pins
    * - ``scan_en``
      - in
      - ``scan_clk``
-     - scan shift enable
+     - scan shift enable, and the test enable of every clock gate on a scan
+       clock path
    * - ``test_mode``
      - in
      - static
-     - 1 selects ``scan_clk`` at every clock root, opens every clock gate and
-       bypasses the reset synchronizers; 0 in functional operation
+     - 1 selects ``scan_clk`` at every clock root and bypasses the reset
+       synchronizers; 0 in functional operation
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in/out
      - ``scan_clk``

@@ -193,6 +193,20 @@ and is followed by the aligned readout of the backward line, which frees the
 backward buffer. A drop frees the pair's buffers. Jobs run one at a time in
 queue order.
 
+The four partitions receive the same events, commands, resets and gated
+clocks, and their reports depend only on the marker, last and index bits of
+the words leaving their FIFOs, which follow the events alone. The
+photomultiplier data reach only the sum and count fields. In simulation, of
+the RTL and of zero-delay netlists alike, the four reports of a line start,
+line end or drop therefore arrive in the same core cycle, and no sequence at
+the chip's ports makes them arrive apart. The join (``acq_ctl_join``) is kept
+for silicon, where each FIFO's write pointer reaches ``core_clk`` through its
+own synchronizer and one partition can take a word a cycle before another.
+Its partial-set logic cannot be reached by a chip bench. An assertion in the
+join requires the four reports to come together in every simulation, and a
+join that lost a drop would leave its pair open, with the core side in
+``DRAINING`` after the sample side has stopped.
+
 Clocking
 --------
 
@@ -275,9 +289,9 @@ of their own, inside the partitions:
      - ``core_clk``
      - has a valid product or unloads the sums
 
-Each is an ``acq_clock_gate`` with ``test_mode`` as its test enable, like the
-root gates. Outside test mode every register behind a gate takes exactly the
-values that it took as an enable register. The bank gates close while their
+Each is an ``acq_clock_gate``. From release 2.1 its test enable is
+``scan_en``, as is the root gates' (see Scan). Outside test mode every register
+behind a gate takes exactly the values that it took as an enable register. The bank gates close while their
 domain is in reset, since their enables reset low, which is harmless because
 every register behind them resets asynchronously.
 
@@ -321,6 +335,47 @@ source edge too, so the input pad's slower falling edge adds no false skew.
 The divider, its reset synchronizer and the multiplexer's select registers run
 on the raw sources and are reported apart, and SRAM clock pins are held to the
 insertion limit alone. Only ``core_clk`` and ``smp_clk`` are judged.
+
+Pixel FIFO
+----------
+
+Each partition carries its pixel words from ``smp_clk`` to ``core_clk``
+through an 8-entry FIFO (``acq_ch_fifo``) with Gray-coded pointers, each
+synchronized into the other domain by ``acq_sync``. A word is 44 bits wide and
+holds either a closed pixel (last flag, index, sum and count) or, with bit 43
+set, a line start or drop marker. The front end writes one word for each
+start, close or drop, so at most one word a sample cycle, and the read side
+takes one word in every ``core_clk`` cycle in which the FIFO is not empty.
+Since ``smp_clk`` is never faster than ``core_clk``, the FIFO does not fill
+while both clocks run. It fills only when ``core_clk`` stops while the front
+end still writes words, which does not happen in operation because the core
+gates close only after the FIFOs have drained.
+
+The write side sees the FIFO full when its write pointer is 8 ahead of the
+read pointer as synchronized into ``smp_clk``, so an entry freed by a read can
+be written again two to three sample cycles later. A word written while the
+FIFO is full is discarded. The write pointer stays where it is, no storage
+entry is clocked, and the 8 words held keep their values. The front end is not
+held back and goes on integrating. Nothing at the partition's ports reports
+the loss. There is no flag or counter, and the line reports and ``rd_idle``
+behave as if the word had never been written. When ``core_clk`` runs again,
+the held words are read oldest first, in the order in which they were written,
+and the write side takes words again as entries free up.
+
+.. list-table:: Effect of a discarded word
+   :header-rows: 1
+
+   * - word
+     - effect
+   * - pixel close
+     - the line buffer keeps its previous value at that index
+   * - last pixel of a line
+     - as a pixel close, and no ``rd_line_done``
+   * - line start marker
+     - no ``rd_line_start``, and after a completed line the new line's pixels
+       are not written
+   * - drop marker
+     - no ``rd_pair_drop``, and the pair stays open
 
 Derived budgets
 ---------------
@@ -555,9 +610,48 @@ Scan
 
 Full scan with mux-D flops. Six chains: one inside each partition on its
 ``scan_in`` and ``scan_out`` ports, and two at the top, balanced to a similar
-length. ``test_mode`` selects ``scan_clk`` at every clock root, opens every
-clock gate and bypasses the reset synchronizers. Lockup latches sit where a
-chain changes tree branch. No chain ends on a synchronizer's first stage.
+length. ``test_mode`` selects ``scan_clk`` at every clock root and bypasses the
+reset synchronizers. Lockup latches sit where a chain changes tree branch. No
+chain ends on a synchronizer's first stage.
+
+``scan_en`` shifts the chains and, from release 2.1, is the test enable of
+every clock gate on a scan clock path. Shift therefore clocks every register,
+and a capture cycle clocks each gate's registers only when its functional
+enable is high, as in operation. A stuck enable then shows in the captured
+pattern instead of capturing like a good part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - test enable
+     - reason
+   * - bank gates: FIFO storage entries, FIFO read register, correlator
+       accumulators
+     - ``scan_en``
+     - their enables come from scan flops of the same domain, so capture can
+       set them, and only capture can show an entry that is never or always
+       written or accumulators that are never or always clocked
+   * - root gates in ``acq_clocks``
+     - ``scan_en``
+     - each enable is a leaf register on the ungated root, a scan flop in the
+       gate's own domain. With ``test_mode`` a root gate stuck closed would
+       stop a partition in operation and still pass scan. A pattern for a
+       partition sets that partition's two leaves to 1, and a unit whose leaf
+       holds 0 keeps its registers through the capture cycle
+   * - source gates of the sample clock multiplexer
+     - held at 0
+     - in test mode the root's test multiplexer replaces the multiplexer's
+       output, so no register takes its clock through these gates, and their
+       enables come from select synchronizers on the raw sources, which the
+       tester holds
+
+After a shift, one capture cycle with a gate's functional enable low must
+leave the registers behind it at their shifted values, and with it high must
+load them. The partition's shift mode leaves ``scan_en`` free, so the bank
+gates' test enable paths are timed there. The top's shift mode holds
+``scan_en`` at 1, so the root gates' test enable paths are timed only in the
+flow, with the scan input budgets.
 
 Tracker loop
 ------------
@@ -654,3 +748,10 @@ it:
 * ``lock_lost`` is set when ``locked_delay`` is 1 and ``locked`` is 0, and
   cleared by a write to ``ACQ_STATUS`` with data bit 4 set. Setting takes
   priority, to avoid clearing a fall that no read has shown yet.
+
+A register access from the ring, read or write, acts in the one sample cycle
+in which its request arrives through the sample side's synchronizer. A read
+and a clearing write whose requests arrive at the same point of a frame
+therefore act in the same sample cycle. The write's only effect is the flag,
+so a bench at the pins places a loss of lock in the cycle of a clearing write
+by this rule.

@@ -20,4 +20,11 @@ module acq_ctl_join (
     end
   end
 
+  // REPORT ALIGNMENT
+  // The partitions share every input that decides a report, so in simulation their
+  // reports come in one cycle. Only metastability on silicon can split them.
+  always_ff @(posedge clk) begin
+    if (rst_n) assert (report == '0 || report == '1);
+  end
+
 endmodule

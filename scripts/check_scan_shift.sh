@@ -35,7 +35,7 @@ case "$top" in
 esac
 
 # TOOLS AND FILES
-for tool in iverilog vvp jq timeout awk; do
+for tool in iverilog vvp jq timeout awk python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -44,7 +44,8 @@ sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sram_models=("$kit/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "$kit/sg13g2_stdcell.v" "$kit/sg13g2_io.v" "${sram_models[@]}" tests/scan_shift_tb.sv "${netlists[@]}"; do
+for file in "$kit/sg13g2_stdcell.v" "$kit/sg13g2_io.v" "${sram_models[@]}" tests/scan_shift_tb.sv \
+  scripts/scan_capture_targets.py "${netlists[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -102,6 +103,17 @@ echo "$name: top $top, $chains chains, scan flops: $(tr '\n' ' ' < "$work/scan_f
   echo "\`define LENGTH_BOUND $((total + 64))"
 } > "$work/scan_shift_config.svh"
 
+# CAPTURE TARGETS
+# Every clock gate of the top and the registers behind it. A partition's bank gates
+# are checked on every register, a root gate on 64 of its registers.
+[ "$top" = acq_channel ] && kept=256 || kept=64
+rm -f "$work/scan_capture_targets.svh"
+python3 scripts/scan_capture_targets.py --top "$top" --limit $kept --output "$work/scan_capture_targets.svh" \
+  "${netlists[@]}" > "$work/targets.log" 2>&1 || fail "capture targets: $(tail -1 "$work/targets.log")"
+sed "s/^scan_capture_targets: /$name: /" "$work/targets.log"
+gates=$(sed -nE 's/^localparam int CAPTURE_GATES = ([0-9]+);$/\1/p' "$work/scan_capture_targets.svh")
+[ -n "$gates" ] && [ "$gates" -gt 0 ] || fail "no clock gate of $top has registers behind it"
+
 # BUILD AND RUN
 iverilog -g2012 -DFUNCTIONAL -I "$work" -s scan_shift_tb -o "$work/scan_shift.vvp" tests/scan_shift_tb.sv \
   "${rtl[@]}" "${netlists[@]}" "$work/cells.v" "$work/io.v" "${sram_models[@]}" > "$work/compile.log" 2>&1
@@ -111,7 +123,7 @@ grep -v 'sorry: ifnone\|sorry: constant selects' "$work/compile.log" | head -20
 
 timeout "$limit" vvp -n "$work/scan_shift.vvp" > "$work/run.log" 2>&1
 status=$?
-grep '^scan_shift:' "$work/run.log"
+grep '^scan_\(shift\|capture\):' "$work/run.log"
 [ $status -ne 124 ] || fail "time-out after $limit s"
 [ $status -eq 0 ] || fail "vvp exit $status, see $work/run.log"
 
@@ -121,6 +133,8 @@ case "$verdict" in
   "scan_shift: FAIL"*) fail "see $work/run.log" ;;
   *) fail "no verdict from the bench, see $work/run.log" ;;
 esac
+
+grep -q "^scan_capture: $gates gates checked$" "$work/run.log" || fail "the capture case did not check all $gates gates"
 
 # CHAIN LENGTHS AGAINST THE NETLIST
 lengths=()

@@ -113,7 +113,18 @@ module acq_chip_tb;
   endtask
 
   // CLOCKS
+  localparam real ADC_PERIOD_SPEC = 12.5;
+  localparam real RING_PERIOD = 100.0;
+
+  function automatic real adc_period_from_args();
+    real period;
+    if (!$value$plusargs("adc_period_ns=%f", period)) period = ADC_PERIOD_SPEC;
+    return period;
+  endfunction
+
   real core_half_ns = 5.0;
+  real adc_period_ns = adc_period_from_args();
+  real adc_scale = adc_period_ns / ADC_PERIOD_SPEC;  // sample time against the specification's
 
   initial begin
     real period;
@@ -124,13 +135,19 @@ module acq_chip_tb;
 
   // The digitizer clock is offset so that its edges never meet a core_clk edge.
   initial begin
+    $display("info: adc_dclk period %0.3f ns", adc_period_ns);
     #3.1;
-    forever #6.25 adc_dclk = ~adc_dclk;
+    forever #(adc_period_ns / 2.0) adc_dclk = ~adc_dclk;
   end
+
+  // core_clk cycles that span a number of digitizer edges
+  function automatic int core_cycles_for(int samples);
+    return round_real(real'(samples) * adc_period_ns / (2.0 * core_half_ns));
+  endfunction
 
   initial begin
     #17.3;
-    forever #50 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
   // EDGE TABLE
@@ -363,7 +380,9 @@ module acq_chip_tb;
   bit mirror_moves = 1'b1;             // 0 holds the position channel at mid-scale
   bit mirror_request = 1'b0;
   bit exact_scene = 1'b0;
-  real mirror_hz = 4000.0;
+  // The mirror keeps its period in samples at any adc_dclk period, so that the
+  // reset preset stays exact and only the core and ring timings change.
+  real mirror_hz = 4000.0 / adc_scale;
   real mirror_base = 0.0;
   realtime mirror_time = 0.0;
   int shutter = 0;                     // 0 closed, 1 open, 2 opens at the next forward half
@@ -1229,7 +1248,7 @@ module acq_chip_tb;
     // half ends meet every phase of core_clk at the pixel FIFOs.
     mirror_base = mirror_phase($realtime);
     mirror_time = $realtime;
-    mirror_hz = 3990.0;
+    mirror_hz = 3990.0 / adc_scale;
     edge_table[0] = 16'd0;
     edge_table[1] = 16'd262;
     edge_table[PIXELS - 1] = 16'd65273;
@@ -1328,7 +1347,7 @@ module acq_chip_tb;
 
     // The flag is held low for 65,536 samples after reset, and with an exact
     // preset it sets by 82,560 samples whatever the mirror's phase.
-    repeat (20000) @(posedge core_clk);
+    repeat (core_cycles_for(16000)) @(posedge core_clk);
     ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h000F, "lock held off after reset");
     while (edge_count - window_edge < 92000) @(posedge core_clk);
     ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h000F, "tracker locked, acquisition off");
@@ -1352,39 +1371,73 @@ module acq_chip_tb;
   // |e| >= 2 * LOCK_THRESH holds for e = 0, and the loop never moves.
   localparam int LOCK_AT = LOCK_HOLD + LOCK_SAMPLES;
   localparam int LOCK_MARGIN = 64;     // samples past a lock that is due
-  localparam int PULSE_GUESS = 255;    // edges from a frame start to a pulse whose loss that frame's read just sees
+  localparam real PULSE_GUESS = 31.875; // ring_clk cycles from a frame start to a pulse whose loss that frame's read just sees
   localparam int PULSE_SEARCH = 16;
+
+  int edges_per_ring = 0;
+  int read_step = -1;                  // last pulse offset whose loss a read of the same frame shows
 
   task automatic wait_edges_after(longint from_edge, int count);
     while (edge_count < from_edge + count) @(posedge core_clk);
   endtask
 
-  // One read of ACQ_STATUS with a position pulse in its frame; lost tells
-  // whether the read already saw the lock gone.
-  task automatic read_with_pulse(int offset, output bit lost);
-    bit [15:0] value;
-    ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h0004, "locked before a pulse");
+  task automatic clear_flag(string what);
+    ring_write(REG_ACQ_STATUS, 16'h0010, EXPECT_DONE, {what, ": clear before the pulse"});
+    ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h0014, {what, ": locked, flag clear before the pulse"});
+  endtask
+
+  // One read of ACQ_STATUS with a position pulse in its frame, offset edges
+  // after the frame start.
+  task automatic read_with_pulse(int offset, output bit [15:0] value);
+    clear_flag("read with a pulse");
     pulse_after_frame = offset;
     ring_read(REG_ACQ_STATUS, value, EXPECT_DONE, "read with a pulse");
-    lost = !value[2];
     wait_edges_after(pulse_edge, LOCK_SAMPLES + LOCK_MARGIN);
   endtask
 
-  // One clearing write with a position pulse in its frame.
-  task automatic clear_with_pulse(int offset, bit [15:0] expected, string what);
-    ring_write(REG_ACQ_STATUS, 16'h0010, EXPECT_DONE, {what, ": clear before the pulse"});
-    ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h0014, {what, ": locked, flag clear before the pulse"});
+  // One clearing write with a position pulse in its frame, between two reads.
+  // The read after it must see the lock gone, so that the loss fell between
+  // the reads, and kept tells whether the flag outlived the write.
+  task automatic clear_with_pulse(int offset, output bit kept);
+    bit [15:0] value;
+    clear_flag("clearing write with a pulse");
     pulse_after_frame = offset;
-    ring_write(REG_ACQ_STATUS, 16'h0010, EXPECT_DONE, what);
-    ring_expect(REG_ACQ_STATUS, expected, 16'h0014, what);
+    ring_write(REG_ACQ_STATUS, 16'h0010, EXPECT_DONE, "clearing write with a pulse");
+    ring_read(REG_ACQ_STATUS, value, EXPECT_DONE, "read after the clearing write");
+    if (value[2]) fail($sformatf("ACQ_STATUS %04h: the loss from a pulse %0d edges after the write's frame start did not fall between the reads",
+                                 value, offset));
+    kept = value[4];
+    wait_edges_after(pulse_edge, LOCK_SAMPLES + LOCK_MARGIN);
+  endtask
+
+  // A read of ACQ_STATUS that acts exactly distance samples after the fall
+  // caused by a pulse. The frame starts at a ring_clk edge counted ahead, and
+  // the pulse is placed from the read step.
+  task automatic read_after_fall(int distance, output bit [15:0] value);
+    longint start;
+    int cycles;
+    clear_flag("read after a fall");
+    @(negedge ring_clk);
+    cycles = (distance - read_step) / edges_per_ring + 4;
+    start = edge_count + longint'(cycles) * edges_per_ring;
+    pulse_edge = start + read_step - distance;
+    repeat (cycles - 1) @(negedge ring_clk);
+    @(posedge ring_clk);
+    ring_read(REG_ACQ_STATUS, value, EXPECT_DONE, "read after a fall");
+    if (ring_cmd_edge != start + 31 * edges_per_ring) begin
+      fail($sformatf("bench missed the frame start %0d samples after a pulse", start - pulse_edge));
+    end
     wait_edges_after(pulse_edge, LOCK_SAMPLES + LOCK_MARGIN);
   endtask
 
   task automatic run_lock_lost();
-    bit lost;
-    bit next_lost;
+    bit [15:0] value;
+    bit [15:0] next_value;
+    bit [15:0] seen_value;
+    bit kept;
+    bit next_kept;
     int offset;
-    int seen;
+    int write_step;
     exact_scene = 1'b0;
     mirror_moves = 1'b0;
     chip_reset();
@@ -1423,29 +1476,78 @@ module acq_chip_tb;
     ring_write(REG_LOCK_THRESH, 16'h0010, EXPECT_DONE, "small threshold");
     ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h001F, "locked with the filter off");
 
-    // Reads and writes cross the same handshake, so a read takes ACQ_STATUS
-    // in the cycle in which a write of the same frame would act. The last
-    // pulse edge whose loss the read sees puts the loss in the cycle of a
-    // clearing write.
-    offset = PULSE_GUESS;
-    read_with_pulse(offset, lost);
-    seen = -1;
-    for (int i = 0; i < PULSE_SEARCH && seen < 0; i++) begin
+    // Pulses are placed in edges counted from a frame start, which names one
+    // sample cycle of the chip only while ring_clk spans whole adc_dclk periods.
+    edges_per_ring = round_real(RING_PERIOD / adc_period_ns);
+    if (edges_per_ring * adc_period_ns > RING_PERIOD + 1.0e-6 || edges_per_ring * adc_period_ns < RING_PERIOD - 1.0e-6) begin
+      fail($sformatf("ring_clk period %0.1f ns is not a whole number of adc_dclk periods of %0.3f ns, so no pulse can be placed against a read",
+                     RING_PERIOD, adc_period_ns));
+      return;
+    end
+
+    // READ STEP
+    // The last pulse edge whose loss a read sees in ACQ_STATUS[2] puts the
+    // fall in the read's own cycle, where the flag must still read 0.
+    offset = round_real(PULSE_GUESS * edges_per_ring);
+    read_with_pulse(offset, value);
+    for (int i = 0; i < PULSE_SEARCH && read_step < 0; i++) begin
       int next_offset;
-      next_offset = lost ? offset + 1 : offset - 1;
-      read_with_pulse(next_offset, next_lost);
-      if (next_lost != lost) seen = lost ? offset : next_offset;
+      next_offset = !value[2] ? offset + 1 : offset - 1;
+      read_with_pulse(next_offset, next_value);
+      if (next_value[2] != value[2]) begin
+        read_step = !value[2] ? offset : next_offset;
+        seen_value = !value[2] ? value : next_value;
+      end
       offset = next_offset;
-      lost = next_lost;
+      value = next_value;
     end
-    if (seen < 0) begin
+    if (read_step < 0) begin
       fail($sformatf("no pulse within %0d edges of %0d edges after a frame start drops the lock at the read",
-                     PULSE_SEARCH, PULSE_GUESS));
-    end else begin
-      $display("info: a read sees the loss from a pulse %0d edges after its frame start, not from one later", seen);
-      clear_with_pulse(seen - 1, 16'h0000, "loss a cycle before the clearing write");
-      clear_with_pulse(seen, 16'h0010, "loss in the cycle of the clearing write");
+                     PULSE_SEARCH, round_real(PULSE_GUESS * edges_per_ring)));
+      return;
     end
+    $display("info: a read sees the loss from a pulse %0d edges after its frame start, not from one later", read_step);
+    if (seen_value[4]) fail($sformatf("ACQ_STATUS %04h: flag already set in the cycle in which the lock falls", seen_value));
+    read_with_pulse(read_step - 1, value);
+    if (value[2] || !value[4]) fail($sformatf("ACQ_STATUS %04h: flag not set in the cycle after the lock falls", value));
+
+    // WRITE STEP
+    // The clearing write is not taken to act where the read does. The pulse
+    // moves against it until the loss outlives the write, and the first such
+    // pulse must not come after the read step: a loss that a read of the same
+    // point of a frame shows only in ACQ_STATUS[2] is one that no read has
+    // shown in the flag, so the write must leave it set.
+    offset = read_step;
+    write_step = -1;
+    clear_with_pulse(offset, kept);
+    for (int i = 0; i < PULSE_SEARCH && write_step < 0; i++) begin
+      int next_offset;
+      next_offset = kept ? offset - 1 : offset + 1;
+      clear_with_pulse(next_offset, next_kept);
+      if (next_kept != kept) write_step = kept ? offset : next_offset;
+      offset = next_offset;
+      kept = next_kept;
+    end
+    if (write_step < 0) begin
+      fail($sformatf("no pulse within %0d edges of the read step lets the loss outlive a clearing write", PULSE_SEARCH));
+    end else begin
+      $display("info: a clearing write keeps the loss from a pulse %0d edges after its frame start, clears one from a pulse before",
+               write_step);
+      if (write_step > read_step) begin
+        fail($sformatf("a clearing write cleared the loss that falls in the cycle of a read at the same point of its frame (pulse %0d edges after the frame start)",
+                       read_step));
+      end
+    end
+
+    // RELOCK
+    // The rise of ACQ_STATUS[2] is found against the fall to one sample, by
+    // reads placed 4,095 and 4,096 samples after it.
+    read_after_fall(LOCK_SAMPLES - 1, value);
+    if (value[2]) fail($sformatf("ACQ_STATUS %04h: lock back %0d samples after its fall", value, LOCK_SAMPLES - 1));
+    if (!value[4]) fail($sformatf("ACQ_STATUS %04h: flag clear %0d samples after the fall", value, LOCK_SAMPLES - 1));
+    read_after_fall(LOCK_SAMPLES, value);
+    if (value[2]) $display("info: lock back %0d samples after its fall", LOCK_SAMPLES);
+    else $display("info: lock not yet back %0d samples after its fall", LOCK_SAMPLES);
 
     // The sample reset comes with the lock and the flag both set, so that
     // neither register of the flag can keep its value through it.
@@ -1684,7 +1786,7 @@ module acq_chip_tb;
         fail($sformatf("ACQ_STATUS %04h while waiting for the pending start", value));
         break;
       end
-      if ($realtime - previous_poll > 400000.0) begin
+      if ($realtime - previous_poll > 400000.0 * adc_scale) begin
         fail("pending start never taken");
         break;
       end
@@ -1812,7 +1914,7 @@ module acq_chip_tb;
     ring_expect(REG_NCO_FREQ, 16'h0008, 16'hFFFF, "NCO frequency at 10 kHz");
     ring_write(REG_ACQ_CTRL, 16'h0001, EXPECT_DONE, "fast mirror");
     seen = pairs_checked;
-    repeat (50000) begin
+    repeat (round_real(50000.0 * (adc_scale > 1.0 ? adc_scale : 1.0))) begin
       @(posedge core_clk);
       if (pairs_checked > seen) begin
         seen = pairs_checked;
@@ -1829,6 +1931,14 @@ module acq_chip_tb;
     ring_expect(REG_PAIRS_DONE, 16'(host_lines_done / 2 - pairs_before_mode_b_reset), 16'hFFFF, "pairs done since the core reset");
   endtask
 
+  // END OF RUN
+  // A pair stays open on the core side until all four partitions have reported
+  // its end or drop, so a report that the core side never joined shows here
+  // as a core that cannot leave RUNNING or DRAINING.
+  task automatic check_core_drained();
+    poll_register(REG_CORE_STATUS, 16'h0000, 16'h007B, 20, "end of run: core idle, gates closed, no job queued");
+  endtask
+
   // RUN SELECTION
   initial begin
     real watchdog_ms;
@@ -1839,9 +1949,10 @@ module acq_chip_tb;
       "control": watchdog_ms = 13.0;
       "idle": watchdog_ms = 2.5;
       "ring": watchdog_ms = 3.0;
-      "lock_lost": watchdog_ms = 2.0;
+      "lock_lost": watchdog_ms = 3.0;
       default: watchdog_ms = 0.1;
     endcase
+    if (adc_scale > 1.0) watchdog_ms *= adc_scale;
     fork
       begin
         #(watchdog_ms * 1.0e6);
@@ -1857,6 +1968,7 @@ module acq_chip_tb;
       "lock_lost": run_lock_lost();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_core_drained();
     repeat (100) @(posedge core_clk);
     finish_run();
   end

@@ -93,31 +93,41 @@ module acq_channel_tb;
 
   // CLOCKS
   // A disabled clock finishes its high phase and then stays low, as behind a
-  // clock gate. The sample clock is offset so that its edges never meet a
-  // core_clk edge.
-  real core_half_ns = 5.0;
+  // clock gate. The sample clock starts 2.7 ns late, so at the default periods
+  // its edges never meet a core_clk edge.
+  real core_period_ns = 10.0;
+  real smp_period_ns = 12.5;
   bit  core_enable = 1'b1;
   bit  smp_enable = 1'b1;
   int  cycle = 0;                      // core_clk rising edges so far
 
   initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) core_half_ns = period / 2.0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
-      #(core_half_ns);
+      #(core_period_ns / 2.0);
       if (core_clk || core_enable) core_clk = ~core_clk;
     end
   end
 
   initial begin
+    void'($value$plusargs("smp_period_ns=%f", smp_period_ns));
     #2.7;
     forever begin
-      #6.25;
+      #(smp_period_ns / 2.0);
       if (smp_clk || smp_enable) smp_clk = ~smp_clk;
     end
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Core cycles that cover a number of sample cycles, and the reverse.
+  function automatic int core_cycles(int samples);
+    return int'($ceil(samples * smp_period_ns / core_period_ns));
+  endfunction
+
+  function automatic int sample_cycles(int cycles);
+    return int'($ceil(cycles * core_period_ns / smp_period_ns));
+  endfunction
 
   // FRONT END MODEL
   // Pixels follow the accumulation rules of the interface note, sample by
@@ -143,14 +153,20 @@ module acq_channel_tb;
     return (value > limit) ? limit : value;
   endfunction
 
+  // Words the pixel FIFO has taken since its pointers were cleared, so both
+  // pointers stand at entry fifo_words % 8 once it has drained. Resets of the
+  // core domain alone also clear the pointers and are not counted here.
+  int unsigned fifo_words = 0;
+
   function automatic void model_reset();
     baseline = 0;
     pixel_sum = 0;
     pixel_count = 0;
+    fifo_words = 0;
   endfunction
 
   function automatic void model_sample(int unsigned value, bit start, bit close, bit last, bit in_line,
-                                       int unsigned index, int unsigned weight);
+                                       int unsigned index, int unsigned weight, bit refused);
     int unsigned level;
     int unsigned excess;
     int unsigned part;
@@ -171,8 +187,10 @@ module acq_channel_tb;
       pixel_sum = excess - part;
       pixel_count = 16 - weight4;
     end else if (close) begin
-      buffer_sum[line_buffer][index] = saturate(pixel_sum + part, 20'hFFFFF);
-      buffer_count[line_buffer][index] = saturate(pixel_count + weight4, 12'hFFF);
+      if (!refused) begin
+        buffer_sum[line_buffer][index] = saturate(pixel_sum + part, 20'hFFFFF);
+        buffer_count[line_buffer][index] = saturate(pixel_count + weight4, 12'hFFF);
+      end
       pixel_sum = excess - part;
       pixel_count = 16 - weight4;
     end else if (in_line) begin
@@ -199,18 +217,25 @@ module acq_channel_tb;
   endfunction
 
   // The model takes the ports at the same edges as the partition, so held
-  // values count as well.
+  // values count as well. A close marked as refused still ends its pixel in
+  // the front end, but its word never reaches the line buffer.
+  bit close_refused = 1'b0;
+
   always @(posedge smp_clk) begin
     if (smp_rst_n === 1'b1) begin
       if (evt_start) line_buffer = evt_buf;
-      model_sample(smp_data, evt_start, evt_close, evt_end, evt_inside, evt_index, evt_weight);
+      if ((evt_start || evt_close || evt_drop) && !(evt_close && close_refused)) fifo_words++;
+      model_sample(smp_data, evt_start, evt_close, evt_end, evt_inside, evt_index, evt_weight,
+                   close_refused);
     end
   end
 
   // SAMPLE SIDE DRIVER
   task automatic put_sample(int unsigned value, bit start, bit close, bit last, bit in_line, bit dir,
-                            int unsigned buffer, int unsigned index, int unsigned weight);
+                            int unsigned buffer, int unsigned index, int unsigned weight,
+                            bit refused = 1'b0);
     @(negedge smp_clk);
+    close_refused = refused;
     smp_data = 12'(value);
     evt_start = start;
     evt_close = close;
@@ -227,8 +252,13 @@ module acq_channel_tb;
     repeat (count) put_sample($urandom_range(80, 400), 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 0, 0, 0);
   endtask
 
+  task automatic put_inside(int count);
+    repeat (count) put_sample($urandom_range(0, 4095), 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 0, 0, 0);
+  endtask
+
   task automatic put_drop();
     @(negedge smp_clk);
+    close_refused = 1'b0;
     smp_data = 12'($urandom_range(80, 400));
     evt_start = 1'b0;
     evt_close = 1'b0;
@@ -243,18 +273,17 @@ module acq_channel_tb;
     put_quiet(1);
   endtask
 
-  // A line in spatial order from its start. Each pixel takes up to two whole
-  // samples before its close. With gaps, some of those samples and some closes
-  // are marked outside the line and must not be integrated. One pixel runs
-  // long enough to saturate its sum and count. Returns without the last close
-  // when closes is below PIXELS.
-  task automatic write_line(bit dir, int unsigned buffer, bit gaps, int closes = PIXELS);
+  // Closes first to last - 1 of a line, in spatial order. Each pixel takes up
+  // to two whole samples before its close. With gaps, some of those samples
+  // and some closes are marked outside the line and must not be integrated.
+  // One pixel runs long enough to saturate its sum and count.
+  task automatic write_pixels(bit dir, int unsigned buffer, bit gaps, int first, int last,
+                              int refused = -1);
     int index;
     int whole;
     int value;
     bit in_line;
-    put_sample($urandom_range(0, 4095), 1'b1, 1'b0, 1'b0, 1'b1, dir, buffer, 0, $urandom_range(0, 255));
-    for (int k = 0; k < closes; k++) begin
+    for (int k = first; k < last; k++) begin
       index = dir ? PIXELS - 1 - k : k;
       whole = (k == 300) ? 270 : $urandom_range(0, 2);
       for (int n = 0; n < whole; n++) begin
@@ -266,8 +295,15 @@ module acq_channel_tb;
       end
       in_line = !(gaps && $urandom_range(0, 7) == 0);
       put_sample($urandom_range(0, 4095), 1'b0, 1'b1, k == PIXELS - 1, in_line, dir, buffer, index,
-                 $urandom_range(0, 255));
+                 $urandom_range(0, 255), k == refused);
     end
+  endtask
+
+  // A line from its start. Returns without the last close when closes is
+  // below PIXELS.
+  task automatic write_line(bit dir, int unsigned buffer, bit gaps, int closes = PIXELS);
+    put_sample($urandom_range(0, 4095), 1'b1, 1'b0, 1'b0, 1'b1, dir, buffer, 0, $urandom_range(0, 255));
+    write_pixels(dir, buffer, gaps, 0, closes);
     put_quiet(3);
   endtask
 
@@ -461,9 +497,10 @@ module acq_channel_tb;
   endtask
 
   // Waits for the pixel FIFO to drain, then holds the partition quiet and
-  // requires rd_idle throughout.
+  // requires rd_idle throughout. Counts core cycles only, since the sample
+  // clock may be stopped.
   task automatic settle(int quiet_cycles = 40);
-    repeat (30) @(negedge core_clk);
+    repeat (core_cycles(8) + 20) @(negedge core_clk);
     if (reports.size() != 0) fail($sformatf("%0d line reports missing", reports.size()));
     reports.delete();
     expect_idle = 1'b1;
@@ -582,7 +619,7 @@ module acq_channel_tb;
     expect_idle = 1'b1;
     repeat (10) @(negedge core_clk);
     smp_enable = 1'b1;
-    repeat (60) @(negedge core_clk);
+    repeat (core_cycles(48)) @(negedge core_clk);
     expect_idle = 1'b0;
   endtask
 
@@ -632,7 +669,7 @@ module acq_channel_tb;
     fork
       write_line(1'b0, 1, 1'b0);
       begin
-        repeat (2000) @(negedge core_clk);
+        repeat (core_cycles(1600)) @(negedge core_clk);
         checking = 1'b0;
         core_rst_n = 1'b0;
         repeat (3) @(negedge core_clk);
@@ -672,7 +709,7 @@ module acq_channel_tb;
       begin
         @(posedge evt_start);
         repeat (3) @(posedge smp_clk);
-        #3;
+        #(0.24 * smp_period_ns);
         core_rst_n = 1'b1;
         reports.delete();
         held_data = '0;
@@ -697,12 +734,103 @@ module acq_channel_tb;
     settle();
   endtask
 
+  // Samples without events until the words written so far have been read and
+  // the read pointer is back in the sample domain.
+  task automatic drain_fifo();
+    put_inside(8 + sample_cycles(8));
+  endtask
+
+  // Stops core_clk, writes closes first to first + 8 and refuses the ninth.
+  // The eight held words fill the FIFO from the entry at its pointers, so the
+  // oldest sits in the entry the refused word would have clocked. Returns once
+  // the held words have been read.
+  task automatic overflow_fifo(bit dir, int unsigned buffer, int first);
+    core_enable = 1'b0;
+    write_pixels(dir, buffer, 1'b0, first, first + 9, first + 8);
+    put_inside(10);
+    core_enable = 1'b1;
+    put_inside(4 + sample_cycles(16));
+  endtask
+
+  // A pair fills buffers 0 and 1. In the next pair core_clk stops three
+  // pixels before the end of the forward line, once the FIFO is empty, and
+  // nine words follow: the last three closes, the backward start and five
+  // backward closes. The 3,072 words since reset leave both pointers at entry
+  // 0, so the first eight fill entries 0 to 7 and the ninth (pixel 1019) is
+  // refused without a report. After the restart the held words must come out
+  // oldest first. The backward line then overflows the FIFO again with the
+  // pointers at entries 1 to 7 in turn, moved there by the closes written in
+  // between, and each refused pixel keeps the first pair's value in buffer 0.
+  task automatic run_fifo_full();
+    int next;
+    int shift;
+
+    reset_partition();
+    put_quiet(40);
+    expect_line(1'b0, 0);
+    write_line(1'b0, 0, 1'b0);
+    put_quiet(20);
+    expect_line(1'b1, 1);
+    write_line(1'b1, 1, 1'b0);
+    put_quiet(10);
+    settle();
+
+    put_quiet(20);
+    expect_line(1'b0, 2);
+    expect_line(1'b1, 0);
+    put_sample($urandom_range(0, 4095), 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 2, 0, $urandom_range(0, 255));
+    write_pixels(1'b0, 2, 1'b0, 0, PIXELS - 3);
+    drain_fifo();
+    if (reports.size() != 3) fail("forward line start of the second pair not reported");
+    if (fifo_words % 8 != 0) fail($sformatf("%0d words before the first overflow", fifo_words));
+
+    // held words across the line change
+    core_enable = 1'b0;
+    write_pixels(1'b0, 2, 1'b0, PIXELS - 3, PIXELS);
+    put_quiet(20);
+    put_sample($urandom_range(0, 4095), 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 0, 0, $urandom_range(0, 255));
+    write_pixels(1'b1, 0, 1'b0, 0, 5, 4);
+    put_inside(10);
+
+    // restart, with no word written until the FIFO has drained
+    core_enable = 1'b1;
+    put_inside(4 + sample_cycles(16));
+    if (reports.size() != 1) begin
+      fail($sformatf("%0d of the held line reports missing after the restart", reports.size() - 1));
+    end
+
+    // overflows at the other entries
+    next = 5;
+    for (int entry = 1; entry < 8; entry++) begin
+      shift = (entry + 8 - fifo_words % 8) % 8 + 8 * $urandom_range(0, 12);
+      write_pixels(1'b1, 0, 1'b0, next, next + shift);
+      drain_fifo();
+      overflow_fifo(1'b1, 0, next + shift);
+      next += shift + 9;
+    end
+
+    write_pixels(1'b1, 0, 1'b0, next, PIXELS);
+    put_quiet(10);
+    settle();
+
+    start_readout(2);
+    wait_done();
+    start_readout(0);
+    wait_done();
+    start_pass(3, 2, 0);
+    wait_done();
+    start_readout(0, 1'b1, -2);
+    wait_done();
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "search";
     case (test_name)
       "search": run_search();
       "pixels": run_pixels();
       "reset": run_reset();
+      "fifo_full": run_fifo_full();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (fail_count == 0) begin
@@ -713,9 +841,12 @@ module acq_channel_tb;
     $finish;
   end
 
+  // Watchdog, 2 ms at the default periods. It waits 1 ns so that the clocks
+  // have read their periods.
   initial begin
-    #2ms;
-    fail($sformatf("watchdog: run %s still going after 2 ms", test_name));
+    #1;
+    #(100000 * core_period_ns + 80000 * smp_period_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, $realtime));
     $display("BENCH FAIL: watchdog in run %s", test_name);
     $finish;
   end

@@ -7,11 +7,19 @@ module scan_shift_tb;
 
   localparam int MARGIN = 32;
   localparam int MAX_LENGTH = `LENGTH_BOUND;
+  localparam int SEARCH_LIMIT = 4096;
+  localparam int MIN_DIFFERING = 4;          // registers with D unlike Q at a capture
 
   // PINS
   logic scan_clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [`CHAINS-1:0] scan_in = '0;
   wire  [`CHAINS-1:0] scan_out;
+
+  // CAPTURE TARGETS
+  // Every clock gate of the top with the registers behind it, found in the
+  // netlists by the script.
+  `include "scan_capture_targets.svh"
 
 `ifdef CHIP_TOP
   wire  adc_clk_out;
@@ -55,7 +63,7 @@ module scan_shift_tb;
     .host_valid(host_valid),
     .host_line_start(host_line_start),
     .scan_clk(scan_clk),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1),
     .scan_in(chip_scan_in),
     .scan_out(chip_scan_out)
@@ -109,7 +117,7 @@ module scan_shift_tb;
     .rd_idle(rd_idle),
     .scan_in(scan_in[0]),
     .scan_out(scan_out[0]),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1)
   );
 `endif
@@ -233,6 +241,16 @@ module scan_shift_tb;
       end
     end
 
+    // Capture cycles through the clock gates, from random chain contents
+    if (fail_count == 0) begin
+      for (int cycle = 0; cycle < longest; cycle++) shift(random_bits(), result);
+      for (int gate = 0; gate < CAPTURE_GATES; gate++) begin
+        capture_case(gate, 1'b1);
+        capture_case(gate, 1'b0);
+      end
+      $display("scan_capture: %0d gates checked", CAPTURE_GATES);
+    end
+
     if (fail_count == 0) begin
       $display("scan_shift: PASS");
     end else begin
@@ -240,6 +258,92 @@ module scan_shift_tb;
     end
     $finish;
   end
+
+  function automatic logic [`CHAINS-1:0] random_bits();
+    logic [`CHAINS-1:0] value;
+    for (int c = 0; c < `CHAINS; c++) value[c] = $urandom;
+    return value;
+  endfunction
+
+  // Registers of a gate whose D and Q are known and differ
+  function automatic int differing(int gate);
+    int count;
+    logic d;
+    logic q;
+    count = 0;
+    for (int r = 0; r < CAPTURE_REGISTERS; r++) begin
+      if (capture_register_gate[r] != gate) continue;
+      d = capture_register_d(r);
+      q = capture_register_q(r);
+      if ((d === 1'b0 && q === 1'b1) || (d === 1'b1 && q === 1'b0)) count++;
+    end
+    return count;
+  endfunction
+
+  // CAPTURE CASE
+  // Shift random bits until the gate's functional enable shows the wanted value
+  // while at least 4 of its registers have D unlike Q, then take one capture edge with
+  // scan_en low. scan_en changes while the clock is high, with every gate's latch
+  // closed. A closed gate must leave its registers as shifted, and an open one
+  // must load them.
+  task automatic capture_case(int gate, logic wanted);
+    logic q_before [CAPTURE_REGISTERS];
+    logic d_before [CAPTURE_REGISTERS];
+    logic enable;
+    logic test_enable;
+    int changed;
+    int wrong;
+    int registers;
+    int first_wrong;
+    string outcome;
+
+    for (int cycle = 0; cycle < SEARCH_LIMIT; cycle++) begin
+      scan_in = random_bits();
+      @(posedge scan_clk);
+      #10;
+      if (capture_gate_enable(gate) !== wanted || differing(gate) < MIN_DIFFERING) continue;
+
+      scan_en = 1'b0;
+      #15;
+      enable = capture_gate_enable(gate);
+      test_enable = capture_gate_test_enable(gate);
+      changed = differing(gate);
+      for (int r = 0; r < CAPTURE_REGISTERS; r++) begin
+        q_before[r] = capture_register_q(r);
+        d_before[r] = capture_register_d(r);
+      end
+      @(posedge scan_clk);
+      #5;
+      wrong = 0;
+      registers = 0;
+      first_wrong = -1;
+      for (int r = 0; r < CAPTURE_REGISTERS; r++) begin
+        if (capture_register_gate[r] != gate) continue;
+        registers++;
+        if (capture_register_q(r) !== (enable ? d_before[r] : q_before[r])) begin
+          wrong++;
+          if (first_wrong < 0) first_wrong = r;
+        end
+      end
+      #5;
+      scan_en = 1'b1;
+
+      if (enable !== wanted) begin
+        fail($sformatf("%s: enable went to %b when scan_en fell", capture_gate_name[gate], enable));
+      end else if (wrong > 0) begin
+        outcome = enable ? "not loaded" : "not held";
+        fail($sformatf("%s: enable %b, test enable %b in capture, %0d of %0d registers %0s, first register %0d",
+                       capture_gate_name[gate], enable, test_enable, wrong, registers, outcome, first_wrong));
+      end else begin
+        outcome = enable ? "loaded" : "held";
+        $display("scan_capture: %s enable %b, test enable %b: %0d registers, %0d with D unlike Q %0s",
+                 capture_gate_name[gate], enable, test_enable, registers, changed, outcome);
+      end
+      return;
+    end
+    fail($sformatf("%s: no enable %b with %0d registers' D unlike Q within %0d shift cycles",
+                   capture_gate_name[gate], wanted, MIN_DIFFERING, SEARCH_LIMIT));
+  endtask
 
   function automatic bit missing_marker();
     for (int c = 0; c < `CHAINS; c++) begin
