@@ -360,10 +360,12 @@ for release 2.1.
        of the root gates, so capture clocks each bank by its own enable. The
        multiplexer's source gates keep a test enable of 0, being off every
        scan clock path.
-     - own scan check on the final partition netlist: one capture cycle per
-       gate with its enable high and one with it low (release run R39); no
-       fault simulation is run
-     - RESULT_G2
+     - own scan check on the final netlists: one capture cycle per gate with
+       its enable high and one with it low; no fault simulation is run
+     - met on R38 (the release's netlists): every bank gate holds its
+       registers with the enable low and loads them with it high, and so does
+       every root gate at the top. On release 2.0's partition netlist (R36)
+       all 10 bank gates load with the enable low, so the check fails there
    * - G-3
      - minor
      - The specification said that every gate stands open while its domain is

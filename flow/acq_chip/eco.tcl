@@ -19,12 +19,19 @@ source flow/acq_chip/settings.tcl
 #   of its pin, for 0.10 ns, where its setup at the slow corner has room for them. This
 #   stage's hold read up to 0.03 ns more than sign-off's (R21, ring_out: 0.014 against
 #   -0.013 ns).
+# * an endpoint short of setup at the slow corner, in any mode, whose path has a net longer
+#   than 150 um from a cell weaker than sg13g2_buf_4 gets an sg13g2_buf_4 beside that driver
+#   for all of the net's loads. In R38 u_tracker/_14006_, an o21ai_1, drove 381 um to
+#   u_tracker/nco_freq[11] with a 1.31 ns slew, and mode A setup at slow missed by 0.061 ns.
 # The new and the merged nets are then routed again, and nothing else moves.
 set eco_dir [build_path eco]
 set setup_target 0.15
 set hold_target 0.10
 set hold_fix_below 0.05
 set hold_fix_to 0.10
+set setup_fix_below 0.05
+set long_net_um 150
+set strong_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set modes {mode_a mode_b shift}
 set corners {slow fast}
@@ -100,6 +107,44 @@ if {[info exists ::env(ECO_SESSION)]} {
                     -endpoint_path_count 1 -slack_max $limit] {
       set pin [get_property $path endpoint]
       puts $out [join [list [get_full_name $pin] $side [get_property $path slack]] \t]
+    }
+  }
+  close $out
+
+  # Each line: endpoint short of setup, the driver of the longest net on its path, the
+  # net's span in um (the half perimeter of its cells' origins)
+  set out [open $eco_dir/${mode}_${corner}_long.tsv w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $setup_fix_below] {
+    set longest ""
+    set longest_um 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      if {$span > $longest_um} {
+        set longest [get_full_name $pin]
+        set longest_um $span
+      }
+    }
+    if {$longest ne ""} {
+      puts $out [join [list [get_full_name [get_property $path endpoint]] $longest \
+        [format %.1f $longest_um] [get_property $path slack]] \t]
     }
   }
   close $out
@@ -315,6 +360,43 @@ foreach pin [lsort [dict keys $hold_pins]] {
   utl::info FLW 94 [format "%s: hold %.3f ns, setup at slow %.3f ns, %s in" $pin $worst $setup $cells]
 }
 utl::info FLW 96 "$removed capture hold cells out, [llength $inserted] hold cells in."
+
+# SETUP BUFFERS
+set drivers {}
+foreach mode $modes {
+  set channel [open $eco_dir/${mode}_slow_long.tsv r]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] endpoint driver span value
+    if {[string match u_capture/*/D $endpoint]} {
+      continue
+    }
+    dict set drivers $driver [list $span $endpoint $mode $value]
+  }
+  close $channel
+}
+set buffered 0
+foreach driver [lsort [dict keys $drivers]] {
+  lassign [dict get $drivers $driver] span endpoint mode value
+  set sta_pin [named_pin $driver]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+  set master [[$inst getMaster] getName]
+  if {$span < $long_net_um || $master in $strong_drivers} {
+    utl::warn FLW 102 [format "%s: %s setup %.3f ns at slow, longest net %.1f um from %s (%s), not buffered" \
+      $endpoint $mode $value $span $driver $master]
+    continue
+  }
+  set net [[sta::sta_to_db_pin $sta_pin] getNet]
+  set loads [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction==input"]
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_setup]
+  lappend inserted [get_full_name $buffer]
+  dict set touched [$net getName] 1
+  incr buffered
+  utl::info FLW 101 [format "%s: %s setup %.3f ns at slow, %.1f um net from %s (%s) buffered" \
+    $endpoint $mode $value $span $driver $master]
+}
+utl::info FLW 103 "$buffered setup buffers in."
 
 # ANTENNA DIODES
 # A new cell's input takes the driver's wire, which can be long: in R21 the cell ahead of
