@@ -604,14 +604,17 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 2.0 (run R36, ``runs/release-2.0.rst``) is SIGNOFF PASS at both
-levels with ``--record`` and then with ``--release``, and its own checks pass.
-Its standard cells draw 63.3 mW at full load and 9.0 mW at idle in mode A at
-the typical corner (SRAMs 20.6 and 0.03 mW, pads 28.3 and 11.1 mW), and the
-chip bench's windows give the figures. Its pins are release
-1.3's, and its pin timing meets the same budgets. ``signoff/pending`` lists one mutant of the new gate enables and three
-weaknesses of the locked chip bench, each with the test it needs; none of
-them is a sign-off check. Release 1.3 (tag ``v1.3``, run R32, rebuilt by its
-own command in R34) is release 1.2's chip with ``ACQ_STATUS[4]`` made in
-metal only, and release 1.2 is tag ``v1.2`` (run R30). Releases 1.1 (commit
-59f2c67, run R26) and 1.1.1 (commit 554053f, run R29) stay at their tags.
+Release 2.1 (tag ``v2.1``, run R39, ``runs/release-2.1.rst``) is SIGNOFF PASS
+at both levels with ``--record`` and then with ``--release``. Nine of its ten
+own checks pass. The idle power check fails, since idle (9.42 mW) is 15.06%
+of full load (62.5 mW) against 15%, so release 2.1 is not signed off in full;
+``signoff/pending`` lists it with the cause. Its pins are release 2.0's, its
+pin timing meets the same budgets, and the only change an integrator sees is that ``scan_en`` is
+also the clock gates' test enable (section Clock gates). ``signoff/pending``
+also keeps the drop join's mutant, which no chip bench can reach. Release 2.0
+(tag ``v2.0``, run R36) is SIGNOFF PASS at both levels with every own check
+passing, at 63.3 mW full load and 9.0 mW idle. Release 1.3 (tag ``v1.3``, run
+R32, rebuilt by its own command in R34) is release 1.2's chip with
+``ACQ_STATUS[4]`` made in metal only, and release 1.2 is tag ``v1.2`` (run
+R30). Releases 1.1 (commit 59f2c67, run R26) and 1.1.1 (commit 554053f, run
+R29) stay at their tags.

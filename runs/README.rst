@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R36 (release 2.0):
+level's final database and unfilled GDS, here from R39 (release 2.1):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -464,3 +464,36 @@ the run did not produce. Records of the runs are beside this file.
      - as R36
      - as R36
      - repeat-R36-R37.txt
+   * - R38
+     - a5bba51
+     - both
+     - the bank and root gates on ``scan_en``: ``make handoff`` from a clean clone in 43 min; the chip's timing group failed ``slack``, mode A setup -0.061 ns on a 381 um net from an ``o21ai_1``; the ECO's new setup buffer on a copy of its build gave +0.365 ns (timing group passed), and the partition's timing group passed
+     - partition +0.280; chip -0.061 (mode_a, slow), +0.365 after the buffer
+     - -0.061
+     - +0.072 (partition, fast); +0.104 (chip, fast)
+     - 0
+     - 0 router
+     - -
+     - release-2.1.rst
+   * - R39
+     - 675ab68
+     - both
+     - release 2.1: ``make signoff`` from a clean clone; both levels SIGNOFF PASS with --record (28 and 29 passed) and --release (29 and 30); 9 of 10 own checks pass, idle power fails (15.06% of full load against 15%), "1 failed" after 2 h 35 min; standard cells 62.545 mW at full load, 9.419 mW at idle
+     - partition +0.280; chip +0.365 (mode_a, slow), +0.395 (fast)
+     - 0
+     - +0.072 (partition, fast); +0.104 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 284,070; 391,970 (chip)
+     - release-2.1.rst
+   * - R40
+     - 675ab68
+     - both
+     - a second clean clone built by ``make handoff`` in 41 min: all 57 stage outputs and hand-off files equal to R39's, base digests equal
+     - as R39
+     - 0
+     - as R39
+     - 0
+     - as R39
+     - as R39
+     - repeat-R39-R40.txt

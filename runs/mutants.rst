@@ -145,3 +145,25 @@ The five bench figures came from the chip bench. Power is now taken on the
 (IR drop 0.037% against 1.0%). These rows need a new ``--record`` run. The
 exceptions and endpoint counts do not depend on the bench and were left
 alone.
+
+Release 2.1
+-----------
+
+Release 2.0's draw left partition mutant 97 and chip mutant 16 in
+``signoff/pending``. Sign-off draws each mutant in one expression's own text,
+and mutant 97 hit ``!full`` in entry 5's enable alone, so the first
+``+test=fifo_full``, which overflowed the FIFO with both pointers at entry 0,
+passed with the mutant on while a hand-made copy with ``!full`` dropped from
+every entry failed. The run now overflows the FIFO at each of the 8 entries,
+and R39's draw catches 97. Chip mutant 16 changes the drop join only while it
+holds a partial set, which no chip bench can make (design review J-1). R39's
+draw proved it equivalent and drew 33 in its place, which is caught.
+
+.. code-block:: text
+
+   release 2.0 (R36)   partition 28 of 30, control 19 of 20   chip 28 of 30, control 16 of 20
+   release 2.1 (R39)   partition 28 of 30, control 20 of 20   chip 29 of 30, control 16 of 20
+
+The survivors are release 2.0's: partition 3 and 24, and chip 19, 104, 105,
+107 and 108. None is new. ``runs/release-2.1.rst`` gives the figures with
+coverage.

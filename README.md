@@ -11,12 +11,12 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 2.0 (run R36), drawn from its unfilled GDS without
+The routed chip of release 2.1 (run R39), drawn from its unfilled GDS without
 text: the pad ring and bond pads (grey), the four partitions in two rows
 (blue) with their three SRAMs each (green), the edge table between them
 (orange), the capture registers along the west and north core edges
 (magenta), the host link's registers on the east side (purple) and the top's
-21 spare groups (cyan, drawn enlarged), over the routed metal.
+18 spare groups (cyan, drawn enlarged), over the routed metal.
 `runs/acq_chip_density.png` and `runs/acq_channel_density.png` map the
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
@@ -26,7 +26,33 @@ routed partition (`runs/README.rst` says how they are drawn).
 Tags and commits: `v1.0` 055f9fb, `v1.1` 59f2c67, `v1.1.1` 554053f, `v1.2`
 13251bf, `v1.3` 41dbb3c, `v2.0` 5ebb2b1 (its design, flow and checks are
 those of c1cd3ef; R36 built 6165089, which differs from it only in the
-sign-off configuration and documents).
+sign-off configuration and documents), `v2.1` 675ab68 (the commit that R39
+built and signed off; the records of R39 came after it).
+
+## Release 2.1
+
+Release 2.1 is tag `v2.1`, commit 675ab68. Run R39, `make signoff` from a
+clean clone of that commit, gave SIGNOFF PASS at both levels with `--record`
+(partition 28 passed, chip 29) and then with `--release` (29 and 30). Of the
+ten own checks nine pass. **The idle power check fails**: idle draws 9.419 mW
+against 62.545 mW at full load, 15.06% of it against the 15% limit (release
+2.0: 14.26%), so `make signoff` ended "1 failed" and release 2.1 is not
+signed off in full. The top's ungated `core_clk` register tree came out of the
+tree builder with 33 `sg13g2_buf_16` where release 2.0's had 1, which costs
+0.417 mW at idle. The row stands in `signoff/pending`, and
+`runs/release-2.1.rst` gives the trace and what was tried.
+
+The change for test: the FIFO's and correlator's bank gates and the root
+gates take `scan_en` as their test enable, so scan capture clocks each bank by
+its own enable. The scan check now adds a capture cycle with each gate's
+enable low and high, on the final netlists of both levels; it passes on R39's
+and fails on release 2.0's. The benches gained the FIFO overflow case at every
+entry, a relock count and an observed clearing-write cycle for the lock-lost
+flag, and the sample clock's period as a plusarg (`runs/bench-rate.rst` gives
+the probe at 10 ns). The chip's ECO stage now buffers a long net from a weak
+driver on a path short of setup. R40, a second clean build, equals R39 in all
+57 stage outputs and hand-off files, and `runs/release-2.1-base.sha256` holds
+the new base.
 
 ## Release 2.0
 
@@ -132,50 +158,50 @@ last built from it in R23 (R24 built db3886c, the same design and flow).
 
 ## Targets and measured results
 
-Figures come from run R36 (release 2.0: builds of commit 6165089, sign-off
-and own checks at commit c1cd3ef on the same build, `runs/release-2.0.rst`):
-`signoff run` on both levels, and "own" figures from the project's own checks
-on R36's final netlists and parasitics. Release 1.3's and 1.2's figures are in
-their records.
+Figures come from run R39 (release 2.1: `make signoff` from a clean clone of
+commit 675ab68, `runs/release-2.1.rst`): `signoff run` on both levels, and
+"own" figures from the project's own checks on R39's final netlists and
+parasitics, unless a row names another run. Release 2.0's and earlier
+figures are in their records.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| search cycles of a line pair | at most 12,500 | 11,542 | chip bench workload | met |
-| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact) | bench, R4 | met |
-| sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz | chip bench | met |
-| coverage of the RTL | 90% of lines and branches | partition 100% lines, 99.2% branches; chip 99.3% lines, 99.0% branches | sign-off | met |
-| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 95%; chip 28 of 30 (93.3%), control 80%; survivors in new logic listed in `signoff/pending` | sign-off | met |
-| full-load standard-cell power (release 2.0) | at most 79.2 mW (10% below release 1.3's 88.031) | 63.278 mW (-28.1%) | own (`make check-idle-power`, typical corner, extracted, the locked bench's windows) | met |
-| idle standard-cell power (release 2.0) | at most 9.66 mW (10% below release 1.3's 10.736) | 9.020 mW (-16.0%) | own, as above | met |
-| idle standard-cell power against full load | at most 15% | 9.020 against 63.278 mW (14.26%), mode A | own | met |
-| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.349 ns (slow) | sign-off | met |
-| partition hold, every mode | slack at least 0 | +0.071 ns (fast) | sign-off | met |
+| search cycles of a line pair | at most 12,500 | 11,542 | chip bench workload (sign-off goals) | met |
+| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact), measured in R4; R39's bench checks the model bit-exact | bench | met |
+| sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz (chip bench workload) | sign-off bench | met |
+| coverage of the RTL | 90% of lines and branches | partition 100% lines (441 of 441), 99.2% branches; chip 99.3% lines (1,452 of 1,462), 99.0% branches (580 of 586) | sign-off | met |
+| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20 (100%); chip 29 of 30 (96.7%), control 16 of 20 (80%) | sign-off | met |
+| full-load standard-cell power | at most 79.2 mW (release 2.0's target, 10% below release 1.3's 88.031) | 62.545 mW | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
+| idle standard-cell power | at most 9.66 mW (release 2.0's target) | 9.419 mW (9.020 in release 2.0) | own, as above | met |
+| idle standard-cell power against full load | at most 15% | 9.419 against 62.545 mW, 15.06%, mode A | own | **not met** (pending) |
+| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.280 ns (slow, recovery of a FIFO reset synchronizer); data paths +0.836 ns | sign-off | met |
+| partition hold, every mode | slack at least 0 | +0.072 ns (fast) | sign-off | met |
 | partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um; 51.3% with the spares, 50.7% without | own (`make check-outline`) and sign-off goals | met |
-| partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.037%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.511 ns (mode_a, slow), +0.842 ns (mode_b, slow), +0.385 ns (fast) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.122 ns (fast), +0.092 ns (slow, a capture register in mode A, traced in the release record) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.385 ns (fast, host_valid), +1.168 ns (slow); hold +0.499 ns (slow, host_data[11]), +1.720 ns (fast) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 115.8 ps (chip), 79.9 ps (partition); 0.370 ns worst (shift, limit 1.2) | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.764 ns (core_clk), 4.565 ns (smp_clk, mode A), 5.869 ns (smp_clk, mode B; 5.609 in release 1.3) | own | met |
-| skew across partitions and top | 0.8 ns | 0.420 ns (core_clk), 0.502 ns (smp_clk), slow; inside each partition 0.242 and 0.057 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | CAP0.420 ns (core_clk), 0.502 ns (smp_clk), slow; inside each partition 0.242 and 0.057 ns against 0.6 | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.388 ns (fast), +0.506 ns (mode_a, slow), hold +0.070 ns (fast) | own | met |
-| chip static IR drop | 1.5% | 0.647% (VDD), 0.576% (VSS) | sign-off | met |
-| chip LVS, DRC with density, antennas | clean | clean; 0 router markers, 0 deck markers (filled, with seal ring) | sign-off | met |
+| partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.027%, clean | sign-off | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.365 ns (mode_a, slow), +0.590 ns (mode_b, slow), +0.395 ns (fast, `host_valid` output) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.104 ns (fast), +0.216 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.395 ns (fast, host_valid), +1.188 ns (slow); hold +0.484 ns (slow, host_data[9]), +1.711 ns (fast) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 115.3 ps (chip), 66.6 ps (partition); port skew chip 0.269 ns (capture registers, mode A, slow), partition 0.181 ns, 0.433 ns in shift (limit 1.2) | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.635 ns (core_clk), 4.513 ns (smp_clk, mode A), 5.883 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
+| skew across partitions and top | 0.8 ns | 0.379 ns (core_clk), 0.559 ns (smp_clk), slow; inside each partition 0.250 and 0.116 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.175 ns (smp_clk, slow, modes A and B), 0.064 ns (fast) | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.358 ns (mode_a, slow), +0.397 ns (fast), hold +0.070 ns (fast) | own | met |
+| chip static IR drop | 1.5% | 0.637% (VDD), 0.569% (VSS) | sign-off | met |
+| chip LVS, DRC with density, antennas | clean | clean; 0 router violations, 0 deck markers (filled, with seal ring) | sign-off | met |
 | chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS | own (`make check-density`) | met |
-| channels between partitions | at most 40 um | 29.64 um | floorplan | met |
+| channels between partitions | at most 40 um | 29.64 um, rows 40 um apart or less | floorplan (`make acq_chip-check`) | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (how the check works: `runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.462 ns against 5.452 at the input (adc_dclk, slow) | own | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.452 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
-| scan shift | every chain shifts, lengths match the scan flops | all six chains, lengths 1,783 x 4, 1,261 and 1,262 | own | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R36 and R37: all 57 stage outputs and hand-off files equal (`runs/repeat-R36-R37.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
-| no dead cells | no cell output without a load | every stage of R36 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
-| capture hold estimate at global route | the routed ECO removes no capture hold cell | 33 cells at route, 0 taken out, 0 hold cells added (R36) | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 2.0 (R36): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
-| spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.02% at placement, farthest register 193.2 um; top 21 groups, 1.45% at placement (the cover to 500 um needed 21 groups, against 18 in release 1.2), 474.9 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | distance met; top's share above 1% |
-| lock-lost flag | a sticky `ACQ_STATUS[4]`, in the RTL from release 2.0 | bench `+test=lock_lost` passes on RTL and netlists; its two registers are scan flops | sign-off bench, gatesim | met |
+| scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,261 and 1,262; 10 bank gates (600 registers) and 12 root gates (64 registers each) held and loaded | own (`make check-scan-shift`) | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R39 and R40: all 57 stage outputs and hand-off files equal (`runs/repeat-R39-R40.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
+| no dead cells | no cell output without a load | every stage of R39 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 38 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 2.1 (R39): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
+| spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.02%, farthest register 197.8 um; top 18 groups, 1.25% (1.45% with 21 groups in release 2.0), 496.3 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | distance met; top's share above 1% |
+| lock-lost flag | a sticky `ACQ_STATUS[4]`, in the RTL from release 2.0 | bench `+test=lock_lost` passes on RTL and netlists, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
 ## Layout of the repository
 
@@ -227,8 +253,8 @@ POWER_BREAKDOWN=1` also writes each window's power by level, unit and class
 `make signoff` rebuilds both levels and runs `signoff run` on each, then the
 project's own checks on the final netlists: four-state reset
 (`make check-reset-x`), the clock multiplexer switch with and without SDF
-(`make check-mux-switch`), scan shift through every chain
-(`make check-scan-shift`), insertion and skew (`make check-clock-tree`), flat
+(`make check-mux-switch`), scan shift through every chain and a capture
+cycle through every clock gate (`make check-scan-shift`), insertion and skew (`make check-clock-tree`), flat
 timing (`make check-flat-timing`), idle power (`make check-idle-power`), the
 partition's outline (`make check-outline`) and the chip's density after fill
 (`make check-density`); `make handoff` checks every Liberty view it writes
