@@ -497,3 +497,25 @@ the run did not produce. Records of the runs are beside this file.
      - as R39
      - as R39
      - repeat-R39-R40.txt
+   * - E3
+     - 675ab68 and a changed tree setting
+     - acq_chip
+     - R39's build from the clock tree stage with ``sg13g2_buf_16`` left out of the tree builder's buffer list: the clock tree database came out identical, so route and later stages kept their inputs; not the cause of R39's idle power
+     - as R39
+     - 0
+     - as R39
+     - -
+     - -
+     - -
+     - release-2.1.rst
+   * - E4
+     - 675ab68 and a changed tree setting
+     - acq_chip
+     - R39's build from the clock tree stage with the root buffer an ``sg13g2_buf_8``: idle 8.983 mW against 62.096 mW (14.47%, own check passes), clock tree check passes (mode B insertion 5.699 ns), sign-off's timing group passes; a chip sign-off run passes 27 checks, and with the GDS streamed again ``drc`` and ``lvs`` pass; not a release run
+     - chip +0.238
+     - 0
+     - +0.103 (chip)
+     - 0
+     - 0 router; 0 deck markers
+     - -
+     - release-2.1.rst

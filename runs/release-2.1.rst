@@ -242,6 +242,54 @@ against 41.792 mW, so full load fell by 0.733 mW. The rows are in ``runs/power/R
 default activity, is 80.98 mW at the chip (81.52 in release 2.0) and 12.46 mW
 at the partition (12.69).
 
+Two experiments on copies of R39's build, which rerun the chip from its clock
+tree stage, looked for the setting that puts ``sg13g2_buf_16`` on that tree:
+
+* E3 dropped ``sg13g2_buf_16`` from the tree builder's buffer list. The clock
+  tree database came out identical, so the route stage reported its inputs
+  unchanged; the list is not where the cells come from.
+* E4 made the root buffer (``-root_buf``) an ``sg13g2_buf_8``. The
+  ``core_clk_root_regs`` tree then holds 55 ``sg13g2_buf_8`` and no
+  ``sg13g2_buf_16``.
+
+.. list-table:: E4 against R39, chip rerun from the clock tree stage
+   :header-rows: 1
+
+   * - figure
+     - R39
+     - E4
+   * - idle / full load, mW
+     - 9.419 / 62.545
+     - 8.983 / 62.096
+   * - idle against full load
+     - 15.06% (FAIL)
+     - 14.47% (PASS)
+   * - insertion, slow: ``core_clk``, ``smp_clk`` mode A, mode B (ns)
+     - 4.635, 4.513, 5.883
+     - 4.641, 4.382, 5.699
+   * - skew, slow: chip ``core_clk`` / ``smp_clk``; capture registers (ns)
+     - 0.379 / 0.559; 0.175
+     - 0.432 / 0.395; 0.105
+   * - sign-off timing group, chip: setup / hold (ns)
+     - +0.365 / +0.104
+     - +0.238 / +0.103
+
+E4 passed the own idle power and clock tree checks and sign-off's timing
+group. Its ECO stage found no setup or hold miss to mend. A full chip
+sign-off run on E4's build (without ``--record``) passed 27 checks, every
+timing, electrical, IR, routing, antenna, gatesim, bench, mutants and
+coverage check among them. It failed ``drc`` and ``lvs`` only because E4 had
+stopped at the final database and the GDS was still R39's (73,842 shapes and
+22,649 cells differ), and ``record`` on one figure against R39's record
+(excepted endpoints 6,772 against 6,762). With the GDS streamed and filled by ``make acq_chip-gds``, sign-off's
+``lvs`` (25 of 25 items) and ``drc`` (3 of 3) passed. The other own checks
+(flat timing, multiplexer switch, scan, four-state reset, density) were not
+run on E4. The commit after the record
+puts E4's setting on ``main``. It is
+not part of tag ``v2.1``, and release 2.1's figures stay R39's. A clean
+``make signoff`` with it is the next run, since the remaining hours of this
+session did not hold one.
+
 Timing, area and clocks
 -----------------------
 

@@ -25,9 +25,11 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   # sinks.
   # Left to choose, the tree builder puts sg13g2_buf_16 on every level, and their internal
   # power made the tree the largest share of the level's power. The levels between root
-  # and leaves take sg13g2_buf_8, and each leaf cluster an sg13g2_buf_4.
+  # and leaves take sg13g2_buf_8, and each leaf cluster an sg13g2_buf_4. The root buffer is
+  # an sg13g2_buf_8 too: as sg13g2_buf_16 it filled the upper levels of the ungated
+  # core_clk register tree in R39 (33 cells), which runs at idle and cost 0.42 mW there.
   repair_clock_inverters
-  clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8 \
     -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load

@@ -40,7 +40,13 @@ against 62.545 mW at full load, 15.06% of it against the 15% limit (release
 signed off in full. The top's ungated `core_clk` register tree came out of the
 tree builder with 33 `sg13g2_buf_16` where release 2.0's had 1, which costs
 0.417 mW at idle. The row stands in `signoff/pending`, and
-`runs/release-2.1.rst` gives the trace and what was tried.
+`runs/release-2.1.rst` gives the trace and what was tried. With the tree
+builder's root buffer an `sg13g2_buf_8` (experiment E4, the chip rerun from
+its clock tree stage on a copy of R39's build) idle fell to 14.47% of full
+load, and the own clock tree check and every chip sign-off check but
+`record` passed there (the record is R39's). That
+setting is on `main` after the tag, so `main`'s chip flow differs from tag
+`v2.1` in that one line, and a clean `make signoff` of it is the next run.
 
 The change for test: the FIFO's and correlator's bank gates and the root
 gates take `scan_en` as their test enable, so scan capture clocks each bank by
