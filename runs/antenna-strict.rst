@@ -16,12 +16,12 @@ cumulative metal ratio against the limit of 200:
        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
    klayout -b -r strict.drc -rd input=final_nofill.gds -rd topcell=acq_chip -rd report=antenna.lyrdb
 
+R26 (release 1.1)
+-----------------
+
 Run on R26's unfilled chip GDS (``build/acq_chip/final_nofill.gds``, the
 partitions and SRAMs included; fill joins no gate), on 2026-12-24: 18 min 44 s,
 3.4 GB.
-
-Result
-------
 
 Ten markers, all on one gate: the two gate shapes of one input of the SRAM
 ``u_lines/g_buffer[1].u_sram/u_macro`` inside the partition, at
@@ -48,8 +48,8 @@ gate of the chip, inside or outside the partitions, reaches 200 in this reading;
 (``flow/acq_chip/route.tcl``) hold every net across a partition's edge under
 it.
 
-State
------
+State after R26
+~~~~~~~~~~~~~~~
 
 Not repaired: the excess (2.9% over 200) appears only in a reading that
 ignores the driver's diffusion on a net whose driver is joined on the charged
@@ -57,3 +57,75 @@ layer itself; the kit's rule, which sign-off applies, passes it. A diode at
 the SRAM's data inputs would change the partition's route and every stage
 after it. It is listed in ``release-1.1.rst``. The check is not part of
 ``make signoff`` (19 min on one core) and was run by hand on R26 only.
+The reason given above for leaving the marker is withdrawn in the R39 section
+below.
+
+R39 (release 2.1)
+-----------------
+
+The same copy of the deck (the generated ``strict.drc`` was byte for byte the
+one of the R26 run), run on R39's unfilled chip GDS on 2026-12-25: 20 min 54 s
+on one core, 3.6 GB.
+
+Ten markers again, all on one gate inside the partition, now the input
+``A_DIN[27]`` of the SRAM ``u_lines/g_buffer[2].u_sram/u_macro``, at
+(1330.5 to 1330.7, 356.8 to 359.4) um in the partition's cell (net
+``u_lines/g_buffer[2].u_sram/net3599``). The cumulative ratio to Metal3 is
+205.2 (Metal1 0.9, Metal2 26.2, Metal3 178.0), repeated on every layer above.
+No other gate of the chip reaches 200 in this reading, and R26's net no longer
+does.
+
+This time the argument of R26 does not hold. Read from R39's partition
+database, the net runs from its driver (``place3599``, an ``sg13g2_buf_4`` at
+x = 948 um) up to Metal5, 181 um along Metal5, down through Metal4 to a 178 um
+Metal3 wire, and down on Metal2 to the SRAM pin. The driver's diffusion joins
+the gate only once Metal4 and Metal5 are made. While the Metal3 wire is being
+etched, the gate is charged with no diode on the net. That is the case the
+stricter reading is there for. The kit's deck and sign-off's antenna check
+pass the net, because they credit the driver's diffusion. So did the
+partition's ``check_antennas``.
+
+R26's conclusion rested on the deck giving 0 for the ratios of Metal4 and
+above. That reading was wrong. The deck counts a layer's share only while the
+net, as joined up to that layer, holds no diffusion of more than 0.16 um2
+(``area(d) > 0.16 ? 0 : ...`` in the copy). A share of 0 from Metal4 up therefore
+says that the driver's diffusion is joined by Metal4, and a share on Metal3 says
+that it is not joined by Metal3. R26's marker showed the same pattern: Metal3
+190.0, then zeros. The case R26 ruled out did arise there too, and its conclusion
+is withdrawn. R26's build is no longer kept, so its net's route was not read.
+
+State after R39
+~~~~~~~~~~~~~~~
+
+Tag ``v2.1`` and R41's commit e5a10e9 leave it unrepaired: one SRAM data
+input in each of the four partitions is 2.6% over 200 by a reading stricter
+than the kit's rule, which sign-off applies and which the net passes.
+
+E5: diodes at the SRAM inputs
+-----------------------------
+
+The partition's route stage (``flow/acq_channel/route.tcl``, SRAM INPUT DIODES)
+now puts an ``sg13g2_antennanp`` beside each SRAM input whose net's pins span
+100 um or more (half-perimeter), ahead of global routing. 200 times an SRAM
+data input's gate area (0.2 um2) is 40 um2 of metal, about 200 um of
+minimum-width Metal3, so shorter nets cannot reach the limit on one layer.
+R39's partition has 137 such inputs of 471 (the marker's net spans 403 um).
+
+E5 reran R39's partition from the route stage with this change, at 8
+threads, on 2026-12-25. The flow placed 137 diodes, the router ended with 0
+violations and ``check_antennas`` with 0, and the final stage's setup slack
+at the slow corner went from 0.211 to 0.230 ns and fast hold from 0.070 to
+0.074 ns. The stricter reading on the partition's GDS alone (4 min against
+R39's 5) gave 0 markers, where R39's partition GDS gives the same ten markers
+as the chip's.
+
+The check
+---------
+
+``make check-antenna-strict`` (``scripts/antenna.mk``) makes the copy of the
+deck in ``build/checks/antenna_strict``, checks that each of the four edits
+took, runs it on the chip's unfilled GDS (or ``ANTENNA_GDS`` and
+``ANTENNA_TOP``), and fails on any marker or on a missing or unreadable report
+(``scripts/lyrdb_markers.py``). It runs beside the other own checks in
+``make signoff`` from the commit after e5a10e9 on. Seen to fail on R39's partition GDS (10
+markers, exit 1) and to pass on E5's (0 markers).

@@ -66,6 +66,10 @@ mkdir -p build/checks/netlists
 cp build/acq_chip/final.v build/checks/netlists/acq_chip.v
 cp build/acq_channel/final.v build/checks/netlists/acq_channel.v
 final_netlists="build/checks/netlists/acq_chip.v build/checks/netlists/acq_channel.v"
+# The stricter antenna reading takes about 20 minutes on one core, beside the checks below.
+(failed=0; step "antenna_strict" make check-antenna-strict; exit $failed) \
+  > build/signoff_step_antenna_strict.log 2>&1 &
+antenna_strict=$!
 for corner in slow fast; do
   step "sdf $corner" env SDF_LEVEL=acq_chip SDF_CORNER=$corner \
     openroad -no_init -threads 4 -exit scripts/write_sdf.tcl
@@ -80,6 +84,8 @@ step "flat_timing" make -j4 check-flat-timing
 step "idle_power" make check-idle-power POWER_BREAKDOWN=1
 step "outline" make check-outline
 step "density" make check-density
+wait $antenna_strict || failed=$((failed + 1))
+cat build/signoff_step_antenna_strict.log
 
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

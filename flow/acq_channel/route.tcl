@@ -6,6 +6,51 @@ set ::clock_tree_built 1
 open_stage [build_path cts.odb]
 set_propagated_clock [all_clocks]
 
+# SRAM INPUT DIODES
+# A long net into an SRAM input can rise to Metal4 or Metal5 beside its driver and come
+# down near the SRAM, so that the lower metal at the SRAM's pin is etched while the net
+# holds no diffusion. The kit's rule credits the driver's diffusion there, and
+# repair_antennas with it; a stricter reading of the kit's deck, which credits no
+# diffusion that only a higher metal joins, found a Metal3 ratio of 205 at one SRAM data
+# input (runs/antenna-strict.rst). 200 times the smallest SRAM input gate (0.2 um2) is
+# about 200 um of minimum-width Metal3, so each SRAM input whose net spans 100 um or more
+# gets a diode beside its pin.
+set sram_diode_span 100.0   ;# um, half-perimeter of the net's pins
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sram_diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span < $sram_diode_span} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master sram_diode_[incr sram_diodes]]
+    $diode setLocation [expr {int($x)}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+utl::info FLW 64 "$sram_diodes diodes placed at SRAM inputs."
+global_connect
+legalize
+
 # GLOBAL ROUTE
 set_routing_layers -signal $routing_layers
 foreach {layer adjustment} $layer_adjustments {
