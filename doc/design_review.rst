@@ -362,8 +362,8 @@ for release 2.1.
        scan clock path.
      - own scan check on the final netlists: one capture cycle per gate with
        its enable high and one with it low; no fault simulation is run
-     - met on R38 and on R39 (release 2.1): every bank gate holds its
-       registers with the enable low and loads them with it high, and so does
+     - met on R38, on R39 (release 2.1), R41 and R43 (release 2.1.1):
+       every bank gate holds its registers with the enable low and loads them with it high, and so does
        every root gate at the top. On release 2.0's partition netlist (R36)
        all 10 bank gates load with the enable low, so the check fails there
    * - G-3

@@ -604,14 +604,17 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 2.1 (tag ``v2.1``, run R39, ``runs/release-2.1.rst``) is SIGNOFF PASS
-at both levels with ``--record`` and then with ``--release``. Nine of its ten
-own checks pass. The idle power check fails, since idle (9.42 mW) is 15.06%
-of full load (62.5 mW) against 15%, so release 2.1 is not signed off in full;
-``signoff/pending`` lists it with the cause. Its pins are release 2.0's, its
-pin timing meets the same budgets, and the only change an integrator sees is that ``scan_en`` is
-also the clock gates' test enable (section Clock gates). ``signoff/pending``
-also keeps the drop join's mutant, which no chip bench can reach. Release 2.0
+Release 2.1.1 (tag ``v2.1.1``, run R43, ``runs/release-2.1.1.rst``) is SIGNOFF
+PASS at both levels with ``--record`` and then with ``--release``, with every
+own check passing, the stricter antenna reading among them. Its pins, pin
+timing budgets and logic are release 2.1's. It changes one clock tree setting
+at the top, which brings idle power back under 15% of full load, and puts
+antenna diodes at the partition's SRAM inputs. Release 2.1 (tag ``v2.1``, run
+R39) was SIGNOFF PASS at both levels but failed the idle power check (15.06%
+of full load against 15%). Against release 2.0 the only change an integrator
+sees is that ``scan_en`` is also the clock gates' test enable (section Clock
+gates). ``signoff/pending`` keeps only the drop join's mutant, which no chip
+bench can reach. Release 2.0
 (tag ``v2.0``, run R36) is SIGNOFF PASS at both levels with every own check
 passing, at 63.3 mW full load and 9.0 mW idle. Release 1.3 (tag ``v1.3``, run
 R32, rebuilt by its own command in R34) is release 1.2's chip with

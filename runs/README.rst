@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R39 (release 2.1):
+level's final database and unfilled GDS, here from R43 (release 2.1.1):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -519,3 +519,58 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers
      - -
      - release-2.1.rst
+   * - R41
+     - e5a10e9
+     - both
+     - the tree root buffer ``sg13g2_buf_8`` (E4's setting): ``make signoff`` from a clean clone; both levels SIGNOFF PASS with --record (28 and 29 passed) and --release (29 and 30); all 10 own checks pass, "0 failed" after 2 h 54 min; idle 8.983 mW against 62.096 mW at full load (14.47%); the chip's build equals E4's in all 22 stage outputs, the partition R39's in all 20
+     - partition +0.280; chip +0.238 (mode_a, slow), +0.399 (fast)
+     - 0
+     - +0.072 (partition, fast); +0.103 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean
+     - 284,073; 389,808 (chip)
+     - release-2.1.1.rst
+   * - R42
+     - e5a10e9
+     - both
+     - a second clean clone built by ``make handoff`` in 44 min: all 57 stage outputs and hand-off files equal to R41's
+     - as R41
+     - 0
+     - as R41
+     - 0
+     - as R41
+     - as R41
+     - repeat-R41-R42.txt
+   * - E5
+     - e5a10e9 and diodes at SRAM inputs
+     - acq_channel
+     - R39's partition from the route stage with a diode beside each SRAM input on a net spanning 100 um or more (137): router and ``check_antennas`` 0; the stricter antenna reading 0 markers on the partition's GDS, where R39's gives 10; final stage setup +0.230 ns (slow), hold +0.074 ns (fast), flow's estimate; not a release run
+     - partition +0.230 (flow)
+     - 0
+     - +0.074 (flow)
+     - 0
+     - 0 router
+     - -
+     - antenna-strict.rst
+   * - R43
+     - ff7a286
+     - both
+     - release 2.1.1: ``make signoff`` from a clean clone; both levels SIGNOFF PASS with --record (28 and 29 passed) and --release (29 and 30); all 11 own checks pass, the stricter antenna reading among them (0 markers), "0 failed" after 2 h 47 min; idle 8.989 mW against 62.126 mW at full load (14.47%); no ``sg13g2_buf_16`` in the top's tree
+     - partition +0.257; chip +0.271 (mode_a, slow), +0.402 (fast)
+     - 0
+     - +0.077 (partition, fast); +0.103 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers, density clean; 0 markers in the stricter antenna reading
+     - 284,781; 389,793 (chip)
+     - release-2.1.1.rst
+   * - R44
+     - ff7a286
+     - both
+     - a second clean clone built by ``make handoff`` in 43 min: all 57 stage outputs and hand-off files equal to R43's, base digests equal
+     - as R43
+     - 0
+     - as R43
+     - 0
+     - as R43
+     - as R43
+     - repeat-R43-R44.txt

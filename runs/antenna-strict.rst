@@ -129,3 +129,12 @@ took, runs it on the chip's unfilled GDS (or ``ANTENNA_GDS`` and
 (``scripts/lyrdb_markers.py``). It runs beside the other own checks in
 ``make signoff`` from the commit after e5a10e9 on. Seen to fail on R39's partition GDS (10
 markers, exit 1) and to pass on E5's (0 markers).
+
+R43 (release 2.1.1)
+-------------------
+
+R43, ``make signoff`` of ff7a286, ran the check on its unfilled chip GDS
+(partitions and SRAMs included) beside the other own checks, from 11:36 to
+11:57 on 2026-12-25: 0 markers. Its partitions carry the 137 SRAM input diodes
+of E5, and R43's partition route equals E5's (the stage outputs to ``final``
+are equal). No gate of the chip reaches 200 in this reading.

@@ -405,3 +405,7 @@ What failed, went unchecked or stays open
 * Release 1.1's open items stand: the capture hold estimate error,
   ``host_clk``'s toggle register under ``[[timing.offset]]`` in shift, the
   flow's ``make lvs`` not used, and the stricter antenna reading (not rerun).
+
+Release 2.1.1 (``release-2.1.1.rst``, tag ``v2.1.1``) is release 2.1's design
+with the tree setting of E4 and diodes at the partition's SRAM inputs. Its run
+R43 passed the idle power check and every other own check.

@@ -1,35 +1,35 @@
 name,figure,value
-acq_channel,cell_area_um2,284073
+acq_channel,cell_area_um2,284781
 acq_channel,core_area_um2,939899
 acq_channel,die_area_um2,957008
 acq_channel,excepted_endpoints,242
 acq_channel,exceptions,10
-acq_channel,hold_slack_ns,0.07183
+acq_channel,hold_slack_ns,0.076642
 acq_channel,max_delays_ns,62.5
 acq_channel,period_ns,10
-acq_channel,power_mw,12.4558
-acq_channel,setup_slack_ns,0.279984
+acq_channel,power_mw,12.4639
+acq_channel,setup_slack_ns,0.256551
 acq_channel,synth_cells,17711
 acq_channel,timed_endpoints,18479
-acq_channel,wire_length_um,702871
+acq_channel,wire_length_um,704989
 acq_chip,bench_idle_from_ns,1.18002e+06
 acq_chip,bench_idle_to_ns,1.33002e+06
 acq_chip,bench_search_cycles,11542
 acq_chip,bench_workload_from_ns,4.61172e+06
 acq_chip,bench_workload_to_ns,5.68812e+06
-acq_chip,cell_area_um2,391972
+acq_chip,cell_area_um2,389793
 acq_chip,core_area_um2,8.11139e+06
 acq_chip,die_area_um2,1.23904e+07
-acq_chip,excepted_endpoints,6762
+acq_chip,excepted_endpoints,6770
 acq_chip,exceptions,29
-acq_chip,hold_slack_ns,0.10404
+acq_chip,hold_slack_ns,0.103281
 acq_chip,max_delays_ns,94
 acq_chip,period_ns,10
-acq_chip,power_mw,80.981
-acq_chip,setup_slack_ns,0.364624
+acq_chip,power_mw,80.5625
+acq_chip,setup_slack_ns,0.270662
 acq_chip,synth_cells,19371
-acq_chip,timed_endpoints,23829
-acq_chip,wire_length_um,1.78629e+06
+acq_chip,timed_endpoints,23833
+acq_chip,wire_length_um,1.78478e+06
 acq_chip_eco,bench_idle_from_ns,1.18002e+06
 acq_chip_eco,bench_idle_to_ns,1.33002e+06
 acq_chip_eco,bench_search_cycles,11542

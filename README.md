@@ -11,7 +11,7 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 2.1 (run R39), drawn from its unfilled GDS without
+The routed chip of release 2.1.1 (run R43), drawn from its unfilled GDS without
 text: the pad ring and bond pads (grey), the four partitions in two rows
 (blue) with their three SRAMs each (green), the edge table between them
 (orange), the capture registers along the west and north core edges
@@ -27,7 +27,34 @@ Tags and commits: `v1.0` 055f9fb, `v1.1` 59f2c67, `v1.1.1` 554053f, `v1.2`
 13251bf, `v1.3` 41dbb3c, `v2.0` 5ebb2b1 (its design, flow and checks are
 those of c1cd3ef; R36 built 6165089, which differs from it only in the
 sign-off configuration and documents), `v2.1` 675ab68 (the commit that R39
-built and signed off; the records of R39 came after it).
+built and signed off; the records of R39 came after it), `v2.1.1` ff7a286
+(the commit that R43 built and signed off; its records came after it).
+
+## Release 2.1.1
+
+Release 2.1.1 is tag `v2.1.1`, commit ff7a286. Run R43, `make signoff` from a
+clean clone of that commit at 8 threads, gave SIGNOFF PASS at both levels with
+`--record` (partition 28 passed, chip 29) and then with `--release` (29 and
+30), and every own check passed: SDF at two corners, four-state reset, the
+clock multiplexer switch, scan shift and capture, insertion and skew, flat
+timing, idle power, the partition's outline, density after fill and the
+stricter antenna reading. It is release 2.1's design with two flow changes:
+
+- The top's clock tree builder takes `sg13g2_buf_8` as its root buffer, so
+  the ungated `core_clk` register tree holds no `sg13g2_buf_16`. Idle power is
+  8.989 mW against 62.126 mW at full load, 14.47% against the 15%
+  limit that release 2.1 missed with 15.06%.
+- The partition's route stage puts a diode beside each SRAM input whose net
+  spans 100 um or more (137 in each partition). A stricter reading of the
+  kit's antenna deck had found one SRAM data input in each partition at a
+  ratio of 205.2 against 200, where the net joins its driver only through
+  Metal5. The kit's rule and sign-off passed it. That reading is now an own
+  check (`make check-antenna-strict`), and it finds 0 markers on R43's chip.
+
+R41, `make signoff` of e5a10e9 (the tree setting alone), passed every check
+too. R44 and R42, second clean builds of the two commits, equal R43 and R41 in
+all 57 stage outputs and hand-off files; `runs/release-2.1.1-base.sha256`
+holds the new base. `runs/release-2.1.1.rst` is the record.
 
 ## Release 2.1
 
@@ -46,7 +73,8 @@ its clock tree stage on a copy of R39's build) idle fell to 14.47% of full
 load, and the own clock tree check and every chip sign-off check but
 `record` passed there (the record is R39's). That
 setting is on `main` after the tag, so `main`'s chip flow differs from tag
-`v2.1` in that one line, and a clean `make signoff` of it is the next run.
+`v2.1` in that one line. Release 2.1.1 (above) carries it and passes the
+check.
 
 The change for test: the FIFO's and correlator's bank gates and the root
 gates take `scan_en` as their test enable, so scan capture clocks each bank by
@@ -164,48 +192,49 @@ last built from it in R23 (R24 built db3886c, the same design and flow).
 
 ## Targets and measured results
 
-Figures come from run R39 (release 2.1: `make signoff` from a clean clone of
-commit 675ab68, `runs/release-2.1.rst`): `signoff run` on both levels, and
-"own" figures from the project's own checks on R39's final netlists and
-parasitics, unless a row names another run. Release 2.0's and earlier
+Figures come from run R43 (release 2.1.1: `make signoff` from a clean clone
+of commit ff7a286, `runs/release-2.1.1.rst`): `signoff run` on both levels,
+and "own" figures from the project's own checks on R43's final netlists and
+parasitics, unless a row names another run. Release 2.1's and earlier
 figures are in their records.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | search cycles of a line pair | at most 12,500 | 11,542 | chip bench workload (sign-off goals) | met |
-| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact), measured in R4; R39's bench checks the model bit-exact | bench | met |
+| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact), measured in R4; R43's bench checks the model bit-exact | bench | met |
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz (chip bench workload) | sign-off bench | met |
 | coverage of the RTL | 90% of lines and branches | partition 100% lines (441 of 441), 99.2% branches; chip 99.3% lines (1,452 of 1,462), 99.0% branches (580 of 586) | sign-off | met |
 | mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20 (100%); chip 29 of 30 (96.7%), control 16 of 20 (80%) | sign-off | met |
-| full-load standard-cell power | at most 79.2 mW (release 2.0's target, 10% below release 1.3's 88.031) | 62.545 mW | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
-| idle standard-cell power | at most 9.66 mW (release 2.0's target) | 9.419 mW (9.020 in release 2.0) | own, as above | met |
-| idle standard-cell power against full load | at most 15% | 9.419 against 62.545 mW, 15.06%, mode A | own | **not met** (pending) |
-| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.280 ns (slow, recovery of a FIFO reset synchronizer); data paths +0.836 ns | sign-off | met |
-| partition hold, every mode | slack at least 0 | +0.072 ns (fast) | sign-off | met |
+| full-load standard-cell power | at most 79.2 mW (release 2.0's target, 10% below release 1.3's 88.031) | 62.126 mW (62.545 in release 2.1) | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
+| idle standard-cell power | at most 9.66 mW (release 2.0's target) | 8.989 mW (9.419 in release 2.1, 9.020 in release 2.0) | own, as above | met |
+| idle standard-cell power against full load | at most 15% | 8.989 against 62.126 mW, 14.47%, mode A (15.06% in release 2.1) | own | met |
+| partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.257 ns (slow, recovery of a FIFO reset synchronizer); data paths +0.719 ns | sign-off | met |
+| partition hold, every mode | slack at least 0 | +0.077 ns (fast, an SRAM data input) | sign-off | met |
 | partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um; 51.3% with the spares, 50.7% without | own (`make check-outline`) and sign-off goals | met |
 | partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.027%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.365 ns (mode_a, slow), +0.590 ns (mode_b, slow), +0.395 ns (fast, `host_valid` output) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.104 ns (fast), +0.216 ns (slow, a capture register in mode A) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.395 ns (fast, host_valid), +1.188 ns (slow); hold +0.484 ns (slow, host_data[9]), +1.711 ns (fast) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 115.3 ps (chip), 66.6 ps (partition); port skew chip 0.269 ns (capture registers, mode A, slow), partition 0.181 ns, 0.433 ns in shift (limit 1.2) | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.635 ns (core_clk), 4.513 ns (smp_clk, mode A), 5.883 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
-| skew across partitions and top | 0.8 ns | 0.379 ns (core_clk), 0.559 ns (smp_clk), slow; inside each partition 0.250 and 0.116 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | 0.175 ns (smp_clk, slow, modes A and B), 0.064 ns (fast) | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.358 ns (mode_a, slow), +0.397 ns (fast), hold +0.070 ns (fast) | own | met |
-| chip static IR drop | 1.5% | 0.637% (VDD), 0.569% (VSS) | sign-off | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.271 ns (mode_a, slow), +0.596 ns (mode_b, slow), +0.402 ns (fast, `host_valid` output) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.103 ns (fast), +0.298 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.402 ns (fast, host_valid), +1.200 ns (slow); hold +0.473 ns (slow, host_data[9]), +1.704 ns (fast) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 2% of the period or 0.3 ns (3% or 0.5 with macros) | 115.3 ps (chip), 68.2 ps (partition); port skew chip 0.243 ns (capture registers, mode A, slow), partition 0.184 ns, 0.375 ns in shift (limit 1.2) | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.646 ns (core_clk), 4.328 ns (smp_clk, mode A), 5.640 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
+| skew across partitions and top | 0.8 ns | 0.432 ns (core_clk), 0.418 ns (smp_clk), slow; inside each partition 0.246 and 0.118 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.091 ns (smp_clk, slow, modes A and B), 0.027 ns (fast) | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.265 ns (mode_a, slow), +0.405 ns (fast), hold +0.074 ns (fast) | own | met |
+| chip static IR drop | 1.5% | 0.636% (VDD), 0.567% (VSS) | sign-off | met |
 | chip LVS, DRC with density, antennas | clean | clean; 0 router violations, 0 deck markers (filled, with seal ring) | sign-off | met |
 | chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS | own (`make check-density`) | met |
+| antennas by a stricter reading of the kit's deck | no gate over the ratio of 200 where no diffusion is joined yet | 0 markers on the unfilled chip GDS (release 2.1, R39: ten, on one SRAM data input in each partition, ratio 205.2) | own (`make check-antenna-strict`, `runs/antenna-strict.rst`) | met |
 | channels between partitions | at most 40 um | 29.64 um, rows 40 um apart or less | floorplan (`make acq_chip-check`) | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under 6.25 ns, no lost or repeated sample | 6.250 ns minimum phase, 17 switches, no sample lost or repeated | own (how the check works: `runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.472 ns against 5.452 at the input (adc_dclk, slow) | own | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.451 ns against 5.441 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,261 and 1,262; 10 bank gates (600 registers) and 12 root gates (64 registers each) held and loaded | own (`make check-scan-shift`) | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R39 and R40: all 57 stage outputs and hand-off files equal (`runs/repeat-R39-R40.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
-| no dead cells | no cell output without a load | every stage of R39 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
-| capture hold estimate at global route | the routed ECO removes no capture hold cell | 38 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 2.1 (R39): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R43 and R44: all 57 stage outputs and hand-off files equal (`runs/repeat-R43-R44.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
+| no dead cells | no cell output without a load | every stage of R43 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 36 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 2.1.1 (R43): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.02%, farthest register 197.8 um; top 18 groups, 1.25% (1.45% with 21 groups in release 2.0), 496.3 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]`, in the RTL from release 2.0 | bench `+test=lock_lost` passes on RTL and netlists, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -262,8 +291,10 @@ project's own checks on the final netlists: four-state reset
 (`make check-mux-switch`), scan shift through every chain and a capture
 cycle through every clock gate (`make check-scan-shift`), insertion and skew (`make check-clock-tree`), flat
 timing (`make check-flat-timing`), idle power (`make check-idle-power`), the
-partition's outline (`make check-outline`) and the chip's density after fill
-(`make check-density`); `make handoff` checks every Liberty view it writes
+partition's outline (`make check-outline`), the chip's density after fill
+(`make check-density`) and, from commit ff7a286 on, a stricter reading of the
+kit's antenna deck on the chip's unfilled GDS (`make check-antenna-strict`,
+`runs/antenna-strict.rst`); `make handoff` checks every Liberty view it writes
 (`make check-liberty-views`). For release 1.1 it took 2 h 25 min at 8 threads
 (`runs/release-1.1.rst`: 42 min of builds, 72 min of sign-off, each level's
 `--record` run followed by its `--release` run, and 32 min of own checks) and
