@@ -421,7 +421,11 @@ gate's registers only when its functional enable is high:
 
 Release 2.0 used ``test_mode``, which left every gate open through capture.
 The partition's ``scan_en`` port now reaches clock gate enables as well as
-scan flops, and its shift mode times those paths.
+scan flops, and its shift mode times those paths. At the top, release 2.1.1's
+shift mode holds ``scan_en`` at 1, so sign-off does not time the root gates'
+test enables there; from the commit after its record the top's shift mode
+leaves ``scan_en`` free and times them with the pin's scan budget (40% of the
+scan period on each side).
 
 Test
 ----

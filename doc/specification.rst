@@ -648,10 +648,9 @@ pattern instead of capturing like a good part.
 
 After a shift, one capture cycle with a gate's functional enable low must
 leave the registers behind it at their shifted values, and with it high must
-load them. The partition's shift mode leaves ``scan_en`` free, so the bank
-gates' test enable paths are timed there. The top's shift mode holds
-``scan_en`` at 1, so the root gates' test enable paths are timed only in the
-flow, with the scan input budgets.
+load them. The shift mode of both levels leaves ``scan_en`` free, so sign-off
+times the bank gates' and the root gates' test enable paths there, against the
+scan clock with the scan input budgets.
 
 Tracker loop
 ------------

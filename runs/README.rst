@@ -574,3 +574,14 @@ the run did not produce. Records of the runs are beside this file.
      - as R43
      - as R43
      - repeat-R43-R44.txt
+   * - E6
+     - e29d90d and ``scan_en`` free in the chip's shift mode
+     - acq_chip
+     - sign-off's timing group alone on R43's build with the changed shift constraints: 8 checks pass; shift now times ``scan_en`` to every scan register and the 12 root gates' test enables (at least +13.869 ns setup, +1.965 ns hold); worst setup +0.134 ns (``scan_en`` to a falling-edge register), 26,372 timed endpoints against 23,833; not a release run
+     - chip +0.134 (shift, slow)
+     - 0
+     - +0.103 (chip, fast)
+     - -
+     - -
+     - -
+     - release-2.1.1.rst

@@ -89,14 +89,15 @@ and GDS from R43, and R44 gives the same four.
 Files after the tag
 -------------------
 
-Tag ``v2.1.1`` is the commit that R43 cloned. The commit after it changes no
-input of the flow or of the checks: ``runs/signoff.csv`` (the record that
+Tag ``v2.1.1`` is the commit that R43 cloned. The record's commit after it
+(e29d90d) changes no input of the flow or of the checks: ``runs/signoff.csv`` (the record that
 R43's ``--record`` runs wrote, which its ``--release`` runs then read in R43's
 checkout), the run records, pictures and power tables in ``runs/``, the
 README, the integration notes' sign-off state, design review item G-2's run
 names, and ``signoff/pending``, which loses its idle power row. Sign-off reads
 the pending list only to tell an open item from a failure, and no check
-failed in R43.
+failed in R43. The commit after the record changes the chip's shift
+constraints (E6, below), so it is no longer release 2.1.1.
 
 Power
 -----
@@ -258,12 +259,68 @@ reading gives ten markers, all on the SRAM data input ``A_DIN[27]`` of
 R39's partition GDS alone the check fails with those ten
 (``antenna-strict.rst``). R41, which lacks the diodes, was not read with it.
 
+After the tag: ``scan_en`` timed in the top's shift mode (E6)
+--------------------------------------------------------------
+
+The top's shift mode held ``scan_en`` at 1 by case analysis, so sign-off
+timed no path from it, although the specification's port budgets give
+``scan_en`` 40% of the scan period in shift. The flow timed it, and its own
+constraints said that its setup was judged in shift. The commit after this
+record drops the case analysis from ``constraints/acq_chip/clocks_shift.sdc``,
+as the partition's shift mode already does. Shift then times the capture
+cycle too: ``scan_en`` from its pad to every scan register and to the 12 root
+gates' test enables, against ``scan_clk``, with ``scan.sdc``'s budget (16 ns
+on each side). Only comments change in ``flow.sdc`` and ``scan.sdc``.
+
+E6 ran sign-off's timing group alone (``signoff run signoff/acq_chip.toml
+--only timing``, 6 jobs, 148 s) with these constraints on R43's build, in a
+checkout of its own with a hard-linked copy of R43's build folder: SIGNOFF
+PARTIAL with all 8 checks that ran passing (parasitics, slack, electrical,
+corners, clocks, constrained, sdc, exceptions).
+
+.. list-table:: E6, shift mode of the chip
+   :header-rows: 1
+
+   * - figure
+     - R43 (``scan_en`` held at 1)
+     - E6 (``scan_en`` free)
+   * - timed endpoints, chip, all modes
+     - 23,833
+     - 26,372
+   * - worst setup in shift, slow / fast (ns)
+     - +5.521 / +3.854
+     - +0.134 / +1.669 (``scan_en`` to ``u_host/direct``, a falling-edge
+       register, half a scan period)
+   * - worst hold in shift, slow / fast (ns)
+     - +0.374 / +0.103
+     - +0.374 / +0.103 (not on ``scan_en``)
+   * - root gates' test enables (``SCE``): setup / hold, slow (ns)
+     - not timed
+     - at least +13.869 / +5.104
+   * - the same, fast (ns)
+     - not timed
+     - at least +19.229 / +1.965
+
+The own flat timing check on R43's netlists with the same change (shift mode
+only) gave setup +0.133 and hold +0.293 ns at the slow corner and +1.667 and
++0.074 ns at the fast one. The flow's hold buffers on ``scan_en`` (the flow
+has always timed it) hold the hold side. The worst setup, +0.134 ns, is a
+half-period path from ``scan_en`` to the host link's falling-edge register.
+
+The new constraints are inputs of every chip stage (the stage digests cover
+every SDC of the level), so the next build reruns the chip; ``flow.sdc`` itself
+changes only in comments. A release run with them is the next job's. E6 is no
+release run, and its ``record`` would differ, since shift now times about
+2,500 more endpoints.
+
 What failed, went unchecked or stays open
 -----------------------------------------
 
 * Nothing failed in R41 or R43.
-* The top's root gates' test enable paths are not timed by sign-off, since
-  the top's shift mode holds ``scan_en`` at 1 (as in release 2.1).
+* In release 2.1.1 the top's root gates' test enable paths are not timed by
+  sign-off, since the top's shift mode holds ``scan_en`` at 1 (as in release
+  2.1). The commit after the record leaves it free (E6, below); no release run
+  has signed that off yet.
 * No fault simulation is run.
 * Chip mutant 16 cannot be caught by any chip bench, and its row stays in
   ``signoff/pending`` with the reason.

@@ -5,9 +5,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # TEST MODE
 # test_mode puts scan_clk on every root and bypasses the reset synchronizers.
-# With scan_en high every scan register shifts and every clock gate is open.
+# scan_en stays free, as in the partition's shift mode, so that this mode times
+# both the shift cycles and the capture cycle between them: scan_en from its pad
+# to every scan register and to the clock gates' test enables (scan.sdc gives its
+# budget), and the functional paths that capture takes.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # FUNCTIONAL CLOCKS
 # The tester holds the functional clock pins during shift. Only the divider

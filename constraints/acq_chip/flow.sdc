@@ -27,10 +27,10 @@ source $constraints/test.sdc
 # and the hold check that drives repair.
 set_input_delay -clock core_clk -max 1.0 [get_ports scan_en]
 
-# Every sign-off mode holds scan_en constant, so its setup to the other
-# domains' registers is never judged there. The flow leaves it untimed too,
-# since its tree to every scan flop of the die would otherwise be repaired
-# against a crossing bound.
+# The functional modes hold scan_en constant, and shift times it on scan_clk, so
+# its setup to the other domains' registers is never judged on their clocks. The
+# flow leaves it untimed there too, since its tree to every scan flop of the die
+# would otherwise be repaired against a crossing bound.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks {adc_dclk smp_clk div2 ring_clk}]
 
 source $constraints/derates.sdc
