@@ -585,3 +585,14 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - -
      - release-2.1.1.rst
+   * - E7
+     - 43f9e95
+     - acq_chip
+     - ``make handoff`` of 43f9e95 on a copy of R43's build: the chip differs from R43 from the tree stage's shift repair on (scan_en's hold now repaired there); a full chip sign-off without --record: 28 checks pass, ``record`` fails against R43's record (26,374 timed endpoints) and ``crossings`` fails on 2,775 functional-input crossings in shift, which pass once listed as static in shift (``--only crossings``, 13 of 13); not a release run
+     - chip +0.094 (shift, slow); +0.283 (mode_a, slow)
+     - 0
+     - +0.103 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers
+     - 389,846 (chip)
+     - release-2.1.1.rst

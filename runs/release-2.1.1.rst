@@ -97,7 +97,7 @@ README, the integration notes' sign-off state, design review item G-2's run
 names, and ``signoff/pending``, which loses its idle power row. Sign-off reads
 the pending list only to tell an open item from a failure, and no check
 failed in R43. The commit after the record changes the chip's shift
-constraints (E6, below), so it is no longer release 2.1.1.
+constraints (E6 and E7, below), so it is no longer release 2.1.1.
 
 Power
 -----
@@ -259,14 +259,14 @@ reading gives ten markers, all on the SRAM data input ``A_DIN[27]`` of
 R39's partition GDS alone the check fails with those ten
 (``antenna-strict.rst``). R41, which lacks the diodes, was not read with it.
 
-After the tag: ``scan_en`` timed in the top's shift mode (E6)
---------------------------------------------------------------
+After the tag: ``scan_en`` timed in the top's shift mode (E6, E7)
+------------------------------------------------------------------
 
 The top's shift mode held ``scan_en`` at 1 by case analysis, so sign-off
 timed no path from it, although the specification's port budgets give
 ``scan_en`` 40% of the scan period in shift. The flow timed it, and its own
-constraints said that its setup was judged in shift. The commit after this
-record drops the case analysis from ``constraints/acq_chip/clocks_shift.sdc``,
+constraints said that its setup was judged in shift. Commit 43f9e95, after this
+record, drops the case analysis from ``constraints/acq_chip/clocks_shift.sdc``,
 as the partition's shift mode already does. Shift then times the capture
 cycle too: ``scan_en`` from its pad to every scan register and to the 12 root
 gates' test enables, against ``scan_clk``, with ``scan.sdc``'s budget (16 ns
@@ -308,10 +308,41 @@ has always timed it) hold the hold side. The worst setup, +0.134 ns, is a
 half-period path from ``scan_en`` to the host link's falling-edge register.
 
 The new constraints are inputs of every chip stage (the stage digests cover
-every SDC of the level), so the next build reruns the chip; ``flow.sdc`` itself
-changes only in comments. A release run with them is the next job's. E6 is no
-release run, and its ``record`` would differ, since shift now times about
-2,500 more endpoints.
+every SDC of the level), so the next build reruns the chip. ``flow.sdc``
+changes only in comments, but the tree stage's shift repair reads
+``shift.sdc``, so the chip's build changes too, and E6, on R43's build, is not
+the build of the new commit.
+
+E7 is that build: a clean clone of 43f9e95 with a copy of R43's build folder,
+``make handoff`` at 8 threads (23 min; the partition's stages kept their
+inputs). Against R43 (``make compare-builds``) the partition's 20 outputs are
+equal, and the chip differs from the tree stage's shift repair on: at the slow
+corner it found 1,587 hold misses, most on ``scan_en``'s paths, where R43's
+found 55, and mended them with 106 buffers against 101; at the fast corner it
+inserted 2,271 hold buffers against 2,268, starting from a miss of 0.203 ns at
+``u_channel2/scan_en``.
+
+A full chip sign-off of E7 (``signoff run signoff/acq_chip.toml``, without
+``--record``; the partition's report copied from R43, whose partition is
+equal) ran
+on the build with the configuration of 43f9e95: 28 checks passed, timing,
+electrical, IR, routing, antenna, DRC, LVS, gatesim, bench, mutants (29 of 30,
+control 80%) and coverage among them, and two failed. ``record`` failed as
+expected for a run compared with R43's record: 26,374 timed endpoints against
+23,833, 6,774 excepted against 6,770, and 28 exceptions against 29, the case
+analysis on ``scan_en`` being gone. ``crossings`` failed as below. Worst setup
+is +0.094 ns in shift at the slow corner, on the half-period path from
+``scan_en`` to ``u_host/direct``; mode A setup is +0.283 ns (slow) and
++0.401 ns (fast), mode B +0.589 ns; worst hold +0.103 ns (fast). E7 is no
+release run, and its own checks were not run.
+
+The crossings check then failed in shift: with ``scan_en`` free, sign-off's
+structural search takes it as 0 and finds the functional inputs
+(``adc_data``, ``ring_frame``, ``ring_in``, ``rst_n``) reaching registers on
+``scan_clk``, 2,775 crossings with no entry. The tester holds them through a
+capture cycle, so ``signoff/acq_chip.timing.toml`` now lists them as a static
+crossing in shift, with that reason, and sign-off lists such an entry as not
+verified. ``--only crossings`` on E7 with that entry passed (13 of 13 items).
 
 What failed, went unchecked or stays open
 -----------------------------------------
@@ -319,8 +350,9 @@ What failed, went unchecked or stays open
 * Nothing failed in R41 or R43.
 * In release 2.1.1 the top's root gates' test enable paths are not timed by
   sign-off, since the top's shift mode holds ``scan_en`` at 1 (as in release
-  2.1). The commit after the record leaves it free (E6, below); no release run
-  has signed that off yet.
+  2.1). The commits after the record leave it free (E6 and E7, below); no
+  release run has signed that off yet, and the functional inputs' static
+  crossing in shift is listed, not verified.
 * No fault simulation is run.
 * Chip mutant 16 cannot be caught by any chip bench, and its row stays in
   ``signoff/pending`` with the reason.

@@ -37,7 +37,8 @@ name = ["scan_out"]
 modes = ["mode_a", "mode_b"]
 output_ns = [0.0, 0.0]
 
-# In shift no register takes a functional input, and these get the scan budget.
+# In shift the tester holds the functional inputs, which reach registers only in a
+# capture cycle, and these get the scan budget.
 [[timing.port]]
 name = ["adc_data", "ring_frame", "ring_in"]
 modes = ["shift"]
@@ -98,6 +99,12 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["mode_a", "mode_b"]
 reason = "in the functional modes scan_en holds every scan multiplexer away from scan_in, inside the partitions too, so no register takes it"
+
+[[crossing]]
+scheme = "static"
+from = ["adc_data", "ring_frame", "ring_in", "rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester holds every functional input through a capture cycle, the only cycle in which a register takes one, since while scan_en is high every scan multiplexer takes its scan input"
 
 # OFFSET PORT REGISTERS
 [[timing.offset]]
