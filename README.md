@@ -56,6 +56,15 @@ too. R44 and R42, second clean builds of the two commits, equal R43 and R41 in
 all 57 stage outputs and hand-off files; `runs/release-2.1.1-base.sha256`
 holds the new base. `runs/release-2.1.1.rst` is the record.
 
+After the tag, `main` leaves `scan_en` free in the chip's shift mode, so
+sign-off times it to every scan register and to the root gates' test enables
+(commits 43f9e95 and 7fd00e6). The chip's timing group passed on R43's build
+with it (E6, worst setup +0.134 ns). A rebuild of the chip with it (E7) gave a
+full chip sign-off of 28 passing checks. `record` failed there against R43's
+record, as a run with 2,500 more timed endpoints must. `crossings` failed until
+the functional inputs were listed as a static crossing in shift, and passed
+once they were. No release run has signed `main` off since the tag.
+
 ## Release 2.1
 
 Release 2.1 is tag `v2.1`, commit 675ab68. Run R39, `make signoff` from a
