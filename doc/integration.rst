@@ -474,22 +474,24 @@ falling-edge flop feeds a rising-edge one, so a latch adds no stage and a
 chain's length equals its scan flops. No chain ends on a synchronizer's first
 stage or on a falling-edge flop.
 
-Shift (``shift`` mode, ``test_mode`` and ``scan_en`` held at 1) leaves these
-paths untimed or only bounded:
+Shift (``shift`` mode, ``test_mode`` held at 1 and ``scan_en`` free) times
+the shift cycles and the capture cycle between them against ``scan_clk``.
+These paths stay untimed or only bounded:
 
 * ``ring_out``, ``host_clk``, ``host_data``, ``host_valid`` and
   ``host_line_start`` are false paths, so the tester must not strobe them
   during shift.
-* ``adc_data``, ``ring_frame`` and ``ring_in`` reach only scan flops that take
-  their scan input, so they are bounded to one scan period (40 ns) with no
-  hold check.
-* ``rst_n`` is bounded to 20 ns with no hold check.
-* At the top a change of ``scan_en`` or ``test_mode`` is timed in no mode,
-  since every mode holds them constant. The tester must let ``scan_en`` settle
-  between shift and capture. Inside each partition the shift mode leaves
-  ``scan_en`` free, so its paths to the scan flops and to the bank gates'
-  test enables are timed there.
-* The capture cycle (``test_mode`` 1, ``scan_en`` 0) is timed in no mode.
+* ``adc_data``, ``ring_frame`` and ``ring_in`` are bounded to one scan period
+  (40 ns) with no hold check, and the tester must hold them through a capture
+  cycle. A register takes them only in capture. Because of the bound, sign-off
+  takes them as asynchronous inputs in shift and lists their 200 paths to the
+  capture registers and the ring's registers as a static crossing, which it
+  does not verify.
+* ``rst_n`` reaches the asynchronous reset of every register through the
+  synchronizers' bypass, bounded to 20 ns with no hold check. The tester must
+  hold it high through shift and capture. Sign-off lists its 2,575 reset pins
+  in shift as a crossing of scheme other, not verified.
+* ``test_mode`` is timed in no mode, since every mode holds it constant.
 
 In the functional modes ``scan_in`` is a static input bounded to 24 ns, and
 the path to ``scan_out`` is bounded to 24 ns with no clock.

@@ -102,9 +102,15 @@ reason = "in the functional modes scan_en holds every scan multiplexer away from
 
 [[crossing]]
 scheme = "static"
-from = ["adc_data", "ring_frame", "ring_in", "rst_n"]
+from = ["adc_data", "ring_frame", "ring_in"]
 modes = ["shift"]
-reason = "in test mode the tester holds every functional input through a capture cycle, the only cycle in which a register takes one, since while scan_en is high every scan multiplexer takes its scan input"
+reason = "sign-off takes these inputs as asynchronous in shift, because the shift constraints bound them with a 40 ns maximum delay and no hold check on top of their scan_clk input delay; with scan_en free their paths reach the data pins of the capture registers and of the ring's scan_clk registers in the capture cycle, and the tester holds them through that cycle, since while scan_en is high every scan multiplexer takes its scan input"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift rst_n drives the asynchronous reset of every register directly, on scan_clk; the tester holds rst_n high through shift and capture, and its release is bounded to 20 ns with recovery timed"
 
 # OFFSET PORT REGISTERS
 [[timing.offset]]
