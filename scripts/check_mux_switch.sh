@@ -17,7 +17,7 @@ fail() {
 }
 
 usage="--rtl | --synth | --netlist FILE... [--top acq_clocks|acq_chip] [--sdf FILE]"
-usage+=" [--rounds N] [--seed N] [--work DIR] [--timeout SECONDS]"
+usage+=" [--rounds N] [--seed N] [--adc-period NS] [--work DIR] [--timeout SECONDS]"
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -28,6 +28,7 @@ while [ $# -gt 0 ]; do
     --sdf) sdf="$2"; shift 2 ;;
     --rounds) plusargs+=("+rounds=$2"); shift 2 ;;
     --seed) plusargs+=("+seed=$2"); shift 2 ;;
+    --adc-period) plusargs+=("+adc_period_ns=$2"); shift 2 ;;
     --work) work="$2"; shift 2 ;;
     --timeout) limit="$2"; shift 2 ;;
     *) fail "unknown argument $1; usage: $usage" ;;

@@ -8,7 +8,14 @@ module mux_switch_tb;
   localparam int SOURCE_A = 0;
   localparam int SOURCE_B = 1;
   localparam int NO_SOURCE = 2;
-  localparam longint PHASE_LIMIT_PS = 6250;
+
+  // The limit of an smp_clk phase is half of adc_dclk's period.
+  real    adc_period_ns = 12.5;
+  longint phase_limit_ps = 6250;
+
+  initial begin
+    if ($value$plusargs("adc_period_ns=%f", adc_period_ns)) phase_limit_ps = longint'(adc_period_ns * 500.0);
+  end
 
   // PINS
   logic core_clk = 1'b0;
@@ -93,13 +100,13 @@ module mux_switch_tb;
 `endif
 
   // CLOCKS
-  // adc_dclk 12.5 ns and core_clk 10 ns from their pins, with an offset so
-  // that their edges meet only now and then.
+  // adc_dclk (12.5 ns unless +adc_period_ns) and core_clk 10 ns from their
+  // pins, with an offset so that their edges meet only now and then.
   always #5 core_clk = ~core_clk;
 
   initial begin
     #3.1;
-    forever #6.25 adc_dclk = ~adc_dclk;
+    forever #(adc_period_ns / 2.0) adc_dclk = ~adc_dclk;
   end
 
   initial begin
@@ -225,10 +232,10 @@ module mux_switch_tb;
       if (`PROBE_ROOT === 1'b1 && phase < root_min_low) root_min_low = phase;
       if (`PROBE_ROOT === 1'b0 && phase < root_min_high) root_min_high = phase;
 `ifndef SDF_FILE
-      if (phase < PHASE_LIMIT_PS && `PROBE_ROOT === 1'b1) begin
+      if (phase < phase_limit_ps && `PROBE_ROOT === 1'b1) begin
         fail($sformatf("smp_clk low phase of %0.3f ns", phase / 1000.0));
       end
-      if (phase < PHASE_LIMIT_PS && `PROBE_ROOT === 1'b0) begin
+      if (phase < phase_limit_ps && `PROBE_ROOT === 1'b0) begin
         fail($sformatf("smp_clk high phase of %0.3f ns", phase / 1000.0));
       end
 `endif
@@ -357,10 +364,10 @@ module mux_switch_tb;
     $display("mux_switch: handover min low phase at the mux output %0.3f ns", output_min_low[NO_SOURCE] / 1000.0);
 `ifdef SDF_FILE
     $display("mux_switch: smp_clk min high %0.3f ns, min low %0.3f ns (the %0.3f ns limit applies without SDF)",
-             root_min_high / 1000.0, root_min_low / 1000.0, PHASE_LIMIT_PS / 1000.0);
+             root_min_high / 1000.0, root_min_low / 1000.0, phase_limit_ps / 1000.0);
 `else
     $display("mux_switch: smp_clk min high %0.3f ns, min low %0.3f ns, limit %0.3f ns",
-             root_min_high / 1000.0, root_min_low / 1000.0, PHASE_LIMIT_PS / 1000.0);
+             root_min_high / 1000.0, root_min_low / 1000.0, phase_limit_ps / 1000.0);
 `endif
     if (restarts != requests) fail($sformatf("%0d restarts for %0d requests", restarts, requests));
     for (int source = SOURCE_A; source <= SOURCE_B; source++) begin
