@@ -33,6 +33,8 @@ module acq_chip_tb;
 
   localparam int LANE_COUNT = 48;
   localparam int LANE_GUESS = 6;       // most likely reset release, in samples after the ring command
+  localparam int LOAD_FROM_RELEASE = -1; // write's act cycle from its command, less the release's from CLK_SEL's
+  localparam bit [31:0] RESET_PRESET = 32'h0003_46DC;
   localparam int START_TO_FRONT = 8;   // digitizer edges from a line start to the front ends' first stage
   localparam real MIRROR_AMPLITUDE = 2000.0;
   localparam real TWO_PI = 6.283185307179586;
@@ -122,9 +124,22 @@ module acq_chip_tb;
     return period;
   endfunction
 
+  // +mirror_hz gives the mirror's frequency. Without it the mirror keeps its
+  // period in samples at any adc_dclk period and the NCO runs at its reset
+  // preset; with it the bench loads the preset for that mirror.
+  function automatic real mirror_hz_from_args();
+    real hz;
+    if (!$value$plusargs("mirror_hz=%f", hz)) hz = 0.0;
+    return hz;
+  endfunction
+
   real core_half_ns = 5.0;
   real adc_period_ns = adc_period_from_args();
   real adc_scale = adc_period_ns / ADC_PERIOD_SPEC;  // sample time against the specification's
+  real mirror_hz_given = mirror_hz_from_args();
+  bit mirror_given = (mirror_hz_given > 0.0);
+  real turn_scale = mirror_given ? 4000.0 / mirror_hz_given : adc_scale;  // mirror period against 250 us
+  real window_scale = mirror_given ? turn_scale : 1.0;  // power window against 250 us
 
   initial begin
     real period;
@@ -316,6 +331,7 @@ module acq_chip_tb;
   acq_tb_lane lead;
   acq_tb_lane scene_lane;
   longint window_edge = 0;
+  longint preset_cmd_edge = -1;        // command edge of the preset load since the sample reset, -1 for none
   longint lanes_start_edge = -1;
   bit calibrating = 1'b0;
 
@@ -339,8 +355,21 @@ module acq_chip_tb;
     use_scene(scene_plan[(scene_turn < scene_plan.size()) ? scene_turn : scene_plan.size() - 1]);
   endfunction
 
+  // A write crosses into the sample domain as the release from reset does, so
+  // each hypothesis of the release gives the cycle of the preset load, and the
+  // NCO steps by the loaded preset from the sample after it.
+  function automatic longint load_edge_for(longint first_edge);
+    return first_edge + (preset_cmd_edge - window_edge) + LOAD_FROM_RELEASE + 1;
+  endfunction
+
   function automatic bit [31:0] guess_phase(longint at_edge);
-    return 32'(longint'(settings.preset) * (at_edge - window_edge - LANE_GUESS));
+    longint first;
+    longint load;
+    if (preset_cmd_edge < 0) return 32'(longint'(settings.preset) * (at_edge - window_edge - LANE_GUESS));
+    first = window_edge + LANE_GUESS;
+    load = load_edge_for(first);
+    if (at_edge <= load) return 32'(longint'(RESET_PRESET) * (at_edge - first));
+    return 32'(longint'(RESET_PRESET) * (load - first) + longint'(settings.preset) * (at_edge - load));
   endfunction
 
   // The sample domain leaves reset a few samples after the ring command that
@@ -353,6 +382,7 @@ module acq_chip_tb;
     for (int i = 0; i < LANE_COUNT; i++) begin
       acq_tb_lane lane;
       lane = new(settings, first_edge + i);
+      if (preset_cmd_edge >= 0) lane.note_load(load_edge_for(first_edge + i), RESET_PRESET);
       step_lanes.push_back(lane);
       check_lanes.push_back(lane);
     end
@@ -380,9 +410,10 @@ module acq_chip_tb;
   bit mirror_moves = 1'b1;             // 0 holds the position channel at mid-scale
   bit mirror_request = 1'b0;
   bit exact_scene = 1'b0;
-  // The mirror keeps its period in samples at any adc_dclk period, so that the
-  // reset preset stays exact and only the core and ring timings change.
-  real mirror_hz = 4000.0 / adc_scale;
+  // Without +mirror_hz the mirror keeps its period in samples at any adc_dclk
+  // period, so that the reset preset stays exact and only the core and ring
+  // timings change.
+  real mirror_hz = mirror_given ? mirror_hz_given : 4000.0 / adc_scale;
   real mirror_base = 0.0;
   realtime mirror_time = 0.0;
   int shutter = 0;                     // 0 closed, 1 open, 2 opens at the next forward half
@@ -979,6 +1010,13 @@ module acq_chip_tb;
   // The lag and search figures of the pair whose aligned line has just left.
   int search_max_seen = 0;
 
+  // core_clk cycles of one line time, from one line start to the next: 12,500
+  // for a 4 kHz mirror, the bound of a search
+  function automatic int line_cycles();
+    if (!mirror_given) return 12500;
+    return round_real(0.5e9 / (mirror_hz_given * 2.0 * core_half_ns));
+  endfunction
+
   task automatic check_pair_registers();
     bit [15:0] value;
     acq_tb_pair pair;
@@ -995,7 +1033,7 @@ module acq_chip_tb;
                                                                host_lines.size() - 1));
     end
     ring_read(REG_SEARCH_CYCLES, value, EXPECT_DONE, "search cycles");
-    if (value == 0 || value > 12500) fail($sformatf("SEARCH_CYCLES is %0d, not within 1 to 12,500", value));
+    if (value == 0 || value > line_cycles()) fail($sformatf("SEARCH_CYCLES is %0d, not within 1 to %0d", value, line_cycles()));
     if (int'(value) > search_max_seen) search_max_seen = int'(value);
   endtask
 
@@ -1075,19 +1113,45 @@ module acq_chip_tb;
     end
   endtask
 
+  // NCO preset of a mirror at the sample rate of mode A
+  function automatic bit [31:0] preset_for(real hz);
+    return 32'(round_real(hz * adc_period_ns * 1.0e-9 * TURN));
+  endfunction
+
+  // FREQ_LO first and then FREQ_HI, whose write loads the preset.
+  task automatic load_preset(bit [31:0] preset, string what);
+    ring_write(REG_FREQ_LO, preset[15:0], EXPECT_DONE, what);
+    ring_write(REG_FREQ_HI, preset[31:16], EXPECT_DONE, what);
+    preset_cmd_edge = ring_cmd_edge;
+    settings.preset = preset;
+    ring_expect(REG_FREQ_HI, preset[31:16], 16'hFFFF, what);
+  endtask
+
   // Nothing else in a run can work without a sample clock, so a failed
-  // selection ends the run.
+  // selection ends the run. With +mirror_hz the preset for the mirror follows
+  // in mode A, as after a mode switch in the integration notes.
   task automatic select_clock(int source);
     int failures;
     failures = fail_count;
     ring_write(REG_CLK_SEL, 16'(source), EXPECT_DONE, "clock select");
     window_edge = ring_cmd_edge;
+    preset_cmd_edge = -1;
     poll_register(REG_RING_STATUS, 16'(source), 16'h0003, 20, "multiplexer follows CLK_SEL");
     if (fail_count > failures) begin
       fail("no sample clock, run ended");
       finish_run();
     end
+    if (mirror_given && source == 1) begin
+      settings.preset = RESET_PRESET;
+      load_preset(preset_for(mirror_hz_given), "NCO preset for the mirror");
+    end
   endtask
+
+  // First sample from which the lock flag's hold runs: the sample reset's
+  // release or the last preset load.
+  function automatic longint hold_from_edge();
+    return (preset_cmd_edge >= 0) ? preset_cmd_edge : window_edge;
+  endfunction
 
   task automatic begin_mirror();
     mirror_request = 1'b1;
@@ -1191,6 +1255,12 @@ module acq_chip_tb;
     exact_setup(1, 0.9, 1'b1);
     started = $realtime;
     $display("FIGURE workload_from_ns %0d", longint'(started));
+    // The power window is one mirror period in sustained operation, from 1.8
+    // periods after this point: 450 us to 700 us for a 4 kHz mirror. By then the
+    // second pair is acquired while the first is searched and read out.
+    $display("FIGURE workload_power_from_ns %0d", longint'(started) + longint'(round_real(450000.0 * window_scale)));
+    $display("FIGURE workload_power_to_ns %0d", longint'(started) + longint'(round_real(450000.0 * window_scale))
+             + longint'(round_real(250000.0 * window_scale)));
     arm_acquisition();
     ring_expect(REG_ACQ_STATUS, 16'h0001, 16'h000B, "armed before the forward half");
     ring_expect(REG_CORE_STATUS, 16'h0008, 16'h0008, "core gates open after the start");
@@ -1206,7 +1276,7 @@ module acq_chip_tb;
     ring_expect(REG_PAIRS_DONE, 16'd3, 16'hFFFF, "pairs done");
     ring_read(REG_SEARCH_MAX, value, EXPECT_DONE, "search maximum");
     if (int'(value) < search_max_seen) fail($sformatf("SEARCH_MAX %0d below a SEARCH_CYCLES of %0d", value, search_max_seen));
-    if (value > 12500) fail($sformatf("SEARCH_MAX %0d over 12,500 core cycles", value));
+    if (value > line_cycles()) fail($sformatf("SEARCH_MAX %0d over %0d core cycles", value, line_cycles()));
     $display("FIGURE search_cycles %0d", value);
     if (host_lines_done != 6) fail($sformatf("%0d lines on the host link, expected 6", host_lines_done));
 
@@ -1245,10 +1315,11 @@ module acq_chip_tb;
     half_end_lines = 1'b1;
 
     // At 3,990 Hz a half holds an odd number of samples, so that successive
-    // half ends meet every phase of core_clk at the pixel FIFOs.
+    // half ends meet every phase of core_clk at the pixel FIFOs. With
+    // +mirror_hz the mirror slows by the same ratio.
     mirror_base = mirror_phase($realtime);
     mirror_time = $realtime;
-    mirror_hz = 3990.0 / adc_scale;
+    mirror_hz = mirror_given ? 3990.0 * mirror_hz_given / 4000.0 : 3990.0 / adc_scale;
     edge_table[0] = 16'd0;
     edge_table[1] = 16'd262;
     edge_table[PIXELS - 1] = 16'd65273;
@@ -1349,7 +1420,7 @@ module acq_chip_tb;
     // preset it sets by 82,560 samples whatever the mirror's phase.
     repeat (core_cycles_for(16000)) @(posedge core_clk);
     ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h000F, "lock held off after reset");
-    while (edge_count - window_edge < 92000) @(posedge core_clk);
+    while (edge_count - hold_from_edge() < 92000) @(posedge core_clk);
     ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h000F, "tracker locked, acquisition off");
     ring_expect(REG_CORE_STATUS, 16'h0000, 16'h000F, "core idle with its gates closed");
     edges_before = host_edges;
@@ -1447,7 +1518,7 @@ module acq_chip_tb;
     ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h001F, "flag clear after rst_n");
 
     // locked, flag clear
-    wait_edges_after(window_edge, LOCK_AT + LOCK_MARGIN);
+    wait_edges_after(hold_from_edge(), LOCK_AT + LOCK_MARGIN);
     ring_expect(REG_ACQ_STATUS, 16'h0004, 16'h001F, "first lock leaves the flag clear");
 
     // lost and regained between two reads
@@ -1744,6 +1815,8 @@ module acq_chip_tb;
     bit [31:0] phase_before;
     int rejoin;
     int seen;
+    bit [31:0] fast_preset;
+    real fast_khz;
     mirror_moves = 1'b0;
     scene_dark = 0;
     plan_scenes('{'{SCENE_BLOCKS, -11, 0}});
@@ -1786,7 +1859,7 @@ module acq_chip_tb;
         fail($sformatf("ACQ_STATUS %04h while waiting for the pending start", value));
         break;
       end
-      if ($realtime - previous_poll > 400000.0 * adc_scale) begin
+      if ($realtime - previous_poll > 400000.0 * turn_scale) begin
         fail("pending start never taken");
         break;
       end
@@ -1840,6 +1913,8 @@ module acq_chip_tb;
     poll_register(REG_RING_STATUS, 16'h0002, 16'h0003, 20, "multiplexer in mode B");
     ring_exchange(1'b1, REG_RESET, 16'h0000, carried);
     window_edge = ring_cmd_edge;
+    preset_cmd_edge = -1;
+    settings.preset = RESET_PRESET;
     ring_exchange(1'b0, REG_BASELINE_CFG, 16'd0, carried);
     ring_exchange(1'b0, REG_ID, 16'd0, response);
     check_response(response, 1'b0, REG_BASELINE_CFG, EXPECT_DONE, "first frame after a sample reset");
@@ -1897,6 +1972,7 @@ module acq_chip_tb;
     ring_write(REG_CLK_SEL, 16'h0001, EXPECT_DONE, "switch back to mode A");
     digitizer_mode = 1;
     poll_register(REG_RING_STATUS, 16'h0011, 16'h0013, 20, "multiplexer back in mode A");
+    if (mirror_given) load_preset(preset_for(mirror_hz_given), "NCO preset for the mirror in mode A");
     check_mode = 2;
     scene_marker = 1'b1;
     scene_last_level = 0;
@@ -1907,14 +1983,17 @@ module acq_chip_tb;
     ring_write(REG_ACQ_CTRL, 16'h0000, EXPECT_DONE, "stop after the switch back");
     wait_idle("mode A after the switch back");
 
-    // a mirror too fast for the search
-    settings.preset = 32'h0008_3127;
-    ring_write(REG_FREQ_LO, 16'h3127, EXPECT_DONE, "10 kHz preset");
-    ring_write(REG_FREQ_HI, 16'h0008, EXPECT_DONE, "10 kHz preset");
-    ring_expect(REG_NCO_FREQ, 16'h0008, 16'hFFFF, "NCO frequency at 10 kHz");
+    // a mirror too fast for the search, 2.5 times the mirror's frequency with
+    // +mirror_hz
+    fast_preset = mirror_given ? preset_for(2.5 * mirror_hz_given) : 32'h0008_3127;
+    settings.preset = fast_preset;
+    fast_khz = mirror_given ? 2.5 * mirror_hz_given / 1000.0 : 10.0;
+    ring_write(REG_FREQ_LO, fast_preset[15:0], EXPECT_DONE, $sformatf("%0.0f kHz preset", fast_khz));
+    ring_write(REG_FREQ_HI, fast_preset[31:16], EXPECT_DONE, $sformatf("%0.0f kHz preset", fast_khz));
+    ring_expect(REG_NCO_FREQ, fast_preset[31:16], 16'hFFFF, $sformatf("NCO frequency at %0.0f kHz", fast_khz));
     ring_write(REG_ACQ_CTRL, 16'h0001, EXPECT_DONE, "fast mirror");
     seen = pairs_checked;
-    repeat (round_real(50000.0 * (adc_scale > 1.0 ? adc_scale : 1.0))) begin
+    repeat (round_real(50000.0 * (turn_scale > 1.0 ? turn_scale : 1.0))) begin
       @(posedge core_clk);
       if (pairs_checked > seen) begin
         seen = pairs_checked;
@@ -1926,7 +2005,7 @@ module acq_chip_tb;
     wait_host_quiet(100);
     ring_read(REG_PAIRS_DROPPED, value, EXPECT_DONE, "fast mirror");
     $display("info: fast mirror: %0d pairs dropped, %0d pairs on the link since rst_n", value, host_lines_done / 2);
-    if (value == 0) fail("no pair dropped with a 10 kHz mirror");
+    if (value == 0) fail($sformatf("no pair dropped with a %0.0f kHz mirror", fast_khz));
     if (host_in_line || next_backward) fail("the link stopped after half a pair");
     ring_expect(REG_PAIRS_DONE, 16'(host_lines_done / 2 - pairs_before_mode_b_reset), 16'hFFFF, "pairs done since the core reset");
   endtask
@@ -1952,7 +2031,7 @@ module acq_chip_tb;
       "lock_lost": watchdog_ms = 3.0;
       default: watchdog_ms = 0.1;
     endcase
-    if (adc_scale > 1.0) watchdog_ms *= adc_scale;
+    if (adc_scale > 1.0 || turn_scale > 1.0) watchdog_ms *= (adc_scale > turn_scale) ? adc_scale : turn_scale;
     fork
       begin
         #(watchdog_ms * 1.0e6);

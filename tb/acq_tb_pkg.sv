@@ -153,6 +153,8 @@ package acq_tb_pkg;
     longint samples_done;
     int lock_count;
     bit locked;
+    longint load_edge;                 // first sample that the NCO steps by a loaded preset, -1 without a load
+    bit [31:0] preset_before;          // preset in use up to that load
 
     // sample side of the acquisition
     acq_state_e state;
@@ -199,6 +201,8 @@ package acq_tb_pkg;
       samples_done = 0;
       lock_count = 0;
       locked = 0;
+      load_edge = -1;
+      preset_before = cfg.preset;
       state = ACQ_IDLE;
       gates_open = 0;
       armed_seen_start = 0;
@@ -242,7 +246,27 @@ package acq_tb_pkg;
       lock_count = (samples > LOCK_HOLD + LOCK_SAMPLES) ? LOCK_SAMPLES
                    : (samples > LOCK_HOLD) ? int'(samples - LOCK_HOLD) : 0;
       locked = (lock_count >= LOCK_SAMPLES);
+      // A preset load before this sample, with the position channel still at
+      // mid-scale, leaves the loop state at zero: the NCO has stepped by the
+      // earlier preset up to the load and by cfg.preset since, and the lock
+      // count has been held again from the load.
+      if (load_edge >= 0 && at_edge > load_edge) begin
+        longint held;
+        theta = 32'(longint'(preset_before) * (load_edge - first_edge) + longint'(cfg.preset) * (at_edge - load_edge));
+        half_last = 1'(32'(theta - cfg.preset) >> 31);
+        held = at_edge - load_edge + 1;
+        lock_count = (held > LOCK_HOLD + LOCK_SAMPLES) ? LOCK_SAMPLES
+                     : (held > LOCK_HOLD) ? int'(held - LOCK_HOLD) : 0;
+        locked = (lock_count >= LOCK_SAMPLES) || (load_edge - first_edge > LOCK_HOLD + LOCK_SAMPLES);
+      end
       started = 1;
+    endfunction
+
+    // The sample after a FREQ_HI write's load cycle is the first that the
+    // NCO steps by the loaded preset, so the load cycle is at_edge - 1.
+    function void note_load(longint at_edge, bit [31:0] earlier);
+      load_edge = at_edge;
+      preset_before = earlier;
     endfunction
 
     function void note_fault(string text);
@@ -487,7 +511,8 @@ package acq_tb_pkg;
         // lock detector on e, held after reset
         magnitude = (err < 0) ? -err : err;
         if (magnitude > 64'h1FFFF) magnitude = 64'h1FFFF;
-        if (samples_done + 5 < LOCK_HOLD || magnitude >= cfg.lock_thresh) begin
+        if (samples_done + 5 < LOCK_HOLD || magnitude >= cfg.lock_thresh
+            || (load_edge >= 0 && at_edge - load_edge + 6 < LOCK_HOLD)) begin
           lock_count = 0;
         end else if (lock_count < LOCK_SAMPLES) begin
           lock_count++;
