@@ -13,8 +13,8 @@ development=0
 fixture=""
 breakdown=0
 sdc=constraints/acq_chip/mode_a.sdc
-workload_offset_ns=450000
-workload_length_ns=250000
+windows_only=0
+bench_args=()
 
 fail() {
   echo "$name: FAIL ($1)"
@@ -22,7 +22,37 @@ fail() {
 }
 
 usage="--netlist TOP.v --netlist PARTITION.v --partition-spef FILE (--spef TOP.spef | --no-top-parasitics)\
- [--limit PERCENT] [--work DIR] [--timeout SECONDS] [--fixture FILE.sv] [--breakdown]"
+ [--limit PERCENT] [--work DIR] [--timeout SECONDS] [--fixture FILE.sv] [--breakdown]\
+ [--bench-arg +PLUSARG]... (for instance +adc_period_ns=10 +mirror_hz=4000; the bench reports its windows)
+ or: --windows-only [--work DIR] (reads the windows from DIR/workload.full.log and DIR/idle.full.log and stops)"
+
+# WINDOWS
+# The bench reports both windows. The idle window is idle_from_ns to
+# idle_to_ns. The workload window is one mirror period in sustained operation,
+# workload_power_from_ns to workload_power_to_ns (450 us to 700 us after
+# workload_from_ns for a 4 kHz mirror), and must end before workload_to_ns.
+# A missing figure fails the check.
+declare -A window_from window_to
+read_windows() {
+  local figure_name test value
+  for figure_name in idle:idle_from_ns idle:idle_to_ns workload:workload_from_ns workload:workload_to_ns \
+      workload:workload_power_from_ns workload:workload_power_to_ns; do
+    test=${figure_name%%:*}
+    [ -f "$work/$test.full.log" ] || fail "no log $work/$test.full.log"
+    value=$(sed -nE "s/^FIGURE ${figure_name#*:} ([0-9]+)$/\1/p" "$work/$test.full.log" | head -1)
+    [ -n "$value" ] || fail "the bench gave no FIGURE ${figure_name#*:} in $work/$test.full.log"
+    printf -v "figure_${figure_name#*:}" '%s' "$value"
+  done
+  window_from[idle]=$figure_idle_from_ns
+  window_to[idle]=$figure_idle_to_ns
+  window_from[workload]=$figure_workload_power_from_ns
+  window_to[workload]=$figure_workload_power_to_ns
+  for test in idle workload; do
+    [ "${window_to[$test]}" -gt "${window_from[$test]}" ] || fail "the $test window is empty"
+  done
+  [ "${window_from[workload]}" -ge "$figure_workload_from_ns" ] || fail "the workload window starts before the bench's workload"
+  [ "${window_to[workload]}" -le "$figure_workload_to_ns" ] || fail "the workload window ends after the bench's workload"
+}
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -35,9 +65,18 @@ while [ $# -gt 0 ]; do
     --timeout) limit="$2"; shift 2 ;;
     --fixture) fixture="$2"; shift 2 ;;
     --breakdown) breakdown=1; shift ;;
+    --windows-only) windows_only=1; shift ;;
+    --bench-arg) bench_args+=("$2"); shift 2 ;;
+    --help|-h) echo "usage: $0 $usage"; exit 0 ;;
     *) fail "unknown argument $1; usage: $usage" ;;
   esac
 done
+if [ $windows_only -eq 1 ]; then
+  read_windows
+  echo "$name: windows: workload ${window_from[workload]} to ${window_to[workload]} ns, idle ${window_from[idle]}\
+ to ${window_to[idle]} ns (windows only, no power computed)"
+  exit 0
+fi
 [ ${#netlists[@]} -eq 2 ] || fail "give the top's and the partition's netlists; usage: $usage"
 [ -n "$partition_spef" ] || fail "no partition parasitics given; usage: $usage"
 [ -n "$top_spef" ] || [ $development -eq 1 ] || fail "no top parasitics given; usage: $usage"
@@ -158,39 +197,20 @@ fi
 # Each run must pass on the netlist, and gives its own window.
 started=$SECONDS
 for test in workload idle; do
-  timeout "$limit" "$work/obj/simulation" +test=$test > "$work/$test.full.log" 2>&1 &
+  timeout "$limit" "$work/obj/simulation" +test=$test "${bench_args[@]}" > "$work/$test.full.log" 2>&1 &
 done
 wait
 for test in workload idle; do
   grep -q '^BENCH PASS' "$work/$test.full.log" || fail "run $test does not pass on the netlist, see $work/$test.full.log"
 done
-figure() {
-  sed -nE "s/^FIGURE $2 ([0-9]+)$/\1/p" "$work/$1.full.log" | head -1
-}
-idle_from=$(figure idle idle_from_ns)
-idle_to=$(figure idle idle_to_ns)
-workload_from=$(figure workload workload_from_ns)
-workload_to=$(figure workload workload_to_ns)
-[ -n "$idle_from" ] && [ -n "$idle_to" ] && [ -n "$workload_from" ] && [ -n "$workload_to" ] \
-  || fail "the bench gave no window figures"
-
-# The idle window is the bench's own. The workload window is one mirror period
-# in sustained operation, which starts 450 us after acquisition is armed. By
-# then the second pair is acquired while the first is searched and read out,
-# and every later period repeats the same mix until the stop request.
-declare -A window_from window_to
-window_from[idle]=$idle_from
-window_to[idle]=$idle_to
-window_from[workload]=$((workload_from + workload_offset_ns))
-window_to[workload]=$((workload_from + workload_offset_ns + workload_length_ns))
-[ "${window_to[workload]}" -le "$workload_to" ] || fail "the workload window ends after the bench's workload"
+read_windows
 echo "$name: bench passes on the netlists in $((SECONDS - started)) s; windows: workload ${window_from[workload]}\
- to ${window_to[workload]} ns, idle $idle_from to $idle_to ns"
+ to ${window_to[workload]} ns, idle ${window_from[idle]} to ${window_to[idle]} ns"
 
 # ACTIVITY
 started=$SECONDS
 for test in workload idle; do
-  timeout "$limit" "$work/obj/simulation" +test=$test +power_from_ns=${window_from[$test]} \
+  timeout "$limit" "$work/obj/simulation" +test=$test "${bench_args[@]}" +power_from_ns=${window_from[$test]} \
     +power_to_ns=${window_to[$test]} +power_vcd="$work/$test.vcd" > "$work/$test.dump.log" 2>&1 &
 done
 wait
