@@ -357,7 +357,10 @@ module acq_chip_tb;
 
   // A write crosses into the sample domain as the release from reset does, so
   // each hypothesis of the release gives the cycle of the preset load, and the
-  // NCO steps by the loaded preset from the sample after it.
+  // NCO steps by the loaded preset from the sample after it. The RTL acts on a
+  // write one sample earlier after its command than it leaves reset after
+  // CLK_SEL's at sample periods from 8 to 20 ns; a wrong offset shows as no
+  // alignment reproducing the first forward line.
   function automatic longint load_edge_for(longint first_edge);
     return first_edge + (preset_cmd_edge - window_edge) + LOAD_FROM_RELEASE + 1;
   endfunction
@@ -1416,8 +1419,9 @@ module acq_chip_tb;
     select_clock(1);
     begin_mirror();
 
-    // The flag is held low for 65,536 samples after reset, and with an exact
-    // preset it sets by 82,560 samples whatever the mirror's phase.
+    // The flag is held low for 65,536 samples after reset or a preset load,
+    // and with an exact preset at 80 MHz it sets by 82,560 samples whatever
+    // the mirror's phase.
     repeat (core_cycles_for(16000)) @(posedge core_clk);
     ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h000F, "lock held off after reset");
     while (edge_count - hold_from_edge() < 92000) @(posedge core_clk);
