@@ -133,6 +133,12 @@ The default rate with ``+mirror_hz=4000``, which loads the reset preset's
 value again, was run for ``workload`` and ``control`` only, on the binary of
 commit e7db20e (the same bench but for two comments): both BENCH PASS.
 
+On the binary of commit 83d6b71, ``workload``, ``control``, ``idle`` and
+``lock_lost`` at 10 ns and 4 kHz with ``+verilator+seed+2`` instead of
+``+verilator+seed+1``, and ``workload`` at 10 ns with ``+mirror_hz=3000``
+(window 5,238,117 to 5,571,450 ns), also gave BENCH PASS. ``ring`` was not
+repeated with the second seed.
+
 At 10 ns and 4 kHz the search takes 11,542 ``core_clk`` cycles, as at
 12.5 ns, against a line time of 12,500 cycles: the search runs on
 ``core_clk``, which the sample rate does not change. No run fails, so there is
