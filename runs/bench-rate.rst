@@ -94,8 +94,8 @@ build's command files give::
     prlimit --fsize=50000000 --core=0 --stack=1000000000 OUT/bench/obj/bench \
       +verilator+seed+1 +test=RUN +period_ns=10 +adc_period_ns=10 +mirror_hz=4000
 
-with ``RUN`` each of ``workload``, ``control``, ``idle``, ``ring`` and
-``lock_lost``, on the RTL. Sign-off's bench stays at 12.5 ns; ``design.json``
+with ``OUT`` that folder and ``RUN`` each of ``workload``, ``control``,
+``idle``, ``ring`` and ``lock_lost``, on the RTL. Sign-off's bench stays at 12.5 ns; ``design.json``
 is unchanged.
 
 .. list-table::
@@ -119,7 +119,8 @@ is unchanged.
    * - ``idle``
      - BENCH PASS
      - BENCH PASS
-     - lock within 92,000 samples of the load; window 976,417 to 1,126,415 ns
+     - locked when read 92,000 samples after the load's command; window
+       976,417 to 1,126,415 ns
    * - ``ring``
      - BENCH PASS
      - BENCH PASS
