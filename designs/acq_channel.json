@@ -50,7 +50,8 @@
       "+test=search",
       "+test=pixels",
       "+test=reset",
-      "+test=fifo_full"
+      "+test=fifo_full",
+      "+test=long_pixel"
     ]
   },
   "spec": "doc/specification.rst",

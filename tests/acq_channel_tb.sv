@@ -120,6 +120,19 @@ module acq_channel_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // MIRROR
+  // The mirror keeps its period in samples unless +mirror_hz is given, as in
+  // the chip's testbench, so only an explicit +mirror_hz lengthens the half
+  // line at a shorter sample period.
+  real mirror_hz;
+
+  function automatic int half_line_samples();
+    real period_ns = 12.5;
+    void'($value$plusargs("smp_period_ns=%f", period_ns));
+    if (!$value$plusargs("mirror_hz=%f", mirror_hz)) mirror_hz = 4000.0 * 12.5 / period_ns;
+    return int'(1.0e9 / (2.0 * mirror_hz * period_ns));
+  endfunction
+
   // Core cycles that cover a number of sample cycles, and the reverse.
   function automatic int core_cycles(int samples);
     return int'($ceil(samples * smp_period_ns / core_period_ns));
@@ -276,19 +289,23 @@ module acq_channel_tb;
   // Closes first to last - 1 of a line, in spatial order. Each pixel takes up
   // to two whole samples before its close. With gaps, some of those samples
   // and some closes are marked outside the line and must not be integrated.
-  // One pixel runs long enough to saturate its sum and count.
+  // One pixel runs long enough to saturate its sum and count. Pixel
+  // long_pixel, if given, spans a whole half line of full-scale samples, or
+  // with sparse of zeros and a full-scale sample every 64th.
   task automatic write_pixels(bit dir, int unsigned buffer, bit gaps, int first, int last,
-                              int refused = -1);
+                              int refused = -1, int long_pixel = -1, bit sparse = 1'b0);
     int index;
     int whole;
     int value;
     bit in_line;
     for (int k = first; k < last; k++) begin
       index = dir ? PIXELS - 1 - k : k;
-      whole = (k == 300) ? 270 : $urandom_range(0, 2);
+      if (k == long_pixel) whole = half_line_samples() - 1;
+      else whole = (k == 300) ? 270 : $urandom_range(0, 2);
       for (int n = 0; n < whole; n++) begin
-        in_line = !(gaps && $urandom_range(0, 3) == 0);
+        in_line = !(gaps && k != long_pixel && $urandom_range(0, 3) == 0);
         if (!in_line) value = $urandom_range(0, 400);
+        else if (k == long_pixel) value = (!sparse || n % 64 == 0 || n == whole - 1) ? 4095 : 0;
         else if (k == 300) value = 4095;
         else value = $urandom_range(0, 4095);
         put_sample(value, 1'b0, 1'b0, 1'b0, in_line, dir, buffer, 0, 0);
@@ -301,9 +318,10 @@ module acq_channel_tb;
 
   // A line from its start. Returns without the last close when closes is
   // below PIXELS.
-  task automatic write_line(bit dir, int unsigned buffer, bit gaps, int closes = PIXELS);
+  task automatic write_line(bit dir, int unsigned buffer, bit gaps, int closes = PIXELS,
+                            int long_pixel = -1, bit sparse = 1'b0);
     put_sample($urandom_range(0, 4095), 1'b1, 1'b0, 1'b0, 1'b1, dir, buffer, 0, $urandom_range(0, 255));
-    write_pixels(dir, buffer, gaps, 0, closes);
+    write_pixels(dir, buffer, gaps, 0, closes, -1, long_pixel, sparse);
     put_quiet(3);
   endtask
 
@@ -824,6 +842,43 @@ module acq_channel_tb;
     settle();
   endtask
 
+  // The model must have both limits reached by the dense pixel and only the
+  // count's by the sparse one, or the readouts that follow prove nothing.
+  function automatic void check_long_pixel(int unsigned buffer, int index, bit sparse);
+    int unsigned sum = buffer_sum[buffer][index];
+    int unsigned count = buffer_count[buffer][index];
+    $display("info: pixel %0d of buffer %0d spans %0d samples at %0.2f ns and %0.0f Hz, sum %0d count %0d",
+             index, buffer, half_line_samples(), smp_period_ns, mirror_hz, sum, count);
+    if (count != 12'hFFF) fail($sformatf("long pixel %0d: count %0d below its maximum", index, count));
+    if (!sparse && sum != 20'hFFFFF) fail($sformatf("long pixel %0d: sum %0d below its maximum", index, sum));
+    if (sparse && sum == 20'hFFFFF) fail($sformatf("sparse long pixel %0d: sum at its maximum", index));
+  endfunction
+
+  // A pair whose lines each hold a pixel as long as a half line, full-scale
+  // throughout in the forward line and sparse in the backward line, then
+  // readouts and a pass over both.
+  task automatic run_long_pixel();
+    reset_partition();
+    put_quiet(40);
+    expect_line(1'b0, 0);
+    write_line(1'b0, 0, 1'b0, PIXELS, 500);
+    put_quiet(30);
+    expect_line(1'b1, 1);
+    write_line(1'b1, 1, 1'b0, PIXELS, 200, 1'b1);
+    put_quiet(10);
+    settle();
+    check_long_pixel(0, 500, 1'b0);
+    check_long_pixel(1, PIXELS - 1 - 200, 1'b1);
+
+    start_readout(0);
+    wait_done();
+    start_readout(1);
+    wait_done();
+    start_pass(5, 0, 1);
+    wait_done();
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "search";
     case (test_name)
@@ -831,6 +886,7 @@ module acq_channel_tb;
       "pixels": run_pixels();
       "reset": run_reset();
       "fifo_full": run_fifo_full();
+      "long_pixel": run_long_pixel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (fail_count == 0) begin
