@@ -377,6 +377,26 @@ and the write side takes words again as entries free up.
    * - drop marker
      - no ``rd_pair_drop``, and the pair stays open
 
+Line buffers
+------------
+
+Each partition holds its three line buffers in 1024x32 SRAMs on ``core_clk``,
+one macro a buffer. A macro is enabled (``A_MEN``) only in a cycle that uses
+it:
+
+* a write of a pixel word of an accepted line into that buffer,
+* a read of that buffer for the line readout, one pixel every fourth cycle,
+* a read of that buffer for a search pass, on the forward port for the
+  pass's forward line or on the backward port for its backward line.
+
+A read whose position lies outside 0 to 1023 (a lagged readout or a lag of
+the search) returns 0 without enabling a macro. Markers, pixel words that
+the writer refuses and the cycles between readout reads enable nothing, and
+no macro is enabled while the partition is idle (no word in the FIFO or its
+read register, and no pass or readout). An enabled macro draws its read
+energy whether or not its data is taken, and the idle power target counts
+every such cycle.
+
 Derived budgets
 ---------------
 
@@ -389,6 +409,46 @@ half period (8,910 core cycles) and each turnaround lasts 3,590 core cycles
 in mode A and 3.5 samples in mode B, and an outer pixel about 13 samples in
 mode A, so the rule that edges lie at least two samples apart holds with
 margin in both modes.
+
+Pixel length. The edge table holds 16-bit edges in units of 2^15 of the
+31-bit sweep coordinate, so its range is the whole half line, and a table can
+give one pixel almost all of it. The half line therefore bounds the longest
+pixel: 10,000 samples at 80 MHz and 12,500 samples at 100 MHz behind a 4 kHz
+mirror. A table that keeps the other 1,023 pixels at least two samples wide
+leaves it about 2,200 samples shorter, which changes nothing below. With
+full-scale samples the accumulators compare as follows.
+
+.. list-table:: Pixel accumulators against the longest pixel
+   :header-rows: 1
+
+   * - register
+     - width
+     - holds
+     - 80 MHz, 10,000 samples
+     - 100 MHz, 12,500 samples
+   * - pixel sum
+     - 20 bits
+     - 256 full-scale samples
+     - needs 26 bits (40,950,000), saturates
+     - needs 26 bits (51,187,500), saturates
+   * - pixel count
+     - 12 bits, 4 fractional
+     - 255 samples
+     - needs 18 bits (160,000), saturates
+     - needs 18 bits (200,000), saturates
+   * - baseline b
+     - 20 bits, 8 fractional
+     - 4,095 * 256 = 1,048,320 at most
+     - holds
+     - holds
+
+The sum and the count saturate at both rates, as they do for any pixel beyond
+255 samples. Neither wraps. A pixel whose sum has saturated reads as
+P = 65535, and one whose count alone has saturated reads as
+floor(256 * S / 4095), which overstates the mean of a pixel of L samples by
+the factor L / 256. The baseline holds inside a line, so the pixel length
+never reaches it. Pixels of the 90% table stay far below the limits, at about 13 samples
+for an outer pixel at 80 MHz and 16 at 100 MHz.
 
 Search. ``LAGS`` is set by the size rule: the first synthesis of the partition
 gave 19,820 cells at ``LAGS`` = 8 and 17,450 at ``LAGS`` = 6 (ABC buffers left
