@@ -157,6 +157,15 @@ module acq_ch_front (
     end
   end
 
+  // LINE END
+  // The close that ends a line leaves the sum and count as they were, and no
+  // output shows them before the next start reloads both. A sample reset
+  // between the two edges clears the count, which is never 0 after a start.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(close_2 && end_2 && !start_2) && pixel_count != '0)
+      assert (pixel_sum == $past(pixel_sum) && pixel_count == $past(pixel_count));
+  end
+
   // WORD TO THE FIFO
   // A word is a pixel {last, index, sum, count} or, with bit 43 set, a marker
   // {drop, dir, buf} in its low bits. A start that coincides with a close

@@ -135,6 +135,15 @@ module acq_ch_lines (
       .wdata(word[31:0]),
       .rdata(sram_data[k])
     );
+
+    // ENABLE RULE
+    // The macro is enabled only for a write or a read of its own buffer. A read
+    // whose data nobody takes shows at no output, only in the idle power.
+    always_ff @(posedge clk) begin
+      if (rst_n) assert (!enable || (write_pixel && line_buf == 2'(k))
+                         || (forward_read && forward_buf == 2'(k))
+                         || (backward_read && backward_buf == 2'(k)));
+    end
   end
 
 endmodule
