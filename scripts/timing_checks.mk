@@ -59,3 +59,19 @@ check-clock-tree: $(CLOCK_TARGETS)
 	done >> $(TIMING_WORK)/clock_tree.rpt
 	@cat $(TIMING_WORK)/clock_tree.rpt
 	@! grep -q FAIL $(TIMING_WORK)/clock_tree.rpt
+
+# SPEED PROBE
+# Mode A of both levels with the sample clock at PROBE_PERIODS, one session a
+# level, corner and period, on the final databases. Figures only, no pass or fail.
+PROBE_PERIODS ?= 10.0 12.5
+PROBE_SESSIONS = $(foreach level,acq_chip acq_channel,$(foreach corner,slow fast,$(foreach period,$(PROBE_PERIODS),$(level)-$(corner)-$(period))))
+PROBE_TARGETS = $(addprefix speed-probe-,$(PROBE_SESSIONS))
+
+.PHONY: speed-probe $(PROBE_TARGETS)
+speed-probe: $(PROBE_TARGETS)
+
+$(PROBE_TARGETS): speed-probe-%:
+	mkdir -p build/speed_probe
+	PROBE_LEVEL=$(word 1,$(subst -, ,$*)) PROBE_CORNER=$(word 2,$(subst -, ,$*)) \
+	  PROBE_PERIOD=$(word 3,$(subst -, ,$*)) openroad -no_init -threads 2 -exit \
+	  scripts/speed_probe.tcl > build/speed_probe/$*.log 2>&1

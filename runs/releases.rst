@@ -1,0 +1,182 @@
+Releases
+========
+
+Each release is a tag on the commit that its release run built from a clean
+clone. The README carries the current release; this record keeps every
+release before it, newest first, as the README gave it at the time.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is tag ``v2.1.1``, commit ff7a286. Run R43, ``make signoff`` from a
+clean clone of that commit at 8 threads, gave SIGNOFF PASS at both levels with
+``--record`` (partition 28 passed, chip 29) and then with ``--release`` (29 and
+30), and every own check passed: SDF at two corners, four-state reset, the
+clock multiplexer switch, scan shift and capture, insertion and skew, flat
+timing, idle power, the partition's outline, density after fill and the
+stricter antenna reading. It is release 2.1's design with two flow changes:
+
+- The top's clock tree builder takes ``sg13g2_buf_8`` as its root buffer, so
+  the ungated ``core_clk`` register tree holds no ``sg13g2_buf_16``. Idle power is
+  8.989 mW against 62.126 mW at full load, 14.47% against the 15%
+  limit that release 2.1 missed with 15.06%.
+- The partition's route stage puts a diode beside each SRAM input whose net
+  spans 100 um or more (137 in each partition). A stricter reading of the
+  kit's antenna deck had found one SRAM data input in each partition at a
+  ratio of 205.2 against 200, where the net joins its driver only through
+  Metal5. The kit's rule and sign-off passed it. That reading is now an own
+  check (``make check-antenna-strict``), and it finds 0 markers on R43's chip.
+
+R41, ``make signoff`` of e5a10e9 (the tree setting alone), passed every check
+too. R44 and R42, second clean builds of the two commits, equal R43 and R41 in
+all 57 stage outputs and hand-off files; ``runs/release-2.1.1-base.sha256``
+holds the new base. ``runs/release-2.1.1.rst`` is the record.
+
+After the tag, ``main`` leaves ``scan_en`` free in the chip's shift mode, so
+sign-off times it to every scan register and to the root gates' test enables
+(commits 43f9e95 and 7fd00e6). The chip's timing group passed on R43's build
+with it (E6, worst setup +0.134 ns). A rebuild of the chip with it (E7) gave a
+full chip sign-off of 28 passing checks. ``record`` failed there against R43's
+record, as a run with 2,500 more timed endpoints must. ``crossings`` failed until
+the functional inputs were listed as a static crossing in shift, and passed
+once they were. No release run has signed ``main`` off since the tag.
+
+Release 2.1
+-----------
+
+Release 2.1 is tag ``v2.1``, commit 675ab68. Run R39, ``make signoff`` from a
+clean clone of that commit, gave SIGNOFF PASS at both levels with ``--record``
+(partition 28 passed, chip 29) and then with ``--release`` (29 and 30). Of the
+ten own checks nine pass. **The idle power check fails**: idle draws 9.419 mW
+against 62.545 mW at full load, 15.06% of it against the 15% limit (release
+2.0: 14.26%), so ``make signoff`` ended "1 failed" and release 2.1 is not
+signed off in full. The top's ungated ``core_clk`` register tree came out of the
+tree builder with 33 ``sg13g2_buf_16`` where release 2.0's had 1, which costs
+0.417 mW at idle. The row stands in ``signoff/pending``, and
+``runs/release-2.1.rst`` gives the trace and what was tried. With the tree
+builder's root buffer an ``sg13g2_buf_8`` (experiment E4, the chip rerun from
+its clock tree stage on a copy of R39's build) idle fell to 14.47% of full
+load, and the own clock tree check and every chip sign-off check but
+``record`` passed there (the record is R39's). That
+setting is on ``main`` after the tag, so ``main``'s chip flow differs from tag
+``v2.1`` in that one line. Release 2.1.1 (above) carries it and passes the
+check.
+
+The change for test: the FIFO's and correlator's bank gates and the root
+gates take ``scan_en`` as their test enable, so scan capture clocks each bank by
+its own enable. The scan check now adds a capture cycle with each gate's
+enable low and high, on the final netlists of both levels; it passes on R39's
+and fails on release 2.0's. The benches gained the FIFO overflow case at every
+entry, a relock count and an observed clearing-write cycle for the lock-lost
+flag, and the sample clock's period as a plusarg (``runs/bench-rate.rst`` gives
+the probe at 10 ns). The chip's ECO stage now buffers a long net from a weak
+driver on a path short of setup. R40, a second clean build, equals R39 in all
+57 stage outputs and hand-off files, and ``runs/release-2.1-base.sha256`` holds
+the new base.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full rebuild with release 1.3's lock-lost flag in the RTL
+(its two registers are now scan flops) and recovered power. Standard cells
+draw 63.278 mW at full load and 9.020 mW at idle, against release 1.3's 88.031
+and 10.736 mW (-28.1% and -16.0%; idle is 14.26% of full load). The trees of
+both levels now use ``sg13g2_buf_8`` and ``sg13g2_buf_4`` below the root where the
+tree builder had put ``sg13g2_buf_16`` everywhere, and clock gates stop the
+partitions' FIFO storage entries, FIFO read register and correlator
+accumulators whenever they hold. ``runs/power-recovery.rst`` breaks release
+1.3's power down by unit and class and gives the reason for each change, and
+``runs/release-2.0.rst`` is the release record. Run R36 (``make signoff`` from a
+clean clone) gave SIGNOFF PASS with ``--record`` and then ``--release`` at both
+levels; its first partition run failed ``crossings`` on a stale crossing entry,
+mended in c1cd3ef, which is no input of the flow, and the sign-off was run
+again on the same build. R37, a second clean build, equals R36 in every stage
+output, and ``runs/release-2.0-base.sha256`` records the base for later
+metal-only changes. The benches are the locked ones; one mutant in the new
+gate enables and three weaknesses of the chip bench stand in
+``signoff/pending`` with the test each needs.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``ACQ_STATUS[4]``, a sticky lock-lost flag (write one to clear;
+the interface note, section Tracker), to release 1.2's chip in metal only. The
+RTL, model and bench change is a patch applied to a copy of the sources
+(``eco/lock_lost/source.patch``); the layout change maps the changed logic onto
+11 cells of one spare group (``eco/lock_lost/patch.txt``, derived in
+``eco/lock_lost/README.rst``) and is applied by ``make eco`` to release 1.2's
+final database once that equals its recorded SHA-256 figures. No cell was
+added, removed, moved or resized, and every layer below Metal1 is equal to
+release 1.2's (``runs/mask-changes-1.3.txt``); 13 layers from Metal1 to Metal5,
+their fill included, changed. Run R32 (commit e2b6210, ``runs/release-1.3.rst``)
+gave SIGNOFF PASS with ``--record`` at both levels (``acq_channel`` 28 passed on release 1.2's partition, ``acq_chip_eco`` 30 passed, ``frozen`` and ``equiv`` among them), then with ``--release`` (29 and 31 passed, ``record`` among them), and every own check passing on the changed netlists. Tag ``v1.3`` is commit 41dbb3c, the record of R32 on e2b6210's flow and patch. From a clean clone at tag ``v1.3``, ``make signoff-eco`` rebuilds tag ``v1.2`` in a
+checkout of its own, makes the change and signs it off; the integration notes
+say how to make such a change (section Metal-only changes). From release 2.0
+the flag is in the RTL (its two registers are scan flops), and the sources on
+``main`` are release 1.3's with the patch applied.
+
+Release 1.2
+-----------
+
+Release 1.2 is tag ``v1.2`` (commit 13251bf; its flow is commit 5341960): both
+levels carry spare cells for a later change in metal only, 12 groups in the
+partition and 18 at the top, each of two reset flops, NAND2, NOR2, inverters,
+a multiplexer, XOR, AND-OR, OR-AND, a buffer and a hold delay cell, about 1% of
+each level's standard-cell area, with no register more than 500 um from a
+group (``runs/spares.rst``). It changes no RTL, constraint or limit. `make
+signoff`` from a clean clone (run R30, ``runs/release-1.2.rst`) gave SIGNOFF PASS
+with ``--record`` at both levels (``acq_channel`` 28 passed, ``acq_chip`` 29) and
+with ``--release`` (``acq_channel`` 29 passed, ``acq_chip`` 30, ``record`` among
+them). Of the own checks, eight passed in R30 and three (insertion and skew,
+flat timing, idle power) failed because they counted the spares' open outputs
+as drivers without parasitics; with that mended in commit e2b6210 they pass on
+the same build (R31), so R30's ``make signoff`` itself ended "3 failed".
+A second build of the same flow (R31) is equal to R30 in every stage output
+and hand-off file, and ``runs/release-1.2-base.sha256`` records the SHA-256 of
+each level's final database and GDS, which identify its base layers.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 554053f (tag ``v1.1.1``): release 1.1's design and flow
+with hand-off views that repeat. The timing-model writer filled the self-timed
+arcs of the top's forwarded clock outputs (``adc_clk_out``, ``host_clk``) with
+values it never set; the top's Liberty views are now written without those
+generated clocks, the partition hands off the views the top was signed off
+with, and ``make handoff`` checks every view it writes (``runs/repeat.rst``).
+``make signoff SIGNOFF_RECORD=0`` from a clean clone of it (run R29,
+``runs/release-1.1.rst``) gave SIGNOFF PASS with ``--release`` against the
+committed record at both levels (``acq_channel`` 29 passed, ``acq_chip`` 30
+passed, ``record`` among them) and every own check passing, in 1 h 50 min at 8
+threads; every stage output of both levels and every hand-off file is equal
+to R26's (``runs/repeat-R29-R26.txt``), so R26's figures below stand for it.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 59f2c67 (tag ``v1.1``). ``make signoff`` from a clean clone
+of it (run R26, ``runs/release-1.1.rst``) built both levels from RTL to filled
+GDS and the hand-off views, and gave:
+
+- ``acq_channel``: SIGNOFF PASS with ``--record`` (28 passed) and with
+  ``--release`` (29 passed, ``record`` among them);
+- ``acq_chip``: SIGNOFF PASS with ``--record`` (29 passed) and then with ``--release``
+  (30 passed, ``record`` among them: 20 of 20 figures within 2% of the record);
+- the own checks: all pass (four-state reset, multiplexer switch with and
+  without SDF, scan shift, insertion and skew, flat timing, idle power,
+  outline, density); the run ended "0 failed" after 2 h 25 min at 8 threads.
+
+Against release 1.0 it changes no RTL, constraint or limit; the flow now
+removes clock buffers left without a load and stops any stage on a cell
+output that drives nothing, repeats exactly at a fixed thread count (R26 and
+R27, two clean builds, are equal in every stage output of both levels,
+``runs/repeat.rst``), and estimates wire delay at the top's global route with
+values fitted to the extraction, so that the capture hold cells put in at
+route need no removal after it (29 cells, none taken out by the ECO stage,
+``runs/capture-hold.rst``). What stays open is listed at the end of
+``runs/release-1.1.rst``. Its top's Liberty hand-off views do not repeat in the
+self-timed arcs of the forwarded clock outputs; release 1.1.1 mends that.
+
+Release 1.0 (commit 055f9fb, tag ``v1.0``, run R23, ``runs/release-1.0.rst``)
+stays at its tag, unchanged; it builds with the same tools and kit, and was
+last built from it in R23 (R24 built db3886c, the same design and flow).
