@@ -134,4 +134,12 @@ module acq_bnd_divider (
   assign quotient = {quotient3, last_digit};
   assign weight = force_zero[2] ? 8'd0 : (force_max[2] ? 8'd255 : quotient);
 
+  // REMAINDER RANGE
+  // A quotient that reaches the weight comes from a distance below the divisor,
+  // so its last remainder is too. A saturating distance keeps the remainder at
+  // or above the divisor, and only force_max hides it.
+  always_ff @(posedge clk) begin
+    if (rst_n) assert (force_zero[2] || force_max[2] || rem3 < divisor3);
+  end
+
 endmodule

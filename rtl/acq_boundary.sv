@@ -243,6 +243,13 @@ module acq_boundary (
   assign smp_gate_en = gate_en;
   assign acq_state = state;
 
+  // RESTART ALIGNMENT
+  // Only the gated branch reads restart, so a restart outside a cycle that ends
+  // with a gated edge would be lost. The gates open a cycle after gate_en.
+  always_ff @(posedge smp_clk) begin
+    if (smp_rst_n) assert (!restart || gate_on);
+  end
+
   // SAMPLE STAGE
   always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
