@@ -77,7 +77,8 @@
       "+test=control",
       "+test=idle",
       "+test=ring",
-      "+test=lock_lost"
+      "+test=lock_lost",
+      "+test=interrupts"
     ]
   },
   "spec": "doc/specification.rst",

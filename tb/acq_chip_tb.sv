@@ -1931,6 +1931,222 @@ module acq_chip_tb;
     ring_expect(REG_PAIRS_DONE, 16'(host_lines_done / 2 - pairs_before_mode_b_reset), 16'hFFFF, "pairs done since the core reset");
   endtask
 
+  // CORE CLOCK STOP AND PIN RESETS IN MID-LINE
+  // The position channel rests, so the NCO runs at the preset and restarts
+  // from phase 0 at every release of rst_n. A sequence repeated after a
+  // release then puts every line in the same core_clk cycle as before.
+  localparam int STALL_PAIR = 2;
+  localparam real STALL_NS = 900.0;    // about 13 pixel words at mid-line
+
+  realtime pin_release_time = 0.0;
+  int stall_first_pixel;
+  int stall_last_pixel;
+
+  // rst_n falls at the call, in mid-traffic, and rises as in chip_reset.
+  task automatic pin_reset_now();
+    host_abort_allowed = 1'b1;
+    host_monitor_on = 1'b0;
+    check_mode = 0;
+    rst_n = 1'b0;
+    ring_frame = 1'b0;
+    ring_in = 1'b0;
+    shutter = 0;
+    #400;
+    if (host_valid !== 1'b0) fail("host_valid is not 0 in a reset in mid-traffic");
+    @(negedge ring_clk);
+    #20;
+    rst_n = 1'b1;
+    pin_release_time = $realtime;
+    host_last_edge = -1.0;
+    host_monitor_on = 1'b1;
+    ring_fresh = 1'b1;
+    ring_prev_valid = 1'b0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    host_in_line = 1'b0;
+    host_abort_allowed = 1'b0;
+  endtask
+
+  // From the release to a running acquisition, checked against the model.
+  // The edge table keeps its contents through rst_n, EDGE_LAST does not.
+  task automatic start_after_pin_reset();
+    first_frame_after_reset();
+    digitizer_mode = 1;
+    select_clock(1);
+    ring_expect(REG_ACQ_STATUS, 16'h0000, 16'h000B, "acquisition idle after rst_n");
+    ring_expect(REG_PAIRS_DONE, 16'd0, 16'hFFFF, "no pair done after rst_n");
+    ring_expect(REG_EDGE_LAST, 16'hFFFF, 16'hFFFF, "EDGE_LAST after rst_n");
+    ring_write(REG_EDGE_LAST, edge_table[PIXELS], EXPECT_DONE, "EDGE_LAST after rst_n");
+    ring_write(REG_TABLE_ADDR, 16'd1, EXPECT_DONE, "table after rst_n");
+    ring_expect(REG_TABLE_DATA, edge_table[1], 16'hFFFF, "table kept through rst_n");
+    open_lanes(window_edge);
+    next_pair = 0;
+    next_backward = 1'b0;
+    begin_mirror();
+    check_mode = 1;
+    arm_acquisition();
+  endtask
+
+  // core_clk is held low in the middle of a forward line while the digitizer
+  // runs, so the pixel FIFOs fill. The clock process reads core_half_ns just
+  // after each edge, so one low phase is stretched by a whole number of
+  // periods and the edges stay on their grid. The half period is restored in
+  // the falling edge's own time step, ahead of the host_clk check.
+  task automatic stall_core_clock(int pair_index);
+    real half;
+    half = core_half_ns;
+    wait_forward_line(pair_index, 0.4);
+    #1;
+    core_half_ns = half + STALL_NS;
+    @(negedge core_clk);
+    core_half_ns = half;
+    stall_first_pixel = lead.pixel;
+    @(posedge core_clk);
+    stall_last_pixel = lead.pixel;
+    $display("info: core_clk stopped from pixel %0d to pixel %0d of the forward line of pair %0d",
+             stall_first_pixel, stall_last_pixel, pair_index);
+  endtask
+
+  // Every word of the stalled line is the model's, or the one that the buffer
+  // kept from its previous line (the raw backward line two pairs before) where
+  // the FIFO discarded the close. The four partitions take the same events, so
+  // they discard the same pixels, in one run that ends before the clock runs
+  // again. The front ends still carry about two pixels at the stop, so with 8
+  // words held the run begins 4 to 8 pixels after the model's pixel at the stop.
+  function automatic void check_stalled_line(acq_tb_host_line line, acq_tb_pair pair, acq_tb_pair earlier);
+    int state [PIXELS];                // 0 written, 1 kept from before, 2 either
+    int judged_by [PIXELS];
+    int first_lost;
+    int last_lost;
+    for (int i = 0; i < PIXELS; i++) state[i] = 2;
+    first_lost = PIXELS;
+    last_lost = -1;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < PIXELS; i++) begin
+        bit [15:0] word;
+        bit [15:0] fresh;
+        bit [15:0] stale;
+        int seen;
+        word = line.words[4 * i + c];
+        fresh = pair.fwd_words[4 * i + c];
+        stale = earlier.bwd_raw[4 * i + c];
+        if (word != fresh && word != stale) begin
+          fail($sformatf("stalled line, pixel %0d channel %0d: %04h is neither the model's %04h nor the buffer's earlier %04h",
+                         i, c, word, fresh, stale));
+          continue;
+        end
+        if (fresh == stale) continue;
+        seen = (word == fresh) ? 0 : 1;
+        if (state[i] == 2) begin
+          state[i] = seen;
+          judged_by[i] = c;
+        end else if (state[i] != seen) begin
+          fail($sformatf("stalled line, pixel %0d: channel %0d %s the close that channel %0d %s",
+                         i, c, seen ? "lost" : "kept", judged_by[i], seen ? "kept" : "lost"));
+        end
+        if (seen == 1 && i < first_lost) first_lost = i;
+        if (seen == 1 && i > last_lost) last_lost = i;
+      end
+    end
+    if (last_lost < 0) begin
+      fail("no pixel of the stalled line was discarded");
+      return;
+    end
+    $display("info: stalled line lost pixels %0d to %0d", first_lost, last_lost);
+    for (int i = first_lost; i <= last_lost; i++) begin
+      if (state[i] == 0) fail($sformatf("stalled line: pixel %0d was written between discarded pixels %0d and %0d",
+                                        i, first_lost, last_lost));
+    end
+    if (first_lost < stall_first_pixel + 4 || first_lost > stall_first_pixel + 8) begin
+      fail($sformatf("stalled line: first discarded pixel %0d, expected the 8 words after the stop at pixel %0d to be kept",
+                     first_lost, stall_first_pixel));
+    end
+    if (last_lost > stall_last_pixel || last_lost < stall_last_pixel - 4) begin
+      fail($sformatf("stalled line: last discarded pixel %0d, but the clock ran again at pixel %0d",
+                     last_lost, stall_last_pixel));
+    end
+  endfunction
+
+  // The aligned line is the model's raw backward line moved by the LAG read
+  // for the pair, since the search saw the stalled forward line.
+  task automatic check_stalled_pair(acq_tb_pair pair);
+    bit [15:0] value;
+    acq_tb_host_line line;
+    int lag;
+    int bad;
+    ring_read(REG_LAG, value, EXPECT_DONE, "lag of the stalled pair");
+    lag = int'($signed(value[6:0]));
+    line = host_lines[host_lines.size() - 1];
+    bad = 0;
+    for (int i = 0; i < PIXELS; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        bit [15:0] expected;
+        expected = (i + lag >= 0 && i + lag < PIXELS) ? pair.bwd_raw[4 * (i + lag) + c] : 16'd0;
+        if (line.words[4 * i + c] != expected) begin
+          bad++;
+          if (bad <= 4) $display("    word %0d (pixel %0d, channel %0d): got %04h, expected %04h", 4 * i + c, i, c,
+                                 line.words[4 * i + c], expected);
+        end
+      end
+    end
+    if (bad > 0) fail($sformatf("aligned line of the stalled pair differs from the model at lag %0d in %0d words", lag, bad));
+    check_stalled_line(host_lines[host_lines.size() - 2], pair, lead.pairs[pair.index - 2]);
+  endtask
+
+  task automatic run_interrupts();
+    int first_pair;
+    longint port_edge;
+    realtime line_delay;
+    mirror_moves = 1'b0;
+    scene_dark = 0;
+    build_scene(32'h5701_D0C5, 6, 30, 2400);
+    check_mode = 1;
+    exact_setup(1, 0.99, 1'b0);
+    repeat (2000) @(posedge core_clk);
+    arm_acquisition();
+
+    // rst_n while the forward line start of pair 1 sits in the partitions'
+    // port registers, one edge before it reaches their front ends
+    while (calibrating || lead.pairs.size() < 2) @(posedge core_clk);
+    port_edge = lead.pairs[1].fwd_start_edge + START_TO_FRONT - 1;
+    while (edge_count < port_edge - 1) @(posedge core_clk);
+    if (edge_count != port_edge - 1) fail("bench missed the cycle of the line start in the port registers");
+    @(posedge adc_dclk);
+    #1;
+    pin_reset_now();
+
+    // acquisition from the reset state, with core_clk stopped in mid-line
+    plan_scenes('{'{SCENE_BLOCKS, 5, 0}, '{SCENE_BLOCKS, -8, 0}, '{SCENE_TEXTURE, 3, 0}, '{SCENE_BLOCKS, 0, 0}});
+    first_pair = pairs_checked;
+    start_after_pin_reset();
+    @(posedge host_line_start);
+    line_delay = $realtime - pin_release_time;
+    $display("info: first line %0.1f ns after the release of rst_n", line_delay);
+    wait_pairs_checked(first_pair + STALL_PAIR - 1);
+    stall_core_clock(STALL_PAIR);
+    wait_pairs_checked(first_pair + STALL_PAIR);
+    check_mode = 2;
+    wait_pairs_checked(first_pair + STALL_PAIR + 1);
+    check_stalled_pair(lead.pairs[STALL_PAIR]);
+
+    // The same start again, with rst_n two cycles before the first word of
+    // its first line reaches the pins, when the line start is already inside
+    // the host link. Nothing of it may show once acquisition runs again.
+    pin_reset_now();
+    start_after_pin_reset();
+    if ($realtime > pin_release_time + line_delay - 20.0) fail("bench missed the cycle before the first line");
+    #(pin_release_time + line_delay - 15.0 - $realtime);
+    if (host_valid !== 1'b0 || host_line_start !== 1'b0) fail("host link already in a line before the repeated reset");
+    pin_reset_now();
+    first_frame_after_reset();
+    select_clock(1);
+    ring_write(REG_ACQ_CTRL, 16'h0001, EXPECT_DONE, "start after the repeated reset");
+    repeat (200) @(posedge core_clk);
+    ring_write(REG_ACQ_CTRL, 16'h0000, EXPECT_DONE, "stop while armed");
+    wait_idle("after the repeated reset");
+    if (host_edges == 0) fail("host_clk never ran");
+  endtask
+
   // END OF RUN
   // A pair stays open on the core side until all four partitions have reported
   // its end or drop, so a report that the core side never joined shows here
@@ -1950,6 +2166,7 @@ module acq_chip_tb;
       "idle": watchdog_ms = 2.5;
       "ring": watchdog_ms = 3.0;
       "lock_lost": watchdog_ms = 3.0;
+      "interrupts": watchdog_ms = 12.0;
       default: watchdog_ms = 0.1;
     endcase
     if (adc_scale > 1.0) watchdog_ms *= adc_scale;
@@ -1966,6 +2183,7 @@ module acq_chip_tb;
       "idle": run_idle();
       "ring": run_ring();
       "lock_lost": run_lock_lost();
+      "interrupts": run_interrupts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_core_drained();
