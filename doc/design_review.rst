@@ -13,7 +13,8 @@ from a review of release 2.0's register-level clock gates and clock-tree
 buffers, made from the requirements, the changed part of the specification
 and the changed RTL and tree scripts while the release was first built. J-1
 comes from our own reading of the RTL while the chip bench was strengthened
-for release 2.1.
+for release 2.1, and J-2 to J-6 from the reading of each surviving mutant
+before release 2.2 locked the benches.
 
 .. list-table::
    :header-rows: 1
@@ -391,4 +392,72 @@ for release 2.1.
        together in every simulation of the RTL.
      - every chip bench run (the assertion); seen to fail on an RTL copy
        that delays partition 3's drop report by one cycle
-     - mutant 16 stays a survivor with this reason
+     - release 2.1's draw proved mutant 16 equivalent, so no check misses
+       and it has no row in the pending list; the weakness stays as stated
+       here
+   * - J-2
+     - minor
+     - Partition mutant 3 (buffer 0's ``backward_here`` stuck at 1) reads
+       buffer 0 in idle cycles whose data no stage takes. Nothing changes at
+       the partition's ports, but an enabled SRAM draws read energy that the
+       idle power target counts, and the specification gave no rule for it.
+     - The specification (Line buffers) now allows a macro's enable only
+       for a write or a read that uses it, and never while the partition is
+       idle. An assertion in ``acq_ch_lines`` holds every buffer's enable to
+       that rule. The testbench cannot watch the macro pins, since sign-off
+       keeps benches to the design's ports.
+     - every partition and chip bench run (the assertion); seen to fail in
+       every partition run on an RTL copy with the mutant
+     - sign-off draws mutants without assertions, so mutant 3 stays a
+       survivor with this reason
+   * - J-3
+     - minor
+     - Partition mutant 24 (``!end_2`` stuck at 1 in the pixel count's
+       reload) reloads the sum and count at a close that ends a line. Only a
+       close after a line end and before the next start could show the value,
+       and the event rules never give one: every line opens with a start,
+       ``evt_end`` comes only with the line's last close, and every start
+       reloads the sum and count.
+     - None in the design. An assertion in ``acq_ch_front`` requires the sum
+       and count to hold through a line-ending close.
+     - every partition and chip bench run (the assertion); seen to fail in
+       every partition run on an RTL copy with the mutant
+     - mutant 24 stays a survivor with this reason
+   * - J-4
+     - minor
+     - Chip mutant 105 (``gate_en`` stuck at 1 in the boundary generator's
+       restart) sets ``restart`` only in cycles that end without a gated
+       edge, and only the gated branch and ``bnd_run``, which needs
+       ``gate_on``, read it, so no chip port can change.
+     - None in the design. An assertion in ``acq_boundary`` requires a
+       restart to fall in a cycle with ``gate_on`` set.
+     - every chip bench run (the assertion); seen to fail in all six chip
+       runs on an RTL copy with the mutant
+     - mutant 105 stays a survivor with this reason
+   * - J-5
+     - minor
+     - Chip mutant 19 (``force_max[2]`` stuck at 0 in the weight divider)
+       changes a weight only when a remainder of the divider overflows, which
+       needs ``NCO_FREQ`` above 2^32 / 65 for any weight bit and above
+       2^32 / 5 for the four bits that the front ends use. The edge table's
+       spacing rule keeps ``NCO_FREQ`` below about 2^20.
+     - None in the design. An assertion in ``acq_bnd_divider`` requires the
+       last remainder of every quotient used as a weight to lie below its
+       divisor.
+     - every chip bench run (the assertion); seen to fail in the workload run
+       (half-end lines) on an RTL copy with the mutant
+     - mutant 19 stays a survivor with this reason
+   * - J-6
+     - minor
+     - Chip mutant 107 (``u_channel1.evt_start_q`` never reset) keeps a line
+       start through ``rst_n``, and channel 1 later reports it alone. At the
+       pins it merges with the first start of the next acquisition, which is
+       always a forward start in buffer 0.
+     - None in the design. The start join's assertion (J-1) requires the four
+       reports together.
+     - chip bench run ``interrupts``, which pulls ``rst_n`` while a line start
+       sits in the partitions' port registers; the join's assertion fails
+       there on an RTL copy with the mutant and the run passes without the
+       assertion
+     - sign-off draws mutants without assertions, so mutant 107 stays a
+       survivor with this reason

@@ -410,6 +410,12 @@ in mode A and 3.5 samples in mode B, and an outer pixel about 13 samples in
 mode A, so the rule that edges lie at least two samples apart holds with
 margin in both modes.
 
+Edge weights. The spacing rule asks for an edge step of more than
+2 * ``NCO_FREQ`` / 2^15, and 1,024 pixels in the 16-bit table leave an
+average step of 64, so ``NCO_FREQ`` stays below 2^20 with any table that
+meets it. The boundary generator's weight divider would overflow a remainder
+only with ``NCO_FREQ`` above 2^32 / 65, so every weight it gives is exact.
+
 Pixel length. The edge table holds 16-bit edges in units of 2^15 of the
 31-bit sweep coordinate, so its range is the whole half line, and a table can
 give one pixel almost all of it. The half line therefore bounds the longest
