@@ -13,7 +13,7 @@ from a review of release 2.0's register-level clock gates and clock-tree
 buffers, made from the requirements, the changed part of the specification
 and the changed RTL and tree scripts while the release was first built. J-1
 comes from our own reading of the RTL while the chip bench was strengthened
-for release 2.1, and J-2 to J-6 from the reading of each surviving mutant
+for release 2.1, and J-2 to J-7 from the reading of each surviving mutant
 before release 2.2 locked the benches.
 
 .. list-table::
@@ -461,3 +461,21 @@ before release 2.2 locked the benches.
        assertion
      - sign-off draws mutants without assertions, so mutant 107 stays a
        survivor with this reason
+   * - J-7
+     - minor
+     - Chip mutant 104 (``u_host.slot_start`` never reset). Sign-off's draw
+       takes a lost reset as a register without its reset, whose next value
+       is its functional one. Every reset of the core domain lasts at least
+       two host clock edges (the synchronizer's release, with the host gate
+       open in reset), and in each of them ``slot_start`` loads 0 while
+       ``word_start`` is held in reset, so no chip port can show it. A copy
+       in which the reset branch only leaves ``slot_start`` alone keeps a
+       line start through ``rst_n``, and the ``interrupts`` run, which pulls
+       ``rst_n`` two cycles before a line's first word, sees it.
+     - None in the design. An assertion in ``acq_host`` requires a line
+       start in the slots to sit beside four valid slots.
+     - every chip bench run (the assertion); on the copy that keeps the
+       start through the reset, the ``interrupts`` run fails at the
+       assertion and at the pins; sign-off's draw, run on release 2.2's
+       benches before the release, left 104 a survivor
+     - mutant 104 stays a survivor with this reason

@@ -181,6 +181,13 @@ module acq_host
     end
   end
 
+  // SLOT START
+  // A line start waits in the slots only beside four valid slots, so a reset
+  // that missed it would show here as well as at host_line_start.
+  always_ff @(posedge clk) begin
+    if (rst_n) assert (!slot_start || slot_valid == 4'b1111);
+  end
+
   // OUTPUT REGISTERS
   // The flow places each one beside its pad.
   always_ff @(posedge clk or negedge rst_n) begin
