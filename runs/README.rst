@@ -596,3 +596,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers
      - 389,846 (chip)
      - release-2.1.1.rst
+   * - E8
+     - 4d7654c
+     - acq_chip
+     - sign-off's ``crossings`` check alone on E7's build with the shift entries split: the functional inputs static in shift with the cause (the shift constraints' 40 ns bound and hold false path make sign-off take them as asynchronous; 200 paths to scan_clk registers in capture) and ``rst_n`` of scheme other (2,575 reset pins through the synchronizers' test bypass): 1 of 1 passed; not a release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2.2.rst
+   * - E9
+     - 7d8634f
+     - both
+     - ``make speed-probe`` sessions on E7's build (the chip of 7fd00e6, the partition of R43): mode A with the sample clock at 10.0 ns, chip 52 failing setup endpoints at slow (all in ``u_tracker``, worst -2.148 ns), partition 16 (recovery from ``smp_rst_n``, worst -0.081 ns), none at fast and none in hold; the same sessions at 12.5 ns find none; not a release run
+     - -2.148 (chip, 10 ns, slow)
+     - -
+     - +0.074 (partition, 10 ns, fast)
+     - -
+     - -
+     - -
+     - speed-probe.rst
+   * - E10
+     - e6279d9
+     - both
+     - sign-off's design, bench, coverage, mutants and gatesim checks on the release's benches with E7's netlists: all pass at both levels; partition survivors 3 and 24, chip survivors 16, 19, 104, 105 and 107 (108 caught by the new ``interrupts`` run); the chip's runs took 41 s against sign-off's 40 s note; both benches pass every run at 10 ns with a 4 kHz mirror; not a release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst

@@ -39,6 +39,40 @@ period in samples (4 kHz / (``adc_period_ns`` / 12.5)) and the NCO keeps its
 reset preset. At the default rate the runs print the same BENCH, FIGURE and
 info lines as at commit 409e7d7, plus the two window figures below.
 
+Both benches at the release
+---------------------------
+
+Release 2.2 locks the benches of commit e6279d9 (tagged with the release).
+We ran every run of both on the RTL, with ``+verilator+seed+1
++period_ns=10`` and the binaries that ``signoff run --only bench`` built from
+that commit, at the default rate and with the sample clock at 10 ns behind a
+4 kHz mirror (chip ``+adc_period_ns=10 +mirror_hz=4000``, partition
+``+smp_period_ns=10 +mirror_hz=4000``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run
+     - default
+     - 10 ns, 4 kHz
+   * - chip
+     - ``workload``, ``control``, ``idle``, ``ring``, ``lock_lost``,
+       ``interrupts``
+     - BENCH PASS in all six (sign-off's bench check)
+     - BENCH PASS in all six; ``FIGURE search_cycles 11542``
+   * - partition
+     - ``search``, ``pixels``, ``reset``, ``fifo_full``, ``long_pixel``
+     - BENCH PASS in all five (sign-off's bench check)
+     - BENCH PASS in all five
+
+No run fails at 10 ns, so no miss is listed for the speed grade. The
+partition's ``long_pixel`` run drives a pixel as long as the half line
+(10,000 samples at 80 MHz, 12,500 at 100 MHz) with full-scale samples, and
+the sum and count saturate at both rates as the specification (Derived
+budgets, Pixel length) states. The sections below give the chip bench's
+changes in detail.
+
 Power windows
 -------------
 
