@@ -138,8 +138,11 @@ module acq_bnd_divider (
   // A quotient that reaches the weight comes from a distance below the divisor,
   // so its last remainder is too. A saturating distance keeps the remainder at
   // or above the divisor, and only force_max hides it.
+  // Kept out of synthesis, where even an empty process moves ABC's netlist.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) assert (force_zero[2] || force_max[2] || rem3 < divisor3);
   end
+`endif
 
 endmodule

@@ -246,9 +246,12 @@ module acq_boundary (
   // RESTART ALIGNMENT
   // Only the gated branch reads restart, so a restart outside a cycle that ends
   // with a gated edge would be lost. The gates open a cycle after gate_en.
+  // Kept out of synthesis, where even an empty process moves ABC's netlist.
+`ifndef SYNTHESIS
   always_ff @(posedge smp_clk) begin
     if (smp_rst_n) assert (!restart || gate_on);
   end
+`endif
 
   // SAMPLE STAGE
   always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin

@@ -161,10 +161,20 @@ module acq_ch_front (
   // The close that ends a line leaves the sum and count as they were, and no
   // output shows them before the next start reloads both. A sample reset
   // between the two edges clears the count, which is never 0 after a start.
+  // Kept out of synthesis, where even an empty process moves ABC's netlist.
+`ifndef SYNTHESIS
+  logic        line_end_before;
+  logic [19:0] sum_before;
+  logic [11:0] count_before;
+
   always_ff @(posedge clk) begin
-    if (rst_n && $past(close_2 && end_2 && !start_2) && pixel_count != '0)
-      assert (pixel_sum == $past(pixel_sum) && pixel_count == $past(pixel_count));
+    if (rst_n && line_end_before && pixel_count != '0)
+      assert (pixel_sum == sum_before && pixel_count == count_before);
+    line_end_before <= close_2 && end_2 && !start_2;
+    sum_before <= pixel_sum;
+    count_before <= pixel_count;
   end
+`endif
 
   // WORD TO THE FIFO
   // A word is a pixel {last, index, sum, count} or, with bit 43 set, a marker

@@ -139,11 +139,14 @@ module acq_ch_lines (
     // ENABLE RULE
     // The macro is enabled only for a write or a read of its own buffer. A read
     // whose data nobody takes shows at no output, only in the idle power.
+    // Kept out of synthesis, where even an empty process moves ABC's netlist.
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
       if (rst_n) assert (!enable || (write_pixel && line_buf == 2'(k))
                          || (forward_read && forward_buf == 2'(k))
                          || (backward_read && backward_buf == 2'(k)));
     end
+`endif
   end
 
 endmodule

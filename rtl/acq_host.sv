@@ -184,9 +184,12 @@ module acq_host
   // SLOT START
   // A line start waits in the slots only beside four valid slots, so a reset
   // that missed it would show here as well as at host_line_start.
+  // Kept out of synthesis, where even an empty process moves ABC's netlist.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) assert (!slot_start || slot_valid == 4'b1111);
   end
+`endif
 
   // OUTPUT REGISTERS
   // The flow places each one beside its pad.
