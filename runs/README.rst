@@ -629,3 +629,25 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - -
      - mutants.rst
+   * - R45
+     - eb57882
+     - both
+     - ``make signoff`` from a clean clone, stopped in the chip's sign-off once R46 showed the miss: the partition passed (SIGNOFF PASS, 28 checks, setup +0.193 ns, hold +0.069 ns) on a netlist that differed from release 2.1.1's, because the new assertions, though ignored by synthesis, moved ABC's result in ``u_front`` (and at the top in ``u_boundary`` and ``u_control``); not a release
+     - +0.193 (partition)
+     - -
+     - +0.069 (partition)
+     - -
+     - -
+     - -
+     - release-2.2.rst
+   * - R46
+     - eb57882
+     - both
+     - ``make handoff`` from a clean clone (41 min), then sign-off's ``slack`` check alone: mode A setup -0.019 ns at slow (``cfg_freq_load`` to ``nco_freq[0]``, 1 of 5,378 endpoints); the route ECO had buffered that net and two others (3 setup buffers) without closing it, and left one antenna violation (Metal3 ratio 370 against 200 on the new net to ``nco_freq[12]``); the assertions were then kept out of synthesis (697f6bc), which restores release 2.1.1's and E7's synthesized netlists; not a release
+     - -0.019 (chip, mode_a)
+     - -
+     - +0.059 (chip, fast)
+     - -
+     - 1 antenna violation after the ECO
+     - -
+     - release-2.2.rst
