@@ -140,8 +140,16 @@ module acq_bnd_divider (
   // or above the divisor, and only force_max hides it.
   // Kept out of synthesis, where even an empty process moves ABC's netlist.
 `ifndef SYNTHESIS
+  // Checked only after the first reset, since a random start can begin with
+  // rst_n high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) assert (force_zero[2] || force_max[2] || rem3 < divisor3);
+    if (reset_seen && rst_n) assert (force_zero[2] || force_max[2] || rem3 < divisor3);
   end
 `endif
 

@@ -248,8 +248,16 @@ module acq_boundary (
   // with a gated edge would be lost. The gates open a cycle after gate_en.
   // Kept out of synthesis, where even an empty process moves ABC's netlist.
 `ifndef SYNTHESIS
+  // Checked only after the first reset, since a random start can begin with
+  // smp_rst_n high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge smp_clk) begin
-    if (smp_rst_n) assert (!restart || gate_on);
+    if (reset_seen && smp_rst_n) assert (!restart || gate_on);
   end
 `endif
 

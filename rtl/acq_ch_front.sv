@@ -163,12 +163,20 @@ module acq_ch_front (
   // between the two edges clears the count, which is never 0 after a start.
   // Kept out of synthesis, where even an empty process moves ABC's netlist.
 `ifndef SYNTHESIS
-  logic        line_end_before;
+  logic        line_end_before = 1'b0;
   logic [19:0] sum_before;
   logic [11:0] count_before;
 
+  // Checked only after the first reset, since a random start can begin with
+  // rst_n high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && line_end_before && pixel_count != '0)
+    if (reset_seen && rst_n && line_end_before && pixel_count != '0)
       assert (pixel_sum == sum_before && pixel_count == count_before);
     line_end_before <= close_2 && end_2 && !start_2;
     sum_before <= pixel_sum;

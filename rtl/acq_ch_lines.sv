@@ -141,8 +141,16 @@ module acq_ch_lines (
     // whose data nobody takes shows at no output, only in the idle power.
     // Kept out of synthesis, where even an empty process moves ABC's netlist.
 `ifndef SYNTHESIS
+    // Checked only after the first reset, since a random start can begin with
+    // rst_n high.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) reset_seen <= 1'b1;
+    end
+
     always_ff @(posedge clk) begin
-      if (rst_n) assert (!enable || (write_pixel && line_buf == 2'(k))
+      if (reset_seen && rst_n) assert (!enable || (write_pixel && line_buf == 2'(k))
                          || (forward_read && forward_buf == 2'(k))
                          || (backward_read && backward_buf == 2'(k)));
     end

@@ -186,8 +186,16 @@ module acq_host
   // that missed it would show here as well as at host_line_start.
   // Kept out of synthesis, where even an empty process moves ABC's netlist.
 `ifndef SYNTHESIS
+  // Checked only after the first reset, since a random start can begin with
+  // rst_n high.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) assert (!slot_start || slot_valid == 4'b1111);
+    if (reset_seen && rst_n) assert (!slot_start || slot_valid == 4'b1111);
   end
 `endif
 
