@@ -610,6 +610,17 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
+Release 2.2 (commit 89dc849, ``runs/release-2.2.rst``) has release
+2.1.1's pins, budgets, logic and partition layout. The top leaves ``scan_en``
+free in shift (section Test), so its layout differs from release 2.1.1's
+from the tree stage on, where the hold of ``scan_en`` is now repaired.
+R47, the run of 697f6bc, signed the partition off and passed every own
+check, and the chip failed only its gate-level simulation, on a test
+assertion that 89dc849 mends; R49 signs 89dc849 off. Both testbenches run a 100 MHz digitizer behind a 4 kHz mirror
+from plusargs, and mode A at a 10 ns sample clock is not met yet: the tracker
+misses setup by up to 2.148 ns at the slow corner (``runs/speed-probe.rst``).
+``signoff/pending`` is empty.
+
 Release 2.1.1 (tag ``v2.1.1``, run R43, ``runs/release-2.1.1.rst``) is SIGNOFF
 PASS at both levels with ``--record`` and then with ``--release``, with every
 own check passing, the stricter antenna reading among them. Its pins, pin
@@ -619,8 +630,7 @@ antenna diodes at the partition's SRAM inputs. Release 2.1 (tag ``v2.1``, run
 R39) was SIGNOFF PASS at both levels but failed the idle power check (15.06%
 of full load against 15%). Against release 2.0 the only change an integrator
 sees is that ``scan_en`` is also the clock gates' test enable (section Clock
-gates). ``signoff/pending`` keeps only the drop join's mutant, which no chip
-bench can reach. Release 2.0
+gates). Release 2.0
 (tag ``v2.0``, run R36) is SIGNOFF PASS at both levels with every own check
 passing, at 63.3 mW full load and 9.0 mW idle. Release 1.3 (tag ``v1.3``, run
 R32, rebuilt by its own command in R34) is release 1.2's chip with

@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R43 (release 2.1.1):
+level's final database and unfilled GDS, here from R48 (release 2.2, whose layout equals R47's):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -651,3 +651,25 @@ the run did not produce. Records of the runs are beside this file.
      - 1 antenna violation after the ECO
      - -
      - release-2.2.rst
+   * - R47
+     - 697f6bc
+     - both
+     - ``make signoff`` from a clean clone, 8 threads, 2 h 16 min: partition SIGNOFF PASS with ``--record`` (28) and ``--release`` (29); chip SIGNOFF FAIL with both (28 and 29 passed), ``gatesim`` failing at time 0 from random start 3 on the line-end assertion's own registers; all 11 own checks pass (idle 8.980 of 62.116 mW, 14.46%); the partition equals release 2.1.1's and the chip E7's
+     - +0.094 (chip, shift); +0.283 (mode_a)
+     - 0
+     - +0.077 (partition, fast)
+     - 0
+     - 0 router; 0 deck markers
+     - 389,846 (chip)
+     - release-2.2.rst
+   * - R48
+     - 697f6bc
+     - both
+     - a second clean clone built by ``make handoff`` in 43 min: all 57 stage outputs and hand-off files equal to R47's; ``make speed-probe`` and ``make pictures`` on its build
+     - as R47
+     - 0
+     - as R47
+     - 0
+     - as R47
+     - as R47
+     - repeat-R47-R48.txt

@@ -167,3 +167,75 @@ draw proved it equivalent and drew 33 in its place, which is caught.
 The survivors are release 2.0's: partition 3 and 24, and chip 19, 104, 105,
 107 and 108. None is new. ``runs/release-2.1.rst`` gives the figures with
 coverage.
+
+Release 2.2
+-----------
+
+Before the benches were locked for the 100 MHz grade, each of release
+2.1.1's seven survivors was read against the specification. Two are caught
+by a new chip run, and five change nothing that a port can show, so each has
+its reason in the design review (J-2 to J-7) and an assertion that holds in
+every run of both benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - partition 3
+     - buffer 0's ``backward_here`` stuck at 1
+     - invisible at the ports; the specification (Line buffers) now allows a
+       macro's enable only for a use, and an assertion in ``acq_ch_lines``
+       checks it (J-2)
+   * - partition 24
+     - ``!end_2`` stuck at 1 in the pixel count's reload
+     - unreachable within the event rules; assertion in ``acq_ch_front`` (J-3)
+   * - chip 19
+     - ``force_max[2]`` stuck at 0
+     - unreachable within the edge spacing rule; assertion in
+       ``acq_bnd_divider`` (J-5)
+   * - chip 104
+     - ``u_host.slot_start`` never reset
+     - sign-off's lost reset clears it at the first host clock edge in reset;
+       assertion in ``acq_host`` (J-7)
+   * - chip 105
+     - ``gate_en`` stuck at 1 in the boundary restart
+     - read only where ``gate_on`` is set; assertion in ``acq_boundary`` (J-4)
+   * - chip 107
+     - ``u_channel1.evt_start_q`` never reset
+     - merges with the next forward start at the pins; the start join's
+       assertion (J-6)
+   * - chip 108
+     - ``u_channel1.u_fifo.full`` stuck at 0
+     - caught by the new run ``interrupts``, which stops ``core_clk`` for
+       900 ns in mid-line while samples arrive and checks the stalled line
+       against the Pixel FIFO section's rules
+
+Every assertion was seen to fail on a hand-made copy of the RTL with its
+mutant, and sign-off draws mutants without assertions, so the five stay
+survivors in its figures. The assertions are kept out of synthesis: with
+them in, ABC's netlists of both levels changed although the assertions are
+ignored there, and R46 missed setup by 0.019 ns (``runs/release-2.2.rst``).
+
+Chip mutant 16, which release 2.1's draw proved equivalent, was left
+undecided in E10's draw on a loaded machine and counted as a survivor there
+(design review J-1). No check misses, so the ``mutant_drop_join`` row is out
+of ``signoff/pending``.
+
+.. code-block:: text
+
+                 release 2.1.1 (R43)             release 2.2 (R47)
+   partition     28 of 30, control 20 of 20      28 of 30, control 20 of 20
+                 survivors 3, 24                 survivors 3, 24
+   chip          29 of 30, control 16 of 20      29 of 30, control 17 of 20
+                 survivors 19, 104, 105, 107,    survivors 19, 104, 105, 107
+                 108
+   coverage      partition lines 100%,           partition lines 100% (450 of 450),
+                 branches 99.2%                  branches 99.2% (129 of 130)
+                 chip lines 99.3% (1,452 of      chip lines 99.3% (1,467 of 1,477),
+                 1,462), branches 99.0%          branches 99.0% (590 of 596)
+
+R47's draw proved chip mutant 16 equivalent again, as release 2.1's had. The
+figures are R47's, whose benches and draw are release 2.2's; the check of
+89dc849 changes only the assertions' start.
