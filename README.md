@@ -59,8 +59,8 @@ Its design is release 2.1.1's. It adds:
 Figures come from run R47 (`make signoff` from a clean clone of commit
 697f6bc, `runs/release-2.2.rst`): `signoff run` on both levels, and "own"
 figures from the project's own checks on R47's final netlists and
-parasitics, unless a row names another run. R49 rebuilds the same netlists
-and layouts from 89dc849. Earlier releases' figures are in their records.
+parasitics, unless a row names another run. 89dc849 differs from 697f6bc
+only in simulation code. Earlier releases' figures are in their records.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
