@@ -392,7 +392,7 @@ before release 2.2 locked the benches.
        together in every simulation of the RTL.
      - every chip bench run (the assertion); seen to fail on an RTL copy
        that delays partition 3's drop report by one cycle
-     - release 2.1's draw and R47's proved mutant 16 equivalent
+     - release 2.1's draw and release 2.2's (R47, R49) proved mutant 16 equivalent
        (a draw on a loaded machine, E10, left it undecided), so no check
        misses and it has no row in the pending list; the weakness stays as
        stated here

@@ -610,13 +610,12 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 2.2 (commit 89dc849, ``runs/release-2.2.rst``) has release
+Release 2.2 (tag ``v2.2``, run R49, ``runs/release-2.2.rst``) has release
 2.1.1's pins, budgets, logic and partition layout. The top leaves ``scan_en``
 free in shift (section Test), so its layout differs from release 2.1.1's
 from the tree stage on, where the hold of ``scan_en`` is now repaired.
-R47, the run of 697f6bc, signed the partition off and passed every own
-check, and the chip failed only its gate-level simulation, on a test
-assertion that 89dc849 mends; R49 signs 89dc849 off. Both testbenches run a 100 MHz digitizer behind a 4 kHz mirror
+It is SIGNOFF PASS at both levels with ``--record`` and then with
+``--release``, with every own check passing. Both testbenches run a 100 MHz digitizer behind a 4 kHz mirror
 from plusargs, and mode A at a 10 ns sample clock is not met yet: the tracker
 misses setup by up to 2.148 ns at the slow corner (``runs/speed-probe.rst``).
 ``signoff/pending`` is empty.

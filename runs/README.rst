@@ -673,3 +673,14 @@ the run did not produce. Records of the runs are beside this file.
      - as R47
      - as R47
      - repeat-R47-R48.txt
+   * - R49
+     - 89dc849
+     - both
+     - release 2.2: ``make signoff`` from a clean clone, 8 threads, ``SIGNOFF_JOBS=10``, 1 h 58 min: both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (29 and 30); all 11 own checks pass (idle 8.980 of 62.116 mW, 14.46%); 57 outputs equal to R48's, base digests equal
+     - +0.094 (chip, shift); +0.283 (mode_a)
+     - 0
+     - +0.077 (partition, fast)
+     - 0
+     - 0 router; 0 deck markers
+     - 389,846 (chip)
+     - release-2.2.rst

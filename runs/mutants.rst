@@ -236,6 +236,6 @@ of ``signoff/pending``.
                  chip lines 99.3% (1,452 of      chip lines 99.3% (1,467 of 1,477),
                  1,462), branches 99.0%          branches 99.0% (590 of 596)
 
-R47's draw proved chip mutant 16 equivalent again, as release 2.1's had. The
+R47's and R49's draws proved chip mutant 16 equivalent again, as release 2.1's had. R49's counts equal R47's, and its coverage is partition 457 of 457 lines and 133 of 134 branches, chip 1,483 of 1,493 and 600 of 606. The
 figures are R47's, whose benches and draw are release 2.2's; the check of
 89dc849 changes only the assertions' start.

@@ -12,8 +12,12 @@ Run R47, ``make signoff`` from a clean clone of 697f6bc with ``THREADS=8``,
 ``SIGNOFF_JOBS=8`` and an empty HOME on a machine of 15 cores and 47 GB (2 h
 16 min), gave SIGNOFF PASS for the partition and passed all 11 own checks.
 The chip failed one check, its gate-level simulation, on a test assertion
-started from random values, and 89dc849 mends it. R49 is ``make signoff``
-from a clean clone of 89dc849, with ``SIGNOFF_JOBS=10``. R48, a second clean
+started from random values, and 89dc849 mends it. Tag ``v2.2`` is commit 89dc849. Run
+R49, ``make signoff`` from a clean clone of it with ``SIGNOFF_JOBS=10``
+(1 h 58 min), gave SIGNOFF PASS at both levels with ``--record`` (partition
+28 passed, chip 29) and ``--release`` (29 and 30), and all 11 own checks
+passed. Its 57 stage outputs and hand-off files equal R48's
+(``repeat-R48-R49.txt``), and its base digests equal the file's. R48, a second clean
 build of 697f6bc, equals R47 in all 57 stage outputs and hand-off files
 (``repeat-R47-R48.txt``), and ``release-2.2-base.sha256`` holds the base
 figures, whose partition lines equal release 2.1.1's.
@@ -63,7 +67,9 @@ Attempts
        partition in all 20 stage outputs and E7's chip in all 22
    * - R49
      - 89dc849
-     - running when this record was written
+     - SIGNOFF PASS at both levels with ``--record`` (28, 29) and
+       ``--release`` (29, 30); all 11 own checks pass; every figure equal to
+       R47's but coverage, which counts the new assertion lines
 
 R46. The new assertions are ignored by synthesis (``--ignore-assertions``),
 yet their empty processes moved ABC's result: the partition's netlist lost
@@ -128,8 +134,9 @@ crossings check alone on E7's build with them: 1 of 1 passed.
 Results
 -------
 
-The figures are R47's. R48 equals R47's build, and R49 rebuilds the same
-netlists and layouts (89dc849 changes only simulation code).
+The figures are R47's, and R49's are equal in every sign-off figure but
+coverage and in every own check's figure; the three builds are equal stage
+by stage.
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +209,12 @@ Mutants and coverage
                  release 2.1.1 (R43)             release 2.2 (R47)
    partition     28 of 30, control 20 of 20      28 of 30, control 20 of 20
    chip          29 of 30, control 16 of 20      29 of 30, control 17 of 20
-   coverage      partition 100% lines, 99.2%     partition 100% lines (450 of 450), 99.2% branches
-                 chip 99.3% lines, 99.0%         chip 99.3% lines (1,467 of 1,477), 99.0% branches
+   coverage      partition 100% lines, 99.2%     partition 100% lines (457 of 457), 99.3% branches (R49)
+                 chip 99.3% lines, 99.0%         chip 99.3% lines (1,483 of 1,493), 99.0% branches (R49)
 
 The survivors are partition 3 and 24 and chip 19, 104, 105 and 107. Chip
 108 is now caught by ``interrupts``. Chip 16 was proved equivalent again in
-R47's draw (E10's, on a loaded machine, had left it undecided).
+R47's and R49's draws (E10's, on a loaded machine, had left it undecided).
 
 Open
 ----

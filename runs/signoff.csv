@@ -16,20 +16,22 @@ acq_chip,bench_idle_from_ns,1.18002e+06
 acq_chip,bench_idle_to_ns,1.33002e+06
 acq_chip,bench_search_cycles,11542
 acq_chip,bench_workload_from_ns,4.61172e+06
+acq_chip,bench_workload_power_from_ns,5.06172e+06
+acq_chip,bench_workload_power_to_ns,5.31172e+06
 acq_chip,bench_workload_to_ns,5.68812e+06
-acq_chip,cell_area_um2,389793
+acq_chip,cell_area_um2,389846
 acq_chip,core_area_um2,8.11139e+06
 acq_chip,die_area_um2,1.23904e+07
-acq_chip,excepted_endpoints,6770
-acq_chip,exceptions,29
-acq_chip,hold_slack_ns,0.103281
+acq_chip,excepted_endpoints,6774
+acq_chip,exceptions,28
+acq_chip,hold_slack_ns,0.103455
 acq_chip,max_delays_ns,94
 acq_chip,period_ns,10
-acq_chip,power_mw,80.5625
-acq_chip,setup_slack_ns,0.270662
+acq_chip,power_mw,80.5491
+acq_chip,setup_slack_ns,0.094492
 acq_chip,synth_cells,19371
-acq_chip,timed_endpoints,23833
-acq_chip,wire_length_um,1.78478e+06
+acq_chip,timed_endpoints,26374
+acq_chip,wire_length_um,1.78486e+06
 acq_chip_eco,bench_idle_from_ns,1.18002e+06
 acq_chip_eco,bench_idle_to_ns,1.33002e+06
 acq_chip_eco,bench_search_cycles,11542

@@ -23,16 +23,13 @@ routed partition (`runs/README.rst` says how they are drawn).
 
 ## Release 2.2
 
-Release 2.2 is commit 89dc849, to be tagged `v2.2` once its own release
-run passes. R47, `make signoff` from a clean clone of 697f6bc at 8 threads,
-gave SIGNOFF PASS for the partition (`--record` 28 passed, `--release` 29)
-and passed all 11 own checks, but the chip's gate-level simulation failed
-from one random start on a new assertion whose own registers began at random
-values (chip `--record` 28 passed, `--release` 29). 89dc849 mends the
-assertion and changes nothing that synthesis reads; on R47's build the chip's
-gate-level simulation then passes 12 of 12. R49, `make signoff` from a clean
-clone of 89dc849, is running. R48, a second clean build of 697f6bc, equals R47
-in all 57 outputs. `runs/release-2.2.rst` is the record, and
+Release 2.2 is tag `v2.2`, commit 89dc849. Run R49, `make signoff` from a
+clean clone of that commit at 8 threads, gave SIGNOFF PASS at both levels
+with `--record` (partition 28 passed, chip 29) and then with `--release` (29
+and 30), and all 11 own checks passed. R48, a clean build of 697f6bc, which
+differs from 89dc849 only in simulation code, equals R49 in all 57 stage
+outputs and hand-off files, and so does R47, the first run of 697f6bc, whose
+chip failed its gate-level simulation on a test assertion that 89dc849 mends. `runs/release-2.2.rst` is the record, and
 `runs/releases.rst` keeps every earlier release.
 
 Its design is release 2.1.1's. It adds:
@@ -56,20 +53,20 @@ Its design is release 2.1.1's. It adds:
 
 ## Targets and measured results
 
-Figures come from run R47 (`make signoff` from a clean clone of commit
-697f6bc, `runs/release-2.2.rst`): `signoff run` on both levels, and "own"
-figures from the project's own checks on R47's final netlists and
-parasitics, unless a row names another run. 89dc849 differs from 697f6bc
-only in simulation code. Earlier releases' figures are in their records.
+Figures come from run R49 (release 2.2: `make signoff` from a clean clone of
+commit 89dc849, `runs/release-2.2.rst`): `signoff run` on both levels, and
+"own" figures from the project's own checks on R49's final netlists and
+parasitics, unless a row names another run. Earlier releases' figures are in
+their records.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | search cycles of a line pair | at most 12,500 | 11,542 | chip bench workload (sign-off goals) | met |
-| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact), measured in R4; R47's bench checks the model bit-exact | bench | met |
+| tracker loop latency | at most 9 sample cycles | 6 (bench and model bit-exact), measured in R4; R49's bench checks the model bit-exact | bench | met |
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz (chip bench workload) | sign-off bench | met |
 | benches ready for a 100 MHz digitizer | every run of both benches runs at a 10 ns sample clock behind a 4 kHz mirror | chip 6 of 6 and partition 5 of 5 runs pass on the RTL at `+adc_period_ns=10` (`+smp_period_ns=10`) `+mirror_hz=4000`; search 11,542 cycles against 12,500 | benches (`runs/bench-rate.rst`) | met |
 | mode A at a 10 ns sample clock (next grade) | slack at least 0 | chip -2.148 ns (slow, 52 tracker endpoints), partition -0.081 ns (16 recovery checks from `smp_rst_n`); fast met | own (`make speed-probe` on R48, `runs/speed-probe.rst`) | open, for the next grade |
-| coverage of the RTL | 90% of lines and branches | partition 100% lines (450 of 450), 99.2% branches (129 of 130); chip 99.3% lines (1,467 of 1,477), 99.0% branches (590 of 596) | sign-off | met |
+| coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.3% lines (1,483 of 1,493), 99.0% branches (600 of 606) | sign-off | met |
 | mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20 (100%); chip 29 of 30 (96.7%), control 17 of 20 (85%); every survivor has its reason and assertion (design review J-2 to J-7) | sign-off | met |
 | full-load standard-cell power | at most 79.2 mW (release 2.0's target, 10% below release 1.3's 88.031) | 62.116 mW (62.126 in release 2.1.1) | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
 | idle standard-cell power | at most 9.66 mW (release 2.0's target) | 8.980 mW (8.989 in release 2.1.1) | own, as above | met |
@@ -97,10 +94,10 @@ only in simulation code. Earlier releases' figures are in their records.
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast: shortest phase at the output 5.450 ns against 5.440 at the input (adc_dclk, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,261 and 1,262; 10 bank gates (600 registers) and 12 root gates (64 registers each) held and loaded | own (`make check-scan-shift`) | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R47 and R48: all 57 stage outputs and hand-off files equal (`runs/repeat-R47-R48.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
-| no dead cells | no cell output without a load | every stage of R47 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R48 and R49, and R47 and R48: all 57 stage outputs and hand-off files equal (`runs/repeat-R48-R49.txt`, `runs/repeat-R47-R48.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
+| no dead cells | no cell output without a load | every stage of R49 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, `make acq_chip-check` | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 36 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R47 (697f6bc): partition SIGNOFF PASS with --record (28 passed) and --release (29); chip SIGNOFF FAIL with both (28 and 29 passed), `gatesim` failing from a random start on an assertion mended in 89dc849; R49 (89dc849) running | sign-off | not met yet |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | release 2.2 (R49): both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (29 and 30 passed, `record` among them) | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.02%, farthest register 197.8 um; top 18 groups, 1.25% (1.45% with 21 groups in release 2.0), 496.3 um; against 500 um (`runs/spares.rst`) | own (`make acq_channel-check`, `make acq_chip-check`) | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]`, in the RTL from release 2.0 | bench `+test=lock_lost` passes on RTL and netlists, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -108,7 +105,7 @@ only in simulation code. Earlier releases' figures are in their records.
 
 | release | tag | commit | run | record |
 |---|---|---|---|---|
-| 2.2 | not yet tagged | 89dc849 | R49 running; R47 and R48 built 697f6bc | `runs/release-2.2.rst` |
+| 2.2 | `v2.2` | 89dc849 | R49 (R48 and R47 built 697f6bc, equal to it) | `runs/release-2.2.rst` |
 | 2.1.1 | `v2.1.1` | ff7a286 | R43 (R44) | `runs/release-2.1.1.rst` |
 | 2.1 | `v2.1` | 675ab68 | R39 (R40), idle power missed | `runs/release-2.1.rst` |
 | 2.0 | `v2.0` | 5ebb2b1 (design, flow and checks of c1cd3ef; R36 built 6165089) | R36 (R37) | `runs/release-2.0.rst` |
