@@ -69,10 +69,12 @@ module acq_chip (
   logic        locked;
   logic        cfg_run;
   logic [31:0] cfg_freq;
+  logic [31:0] cfg_freq_max;
+  logic [31:0] cfg_freq_min;
   logic        cfg_freq_load;
   logic [3:0]  cfg_lpf_shift;
   logic [4:0]  cfg_kp_shift;
-  logic [4:0]  cfg_ki_shift;
+  logic [5:0]  cfg_ki_left;
   logic [15:0] cfg_lock_thresh;
   logic [3:0]  cfg_baseline_shift;
   logic [15:0] cfg_edge_last;
@@ -345,10 +347,12 @@ module acq_chip (
     .clk_sel_now(clk_sel_now),
     .cfg_run(cfg_run),
     .cfg_freq(cfg_freq),
+    .cfg_freq_max(cfg_freq_max),
+    .cfg_freq_min(cfg_freq_min),
     .cfg_freq_load(cfg_freq_load),
     .cfg_lpf_shift(cfg_lpf_shift),
     .cfg_kp_shift(cfg_kp_shift),
-    .cfg_ki_shift(cfg_ki_shift),
+    .cfg_ki_left(cfg_ki_left),
     .cfg_lock_thresh(cfg_lock_thresh),
     .cfg_baseline_shift(cfg_baseline_shift),
     .cfg_edge_last(cfg_edge_last),
@@ -389,10 +393,12 @@ module acq_chip (
     .smp_rst_n(smp_rst_n),
     .pos_data(pos_data),
     .cfg_freq(cfg_freq),
+    .cfg_freq_max(cfg_freq_max),
+    .cfg_freq_min(cfg_freq_min),
     .cfg_freq_load(cfg_freq_load),
     .cfg_lpf_shift(cfg_lpf_shift),
     .cfg_kp_shift(cfg_kp_shift),
-    .cfg_ki_shift(cfg_ki_shift),
+    .cfg_ki_left(cfg_ki_left),
     .cfg_lock_thresh(cfg_lock_thresh),
     .nco_phase(nco_phase),
     .nco_freq(nco_freq),

@@ -15,10 +15,12 @@ module acq_ring_smp (
   // settings
   output logic        cfg_run,
   output logic [31:0] cfg_freq,
+  output logic [31:0] cfg_freq_max,      // preset plus its quarter
+  output logic [31:0] cfg_freq_min,       // preset less its quarter
   output logic        cfg_freq_load,
   output logic [3:0]  cfg_lpf_shift,
   output logic [4:0]  cfg_kp_shift,
-  output logic [4:0]  cfg_ki_shift,
+  output logic [5:0]  cfg_ki_left,        // 32 - KI_SHIFT
   output logic [15:0] cfg_lock_thresh,
   output logic [3:0]  cfg_baseline_shift,
   output logic [15:0] cfg_edge_last,
@@ -63,6 +65,8 @@ module acq_ring_smp (
   logic        deny;
   logic        write_enable;
   logic [15:0] freq_low;
+  logic [31:0] freq_write;
+  logic [4:0]  ki_shift;         // LOOP_CFG[13:9] as written
   logic [15:0] read_value;
   logic        locked_delay;     // locked one cycle ago
   logic        lock_lost;        // ACQ_STATUS[4]
@@ -85,15 +89,23 @@ module acq_ring_smp (
   assign write_enable = access & write & ~deny;
 
   // SETTINGS
+  // The tracker takes the preset's limits and the integrator's shift in the
+  // form its datapath uses, formed here at the write, so that no decode or
+  // add lies between these registers and the loop.
+  assign freq_write = {wdata, freq_low};
+
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       cfg_run <= 1'b0;
       freq_low <= 16'h46DC;
       cfg_freq <= 32'h0003_46DC;
+      cfg_freq_max <= 32'h0004_1893;
+      cfg_freq_min <= 32'h0002_7525;
       cfg_freq_load <= 1'b0;
       cfg_lpf_shift <= 4'd14;
       cfg_kp_shift <= 5'd1;
-      cfg_ki_shift <= 5'd20;
+      ki_shift <= 5'd20;
+      cfg_ki_left <= 6'd12;
       cfg_lock_thresh <= 16'hFFFF;
       cfg_baseline_shift <= 4'd6;
       cfg_edge_last <= 16'hFFFF;
@@ -108,12 +120,15 @@ module acq_ring_smp (
             freq_low <= wdata;
           end
           ADDR_FREQ_HI: begin
-            cfg_freq <= {wdata, freq_low};
+            cfg_freq <= freq_write;
+            cfg_freq_max <= freq_write + {2'b00, freq_write[31:2]};
+            cfg_freq_min <= freq_write - {2'b00, freq_write[31:2]};
           end
           ADDR_LOOP_CFG: begin
             cfg_lpf_shift <= wdata[3:0];
             cfg_kp_shift <= wdata[8:4];
-            cfg_ki_shift <= wdata[13:9];
+            ki_shift <= wdata[13:9];
+            cfg_ki_left <= 6'd32 - {1'b0, wdata[13:9]};
           end
           ADDR_LOCK_THRESH: begin
             cfg_lock_thresh <= wdata;
@@ -163,7 +178,7 @@ module acq_ring_smp (
       ADDR_PAIRS_DROPPED: read_value = pairs_dropped;
       ADDR_FREQ_LO: read_value = freq_low;
       ADDR_FREQ_HI: read_value = cfg_freq[31:16];
-      ADDR_LOOP_CFG: read_value = {2'd0, cfg_ki_shift, cfg_kp_shift, cfg_lpf_shift};
+      ADDR_LOOP_CFG: read_value = {2'd0, ki_shift, cfg_kp_shift, cfg_lpf_shift};
       ADDR_LOCK_THRESH: read_value = cfg_lock_thresh;
       ADDR_BASELINE_CFG: read_value = {12'd0, cfg_baseline_shift};
       ADDR_EDGE_LAST: read_value = cfg_edge_last;

@@ -4,10 +4,12 @@ module acq_tracker (
   input  logic        smp_rst_n,
   input  logic [11:0] pos_data,
   input  logic [31:0] cfg_freq,
+  input  logic [31:0] cfg_freq_max,    // preset plus its quarter
+  input  logic [31:0] cfg_freq_min,     // preset less its quarter
   input  logic        cfg_freq_load,
   input  logic [3:0]  cfg_lpf_shift,
   input  logic [4:0]  cfg_kp_shift,
-  input  logic [4:0]  cfg_ki_shift,
+  input  logic [5:0]  cfg_ki_left,      // 32 - KI_SHIFT
   input  logic [15:0] cfg_lock_thresh,
   output logic [31:0] nco_phase,
   output logic [31:0] nco_freq,
@@ -15,6 +17,8 @@ module acq_tracker (
 );
 
   localparam logic [31:0] RESET_PRESET = 32'h0003_46DC;  // 4 kHz at 80 MHz
+  localparam logic [31:0] RESET_MAX = RESET_PRESET + {2'b00, RESET_PRESET[31:2]};
+  localparam logic [31:0] RESET_MIN = RESET_PRESET - {2'b00, RESET_PRESET[31:2]};
   localparam int AMP_SHIFT = 21;
   localparam int LOCK_SAMPLES = 4096;
 
@@ -32,8 +36,12 @@ module acq_tracker (
   logic signed [21:0] mix_i;            // I
   logic signed [29:0] ripple;           // R
   logic signed [21:0] quadrature;       // D
-  logic signed [31:0] amp_diff;
-  logic signed [31:0] amp_step;
+  logic [30:0]        amp_high;
+  logic [30:0]        amp_low;
+  logic [30:0]        amp_sum;
+  logic [29:0]        amp_carry;
+  logic               amp_borrow;
+  logic [30:0]        amp_next;
   logic signed [30:0] amplitude;        // I_f
   logic signed [32:0] filter_diff;
   logic signed [32:0] filter_step;
@@ -42,18 +50,29 @@ module acq_tracker (
   logic signed [21:0] error_abs;
   logic [16:0]        error_magnitude;  // |e|, saturated
   logic signed [63:0] integ_step;
-  logic signed [63:0] integ_now;
   logic signed [63:0] integ;            // J
   logic signed [21:0] prop;             // P
-  logic [31:0]        preset_now;
   logic [31:0]        preset;
-  logic [31:0]        limit;            // L
-  logic signed [31:0] integ_high;       // J >>> 32
-  logic signed [33:0] above_sum;
-  logic signed [33:0] below_sum;
+  logic [31:0]        preset_max;
+  logic [31:0]        preset_min;
+  logic [33:0]        limit;            // L
+  logic [33:0]        load_limit;
+  logic [33:0]        integ_wide;
+  logic [33:0]        prop_wide;
+  logic [33:0]        base_sum;
+  logic [33:0]        base_carry;
+  logic [33:0]        above_sum;
+  logic [33:0]        below_sum;
+  logic [33:0]        above_carry;
+  logic [33:0]        below_carry;
+  logic [33:0]        load_above_sum;
+  logic [33:0]        load_below_sum;
+  logic [31:0]        free_sum;
+  logic [31:0]        free_carry;
   logic [31:0]        freq_free;
-  logic [31:0]        freq_high;
-  logic [31:0]        freq_low;
+  logic [31:0]        load_free;
+  logic [31:0]        loop_next;
+  logic [31:0]        load_next;
   logic [31:0]        freq_next;
   logic [31:0]        freq;             // f_n
   logic [31:0]        phase;            // theta_n
@@ -112,10 +131,18 @@ module acq_tracker (
   end
 
   // RIPPLE REMOVAL AND IN-PHASE FILTER
-  // I_f stays between 0 and the extremes of I * 1024, so 31 bits hold the
-  // 40-bit value exactly and the difference fits in 32.
-  assign amp_diff = {mix_i, 10'd0} - 32'(amplitude);
-  assign amp_step = amp_diff >>> AMP_SHIFT;
+  // I_f stays between the extremes of I * 1024 (|I| < 2^20), so 31 bits hold
+  // the 40-bit value exactly and (I * 1024 - I_f) >>> 21 never wraps. That
+  // step is the difference of the parts above bit 21 less the borrow of the
+  // parts below it. I_f + high(I) - high(I_f) - borrow is one carry-save add,
+  // with the borrow chosen after it, so no carry chain waits for another.
+  assign amp_high = 31'(signed'(mix_i[21:11]));
+  assign amp_low = ~31'(signed'(amplitude[30:21]));
+  assign amp_sum = amplitude ^ amp_high ^ amp_low;
+  assign amp_carry = (amplitude[29:0] & amp_high[29:0]) | (amplitude[29:0] & amp_low[29:0])
+                     | (amp_high[29:0] & amp_low[29:0]);
+  assign amp_borrow = {mix_i[10:0], 10'd0} < amplitude[20:0];
+  assign amp_next = amp_borrow ? amp_sum + {amp_carry, 1'b0} : amp_sum + {amp_carry, 1'b1};
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -123,7 +150,7 @@ module acq_tracker (
       amplitude <= '0;
     end else begin
       quadrature <= mix_q - 22'(ripple >>> 9);
-      amplitude <= 31'(32'(amplitude) + amp_step);
+      amplitude <= amp_next;
     end
   end
 
@@ -146,8 +173,7 @@ module acq_tracker (
   // saturated at 2^17 - 1, above every 2 * LOCK_THRESH, so the 17-bit lock
   // comparison stays exact.
   assign error = filtered[31:10];
-  assign integ_step = 64'(error) <<< (6'd32 - {1'b0, cfg_ki_shift});
-  assign integ_now = cfg_freq_load ? '0 : integ;
+  assign integ_step = 64'(error) <<< cfg_ki_left;
   assign error_abs = error[21] ? -error : error;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
@@ -157,40 +183,72 @@ module acq_tracker (
       error_magnitude <= '0;
     end else begin
       prop <= error >>> cfg_kp_shift;
-      integ <= integ_now + integ_step;
+      integ <= cfg_freq_load ? integ_step : integ + integ_step;
       error_magnitude <= (error_abs[21:17] != '0) ? '1 : error_abs[16:0];
     end
   end
 
   // FREQUENCY AND NCO
-  // The limit tests and the three candidates for preset + C are formed side
-  // by side, so the stage holds one carry chain and a select.
-  assign preset_now = cfg_freq_load ? cfg_freq : preset;
-  assign limit = {2'b00, preset_now[31:2]};
-  assign integ_high = integ_now[63:32];
-  assign above_sum = 34'(integ_high) + 34'(prop) - 34'(limit) - 34'd1;
-  assign below_sum = 34'(integ_high) + 34'(prop) + 34'(limit);
-  assign freq_free = preset_now + 32'(integ_high) + 32'(prop);
-  assign freq_high = preset_now + limit;
-  assign freq_low = preset_now - limit;
+  // The frequency is preset + J_high + P, limited to preset +/- L. Both limit
+  // tests and the free sum are three-input adds, reduced in carry-save form
+  // to one carry chain each; preset + L and preset - L are registers written
+  // with the preset. A load cycle has J = 0 and takes its candidates from the
+  // new preset's registers in parallel, so the load strobe drives only the
+  // last select. -L - 1 is ~L in 34 bits.
+  assign limit = {4'b0000, preset[31:2]};
+  assign load_limit = {4'b0000, cfg_freq[31:2]};
+  assign integ_wide = 34'(signed'(integ[63:32]));
+  assign prop_wide = 34'(prop);
+
+  assign base_sum = integ_wide ^ prop_wide;
+  assign base_carry = integ_wide & prop_wide;
+  assign above_carry = {(base_carry[32:0] | (base_sum[32:0] & ~limit[32:0])), 1'b0};
+  assign below_carry = {(base_carry[32:0] | (base_sum[32:0] & limit[32:0])), 1'b0};
+  assign above_sum = (base_sum ^ ~limit) + above_carry;
+  assign below_sum = (base_sum ^ limit) + below_carry;
+
+  assign free_sum = preset ^ integ[63:32] ^ 32'(prop);
+  assign free_carry = {((preset[30:0] & integ[62:32]) | (preset[30:0] & 31'(prop))
+                        | (integ[62:32] & 31'(prop))), 1'b0};
+  assign freq_free = free_sum + free_carry;
+
+  assign load_above_sum = prop_wide + ~load_limit;
+  assign load_below_sum = prop_wide + load_limit;
+  assign load_free = cfg_freq + 32'(prop);
 
   always_comb begin
-    if (above_sum >= 0) begin
-      freq_next = freq_high;
-    end else if (below_sum < 0) begin
-      freq_next = freq_low;
+    if (!above_sum[33]) begin
+      loop_next = preset_max;
+    end else if (below_sum[33]) begin
+      loop_next = preset_min;
     end else begin
-      freq_next = freq_free;
+      loop_next = freq_free;
     end
+
+    if (!load_above_sum[33]) begin
+      load_next = cfg_freq_max;
+    end else if (load_below_sum[33]) begin
+      load_next = cfg_freq_min;
+    end else begin
+      load_next = load_free;
+    end
+
+    freq_next = cfg_freq_load ? load_next : loop_next;
   end
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       preset <= RESET_PRESET;
+      preset_max <= RESET_MAX;
+      preset_min <= RESET_MIN;
       freq <= RESET_PRESET;
       phase <= '0;
     end else begin
-      preset <= preset_now;
+      if (cfg_freq_load) begin
+        preset <= cfg_freq;
+        preset_max <= cfg_freq_max;
+        preset_min <= cfg_freq_min;
+      end
       freq <= freq_next;
       phase <= phase + freq;
     end
