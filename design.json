@@ -44,8 +44,8 @@
     },
     {
       "port": "adc_dclk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "ring_clk",
@@ -73,12 +73,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=control",
-      "+test=idle",
-      "+test=ring",
-      "+test=lock_lost",
-      "+test=interrupts"
+      "+test=workload +adc_period_ns=10 +mirror_hz=4000",
+      "+test=control +adc_period_ns=10 +mirror_hz=4000",
+      "+test=idle +adc_period_ns=10 +mirror_hz=4000",
+      "+test=ring +adc_period_ns=10 +mirror_hz=4000",
+      "+test=lock_lost +adc_period_ns=10 +mirror_hz=4000",
+      "+test=interrupts +adc_period_ns=10 +mirror_hz=4000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,8 +23,8 @@
     },
     {
       "port": "smp_clk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {
@@ -47,11 +47,11 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=search",
-      "+test=pixels",
-      "+test=reset",
-      "+test=fifo_full",
-      "+test=long_pixel"
+      "+test=search +smp_period_ns=10 +mirror_hz=4000",
+      "+test=pixels +smp_period_ns=10 +mirror_hz=4000",
+      "+test=reset +smp_period_ns=10 +mirror_hz=4000",
+      "+test=fifo_full +smp_period_ns=10 +mirror_hz=4000",
+      "+test=long_pixel +smp_period_ns=10 +mirror_hz=4000"
     ]
   },
   "spec": "doc/specification.rst",

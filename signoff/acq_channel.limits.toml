@@ -33,8 +33,8 @@ uncertainty_ns = [0.05, 0.30]
 [[timing.clock]]
 name = ["smp_clk*"]
 modes = ["mode_a"]
-period_ns = 12.5
-uncertainty_ns = [0.05, 0.375]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
 
 [[timing.clock]]
 name = ["smp_clk*"]

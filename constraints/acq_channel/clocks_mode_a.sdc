@@ -4,10 +4,16 @@ set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # SAMPLE CLOCK
-create_clock -name smp_clk -period 12.5 [get_ports smp_clk]
-set_clock_uncertainty -setup 0.375 [get_clocks smp_clk]
+create_clock -name smp_clk -period 10.0 [get_ports smp_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 
 # PORT CLOCKS
 set core_clock core_clk
 set smp_clock smp_clk
+
+# SAMPLE RESET BUDGET
+# The top's smp_rst_n reaches the partitions at most 2.61 ns after the mean
+# clock arrival at their registers (release 2.2, slow corner, flat timing
+# check), and about 0.9 ns is kept on top of that.
+set smp_reset_budget 3.5

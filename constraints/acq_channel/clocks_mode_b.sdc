@@ -11,3 +11,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 # PORT CLOCKS
 set core_clock core_clk
 set smp_clock smp_clk
+
+# SAMPLE RESET BUDGET
+# The reset tree is the one of mode A.
+set smp_reset_budget 3.5

@@ -7,3 +7,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # PORT CLOCKS
 set core_clock scan_clk
 set smp_clock scan_clk
+
+# SAMPLE RESET BUDGET
+# In shift the reset comes through the top's test bypass, and the outside
+# keeps 60% of the scan period.
+set smp_reset_budget 24.0

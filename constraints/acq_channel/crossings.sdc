@@ -12,7 +12,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # RESET INTO THE OTHER DOMAIN
 # The sample reset reaches the core side only at the first stages of the FIFO's
 # and the line writer's synchronizers. Its arrival already holds the port's
-# outside budget (60% of the sample period, 12 ns in mode B), so its bound is
-# the sample period plus one core period instead of one core period.
-set smp_reset_bound [expr {[get_property [get_clocks smp_clk] period] + 10.0}]
+# outside budget, so its bound is that budget plus one core period.
+set smp_reset_bound [expr {$smp_reset_budget + 10.0}]
 set_max_delay $smp_reset_bound -ignore_clock_latency -from [get_ports smp_rst_n] -to [get_clocks core_clk]

@@ -15,6 +15,7 @@ set_clock_uncertainty -hold 0.45 -from [get_clocks scan_clk_smp] -to [get_clocks
 # PORT CLOCKS
 set core_clock scan_clk
 set smp_clock scan_clk_smp
+set smp_reset_budget 24.0
 
 # TEST PINS
 # Shift and capture in test mode, as the top times them.

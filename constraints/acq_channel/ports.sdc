@@ -11,9 +11,17 @@ set_load 0.05 [all_outputs]
 # arrival at the registers, which follows the tree once it is built.
 set smp_period [get_property [get_clocks $smp_clock] period]
 set smp_outside [at_mean_arrival $smp_clock]
-set smp_inputs [get_ports {smp_rst_n smp_data* evt_* cfg_baseline_shift*}]
+set smp_inputs [get_ports {smp_data* evt_* cfg_baseline_shift*}]
 set_input_delay {*}$smp_outside -max [expr {0.6 * $smp_period}] $smp_inputs
 set_input_delay {*}$smp_outside -min 0.0 $smp_inputs
+
+# SAMPLE RESET
+# In the functional modes smp_rst_n comes from one synchronizer at the top
+# through a tree of its own, so its budget (smp_reset_budget, set with the
+# clocks) is the top's measured arrival with a margin, not a share of the
+# period. The top's flat timing check fails an arrival beyond it.
+set_input_delay {*}$smp_outside -max $smp_reset_budget [get_ports smp_rst_n]
+set_input_delay {*}$smp_outside -min 0.0 [get_ports smp_rst_n]
 
 # CORE PORTS
 set core_period [get_property [get_clocks $core_clock] period]

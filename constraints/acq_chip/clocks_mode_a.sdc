@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 0.60 [get_clocks div2]
 set_clock_uncertainty -hold 0.05 [get_clocks div2]
 
 # DIGITIZER CLOCK
-create_clock -name adc_dclk -period 12.5 [get_ports adc_dclk]
-set_clock_uncertainty -setup 0.375 [get_clocks adc_dclk]
+create_clock -name adc_dclk -period 10.0 [get_ports adc_dclk]
+set_clock_uncertainty -setup 0.30 [get_clocks adc_dclk]
 set_clock_uncertainty -hold 0.05 [get_clocks adc_dclk]
 
 # SAMPLE CLOCK
@@ -20,7 +20,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks adc_dclk]
 # combinational, so its latency runs through the selected source's gate and
 # never through the register that enables the gate.
 create_generated_clock -name smp_clk -combinational -source [get_ports adc_dclk] -master_clock adc_dclk [get_pins u_clocks/u_smp_mux/u_or/X]
-set_clock_uncertainty -setup 0.375 [get_clocks smp_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 
 # Mode A selects adc_dclk, so the div2 side of the multiplexer is held off at
