@@ -24,8 +24,9 @@ set uncertainty [format %.3f [expr {0.03 * $period}]]
 set channel [open constraints/$level/clocks_mode_a.sdc]
 set text [read $channel]
 close $channel
-set periods [regsub -all "(create_clock -name $sample_clock -period) 12.5 " $text "\\1 $period " text]
-set setups [regsub -all {(set_clock_uncertainty -setup) 0.375 } $text "\\1 $uncertainty " text]
+set periods [regsub -all "(create_clock -name $sample_clock -period) \[0-9.\]+ " $text "\\1 $period " text]
+set setups [regsub -all {(set_clock_uncertainty -setup) [0-9.]+ (\[get_clocks (?:adc_dclk|smp_clk)\])} $text \
+  "\\1 $uncertainty \\2" text]
 if {$periods != 1 || $setups != $expected_uncertainty} {
   error "clocks_mode_a.sdc of $level: $periods periods and $setups setup uncertainties replaced"
 }
