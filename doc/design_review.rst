@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading and arithmetic on the kit's
 views, and the plan was corrected for every finding. The table keeps each
 finding's failing case, its fix and the test or run that covers it, with the
 result so far. Findings R2-1 to R2-5 come from a second review of the plan and
-A-1 to A-3 from our own reading while writing the interface. H-1 to H-7 come
+A-1 to A-3 from our own reading while writing the interface. DR-10 to DR-15
+come from a review of the plan for mode A at 100 MHz (release 3.0). H-1 to H-7 come
 from a review of the new host link output structure and F-1 to F-8 from a
 review of the smaller floorplan, each made from the requirements and the
 changed part of the specification alone before it was built. G-1 to G-3 come
@@ -120,6 +121,74 @@ before release 2.2 locked the benches.
        partitions.
      - floorplan check of pin sides; routed top with no overflow
      - floorplan check of pin sides passes; the routed chip (R13) has no global-route overflow and no router marker
+   * - DR-10
+     - serious
+     - At a 10 ns sample clock the sample-only units, about 20% of full-load
+       power in release 2.1.1 (40% with the clock unit and the FIFOs' write
+       sides), run 25% faster in idle as well as at full load, so idle
+       against full load comes to 15.4 to 16.2%, over 15%. The largest
+       rate-dependent idle load is the photomultiplier data, which the
+       digitizer keeps driving with acquisition off (2.55 mW at 80 MHz in
+       the pad-side buffers, the capture hold cells and the gated capture
+       registers' D pins).
+     - Both figures measured at 10 ns on release 2.2's netlists first; the
+       photomultiplier bits held constant after the pads while acquisition
+       is off, with the capture hold chain after the hold point.
+     - idle power check at 10 ns behind a 4 kHz mirror and at 12.5 ns, on
+       the release's final netlists
+     - open
+   * - DR-11
+     - serious
+     - The chip bench's runs took 41 s at 12.5 ns against sign-off's 40 s
+       note, and at 10 ns the same simulated time needs 25% more edges. The
+       locked benches cannot be shortened, and the 80 MHz runs in sign-off's
+       list as well would double it.
+     - Sign-off's list carries the 10 ns runs only. The 80 MHz runs are the
+       project's own target on the RTL and the final netlists. The 10 ns
+       runs' wall time is measured first, and gatesim and mutants are
+       watched for time-outs.
+     - sign-off bench, gatesim and mutants at 10 ns; the project's 80 MHz
+       bench target
+     - open
+   * - DR-12
+     - minor
+     - Useful skew offered for the tracker's frequency stage is capped by
+       the skew limit: release 2.2 has 0.416 ns of ``smp_clk`` skew across
+       partitions and top against 0.8 ns, less than the stage's 0.587 ns
+       loop deficit or its 2.148 ns load deficit at 10 ns.
+     - The restructures alone close stages 3, 5 and 6. Useful skew only on
+       measured paths, with the neighbouring stage's slack shown.
+     - sign-off setup at 10 ns; the project's clock tree check
+     - open
+   * - DR-13
+     - minor
+     - With ``smp_clk`` at 12.5 ns and no rate plusargs in the partition's
+       design file, the partition would be signed off against a 10 ns limit
+       while its bench, gatesim and mutants run at 12.5 ns, and the long
+       pixel of 12,500 samples would never run in sign-off.
+     - The partition's design file gives ``smp_clk`` 10.0 ns and
+       ``+smp_period_ns=10 +mirror_hz=4000`` on every run.
+     - partition sign-off bench at 10 ns
+     - partition bench 5 of 5 runs pass at 10 ns on the RTL (18efb28)
+   * - DR-14
+     - minor
+     - Release 2.0's targets (79.2 and 9.66 mW, 12.2%) were quoted as the
+       baseline; release 2.2 measured 62.116 and 8.980 mW (14.46%).
+     - Release 2.2's figures are the baseline; release 2.0's targets stay as
+       bounds at 80 MHz.
+     - idle power check at 80 MHz
+     - open
+   * - DR-15
+     - minor
+     - Tying every crossing bound to the sample period would make them 20 ns
+       in mode B, on Gray pointers launched at 10 ns. The switch measurement
+       at 5.0 ns is not the requirements' figure.
+     - Crossing bounds stay at one core period. The requirements' switch
+       measurement stays at 80 MHz (6.25 ns); the 100 MHz run is an added
+       check against the source's half period (5.0 ns).
+     - crossing check at 10 ns; switch simulation at both rates, zero delay
+       and SDF
+     - open
    * - R2-1
      - serious
      - The correlator worked on raw sums, so pixel dwell time dominates: with
