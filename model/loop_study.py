@@ -15,7 +15,10 @@ import acq_model  # noqa: E402
 MIRROR_HZ = 4000.0
 AMPLITUDE = 1900
 POSITION_NOISE = 1.5
-MODES = {"A": (80e6, acq_model.RESET_PRESET), "B": (50e6, acq_model.MODE_B_PRESET)}
+MODES = {"A80": (80e6, acq_model.RESET_PRESET), "A100": (100e6, acq_model.FAST_PRESET),
+         "B": (50e6, acq_model.MODE_B_PRESET)}
+# a 100 MHz part leaves reset with the 80 MHz preset, 5 kHz at its rate
+STARTS = dict(MODES, A100R=(100e6, acq_model.RESET_PRESET))
 FREQ_ERRORS = (0.0, 0.005, -0.005)
 PHASES = (0.4, 1.9, 3.1, 4.7)
 SPAN = 0.9
@@ -25,9 +28,10 @@ AMPLITUDES = (300, 475, 950, 1425, 1900, 2040)
 RANGE_SAMPLES = 1 << 20
 SWEEP_PHASES = 48
 SWEEP_SAMPLES = 500000
+LOAD_SAMPLE = 1000                        # preset load 10 us after reset at 100 MHz
 
 # name: (lpf_shift, kp_shift, ki_shift, lock_thresh, amp_shift); one LOOP_CFG
-# serves both modes, since the loop is the same per sample and the hold-off
+# serves every rate, since the loop is the same per sample and the hold-off
 # is fixed in samples.
 RESET = (acq_model.RESET_LPF_SHIFT, acq_model.RESET_KP_SHIFT,
          acq_model.RESET_KI_SHIFT, acq_model.RESET_LOCK_THRESH, acq_model.AMP_SHIFT)
@@ -38,6 +42,8 @@ CONFIGS = {
     "lpf13": (13, 1, 20, 0xFFFF, 21),
     "amp18": (14, 1, 20, 0xFFFF, 18),
     "amp22": (14, 1, 20, 0xFFFF, 22),
+    "lpf15": (15, 1, 20, 0xFFFF, 21),
+    "ki21": (14, 1, 21, 0xFFFF, 21),
 }
 
 
@@ -143,25 +149,36 @@ class Kernel:
             pointer(error, ctypes.c_int32), pointer(locked, ctypes.c_uint8))
         return theta, freq, error, locked
 
+    def load(self, preset):
+        # FREQ_HI write: new preset, J cleared, hold-off restarted
+        self.state.preset = preset
+        self.state.integ = 0
+        self.state.hold = 0
+
 
 def cross_check(path):
     # The kernel must match the reference model sample for sample.
     rng = numpy.random.default_rng(3)
-    for config, mode, freq_error in ((RESET, "A", 0.005), ((2, 0, 3, 300, 4), "B", -0.3)):
-        rate, preset = MODES[mode]
+    cases = ((RESET, "A80", 0.005, None), ((2, 0, 3, 300, 4), "B", -0.3, None),
+             (RESET, "A100R", 0.0, 70000))
+    for config, mode, freq_error, load in cases:
+        rate, preset = STARTS[mode]
         positions, _ = mirror(rate, AMPLITUDE, freq_error, 1.0, 0, 150000, rng,
                               POSITION_NOISE)
+        loads = {load: acq_model.FAST_PRESET} if load else None
         reference = acq_model.Tracker(preset, *config[:4], amp_shift=config[4]).run(
-            positions.tolist())
+            positions.tolist(), loads=loads)
         kernel = Kernel(path, preset, *config)
-        got = [numpy.concatenate(parts) for parts in
-               zip(kernel.run(positions[:70000]), kernel.run(positions[70000:]))]
+        first = kernel.run(positions[:70000])
+        if load:
+            kernel.load(acq_model.FAST_PRESET)
+        got = [numpy.concatenate(parts) for parts in zip(first, kernel.run(positions[70000:]))]
         for name, values, expected in zip(("theta", "freq", "error", "locked"), got,
                                           (reference.theta, reference.freq,
                                            reference.error, reference.locked)):
             if not numpy.array_equal(values.astype(numpy.int64), numpy.array(expected)):
                 raise SystemExit("kernel and model differ in %s for %s" % (name, config))
-    print("kernel matches the model on 2 x 150,000 samples")
+    print("kernel matches the model on 3 x 150,000 samples, one with a preset load")
 
 
 # SIMULATION
@@ -176,8 +193,9 @@ def mirror(rate, amplitude, freq_error, phase, first, count, rng, noise):
 
 
 def simulate(job):
-    path, config, mode, freq_error, phase, amplitude, noise, samples = job
-    rate, preset = MODES[mode]
+    path, config, mode, freq_error, phase, amplitude, noise, samples = job[:8]
+    load = job[8] if len(job) > 8 else None
+    rate, preset = STARTS[mode]
     period = int(round(rate / MIRROR_HZ))
     kernel = Kernel(path, preset, *config)
     rng = numpy.random.default_rng(11)
@@ -187,7 +205,14 @@ def simulate(job):
     for chunk in range(samples // period):
         positions, angle = mirror(rate, amplitude, freq_error, phase, chunk * period,
                                   period, rng, noise)
-        theta, freq, _, locked = kernel.run(positions)
+        split = load[0] - chunk * period if load else -1
+        if 0 <= split < period:
+            head = kernel.run(positions[:split])
+            kernel.load(load[1])
+            theta, freq, _, locked = [numpy.concatenate(parts) for parts in
+                                      zip(head, kernel.run(positions[split:]))]
+        else:
+            theta, freq, _, locked = kernel.run(positions)
         error = theta * (2 * math.pi / 2 ** 32) - angle
         error = (error + math.pi) % (2 * math.pi) - math.pi
         inner = numpy.abs(numpy.cos(angle)) <= SPAN
@@ -273,12 +298,18 @@ def study_rows(rows, name, mode):
 def main():
     parser = argparse.ArgumentParser(description="Tracker loop study")
     parser.add_argument("--configs", default=",".join(CONFIGS))
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--gains", default="reset",
+                        help="config for the range, sweep, bench and preset runs")
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build", default=os.path.join(HERE, "..", "build", "model"),
                         help="folder for the compiled kernel")
-    parser.add_argument("--skip", default="", help="comma list of: study, range, sweep, bench")
+    parser.add_argument("--skip", default="",
+                        help="comma list of: study, range, sweep, bench, preset")
     args = parser.parse_args()
     names = args.configs.split(",")
+    modes = args.modes.split(",")
+    gains = CONFIGS[args.gains]
     skip = set(args.skip.split(","))
     path = build_kernel(args.build)
     cross_check(path)
@@ -289,7 +320,7 @@ def main():
         "config", "mode", "fc Hz", "PM deg", "GM dB", "peak dB", "fn Hz", "zeta",
         "LPF Hz", "e ripple", "pp px", "bias px"))
     for name in names:
-        for mode, (rate, _) in MODES.items():
+        for mode, (rate, _) in ((m, MODES[m]) for m in modes):
             t = theory(CONFIGS[name], rate)
             print("%-6s %s %7.0f %6.1f %6.1f %7.1f %7.1f %6.2f %7.0f %8.0f %8.1f %8.3f" % (
                 name, mode, t["crossover_hz"], t["margin_deg"], t["gain_margin_db"],
@@ -299,7 +330,7 @@ def main():
     pool = multiprocessing.Pool(args.jobs)
     if "study" not in skip:
         jobs = [(path, CONFIGS[name], mode, freq_error, phase, AMPLITUDE, POSITION_NOISE,
-                 RUN_CONSTANTS << CONFIGS[name][4]) for name in names for mode in MODES
+                 RUN_CONSTANTS << CONFIGS[name][4]) for name in names for mode in modes
                 for freq_error in FREQ_ERRORS for phase in PHASES]
         jobs.sort(key=lambda job: -job[-1])
         rows = pool.map(simulate, jobs, chunksize=1)
@@ -313,7 +344,7 @@ def main():
             "config", "mode", "error", "lock", "mean", "ripple", "mean px", "pp px",
             "stable"))
         for name in names:
-            for mode in MODES:
+            for mode in modes:
                 for line in study_rows(rows, name, mode):
                     print(line)
 
@@ -322,24 +353,24 @@ def main():
         keys, jobs = [], []
         for amplitude in AMPLITUDES:
             for scaled in (False, True):
-                thresh = RESET[3] * amplitude // AMPLITUDE if scaled else RESET[3]
-                for mode in MODES:
+                thresh = gains[3] * amplitude // AMPLITUDE if scaled else gains[3]
+                for mode in modes:
                     for freq_error in FREQ_ERRORS:
                         for phase in PHASES:
                             keys.append((amplitude, scaled, mode))
-                            jobs.append((path, RESET[:3] + (thresh, RESET[4]), mode,
+                            jobs.append((path, gains[:3] + (thresh, gains[4]), mode,
                                          freq_error, phase, amplitude, POSITION_NOISE,
                                          RANGE_SAMPLES))
         rows = pool.map(simulate, jobs, chunksize=1)
         print()
-        print("AMPLITUDE RANGE (reset gains, %d samples, 12 starts each; loop: |error| "
+        print("AMPLITUDE RANGE (%s, %d samples, 12 starts each; loop: |error| "
               "under 0.25 rad at the end; flag: worst periods to lock, and starts with "
-              "the flag set at over 0.5 rad)" % RANGE_SAMPLES)
+              "the flag set at over 0.5 rad)" % (args.gains, RANGE_SAMPLES))
         print("%9s %s %7s %6s %6s %-15s %-15s" % (
             "amplitude", "mode", "fc Hz", "PM deg", "loop", "flag reset", "flag scaled"))
         for amplitude in AMPLITUDES:
-            for mode, (rate, _) in MODES.items():
-                t = theory(RESET, rate, amplitude)
+            for mode, (rate, _) in ((m, MODES[m]) for m in modes):
+                t = theory(gains, rate, amplitude)
                 text = []
                 for scaled in (False, True):
                     group = [r for r, key in zip(rows, keys) if key == (amplitude, scaled, mode)]
@@ -353,16 +384,16 @@ def main():
 
     if "sweep" not in skip:
         phases = [2 * math.pi * k / SWEEP_PHASES for k in range(SWEEP_PHASES)]
-        jobs = [(path, RESET, mode, freq_error, phase, AMPLITUDE, POSITION_NOISE,
-                 SWEEP_SAMPLES) for mode in MODES for freq_error in FREQ_ERRORS
+        jobs = [(path, gains, mode, freq_error, phase, AMPLITUDE, POSITION_NOISE,
+                 SWEEP_SAMPLES) for mode in modes for freq_error in FREQ_ERRORS
                 for phase in phases]
         rows = pool.map(simulate, jobs, chunksize=4)
         print()
-        print("PHASE SWEEP (reset gains, %d phases x 3 frequency errors, periods to lock)"
-              % SWEEP_PHASES)
+        print("PHASE SWEEP (%s, %d phases x 3 frequency errors, periods to lock)"
+              % (args.gains, SWEEP_PHASES))
         print("%4s %6s %6s %6s %6s %6s  %s" % (
             "mode", "median", "95%", "worst", "at rad", "error", "early sets"))
-        for mode in MODES:
+        for mode in modes:
             group = [r for r in rows if r["job"][2] == mode]
             locks = sorted(math.inf if r["lock"] is None else r["lock"] / r["period"]
                            for r in group)
@@ -376,15 +407,50 @@ def main():
 
     if "bench" not in skip:
         print()
-        print("BENCH CASE (mode A, exact preset, reset gains, A = %d)" % AMPLITUDE)
-        print("%6s %6s %10s %10s %8s" % ("phase", "noise", "first set", "lock", "ms"))
-        jobs = [(path, RESET, "A", 0.0, math.radians(degrees), AMPLITUDE, noise, 200000)
-                for noise in (0.0, POSITION_NOISE) for degrees in (0, 90, 180)]
+        print("BENCH CASE (mode A, exact preset, %s, A = %d)" % (args.gains, AMPLITUDE))
+        print("%4s %6s %6s %10s %10s %8s" % ("mode", "phase", "noise", "first set", "lock",
+                                            "ms"))
+        jobs = [(path, gains, mode, 0.0, math.radians(degrees), AMPLITUDE, noise, 200000)
+                for mode in ("A80", "A100") for noise in (0.0, POSITION_NOISE)
+                for degrees in (0, 90, 180)]
         for row in pool.map(simulate, jobs, chunksize=1):
             lock = row["lock"]
-            print("%6.0f %6.1f %10s %10s %8s" % (
-                math.degrees(row["job"][4]), row["job"][6], row["first_set"], lock,
-                "-" if lock is None else "%.3f" % (lock / 80e3)))
+            rate = MODES[row["job"][2]][0]
+            print("%4s %6.0f %6.1f %10s %10s %8s" % (
+                row["job"][2], math.degrees(row["job"][4]), row["job"][6], row["first_set"],
+                lock, "-" if lock is None else "%.3f" % (lock / rate * 1e3)))
+
+    if "preset" not in skip:
+        # 100 MHz from reset: the 80 MHz preset alone, and the 100 MHz preset
+        # loaded at LOAD_SAMPLE
+        cases = (("reset preset", None), ("load 0x%08X" % acq_model.FAST_PRESET,
+                                          (LOAD_SAMPLE, acq_model.FAST_PRESET)))
+        jobs = [(path, gains, "A100R", freq_error, phase, AMPLITUDE, POSITION_NOISE,
+                 RUN_CONSTANTS << gains[4], load) for _, load in cases
+                for freq_error in FREQ_ERRORS for phase in PHASES]
+        rows = pool.map(simulate, jobs, chunksize=1)
+        print()
+        print("100 MHZ FROM RESET (%s, mirror at 4 kHz with the errors below, worst "
+              "of the four phases; lock counted from the load, if any)" % args.gains)
+        print("%-18s %6s %-13s %8s %6s %6s %8s %7s  %s" % (
+            "preset", "error", "lock", "ms", "mean", "ripple", "mean px", "pp px", "stable"))
+        for label, load in cases:
+            for freq_error in FREQ_ERRORS:
+                group = [r for r in rows if r["job"][8] == load and r["job"][3] == freq_error]
+                period = group[0]["period"]
+                start = load[0] if load else 0
+                locks = [None if r["lock"] is None else r["lock"] - start for r in group]
+                worst = None if None in locks else max(locks)
+                settles = [r["settle"] for r in group]
+                cleans = [r["clean"] for r in group]
+                print("%-18s %+5.1f%% %-13s %8s %6s %6s %8.3f %7.3f  %s" % (
+                    label, 100 * freq_error, "no" if worst is None else periods(worst, period),
+                    "-" if worst is None else "%.3f" % (worst / 100e3),
+                    max(settles) if None not in settles else "-",
+                    max(cleans) if None not in cleans else "-",
+                    max((r["mean"] for r in group), key=abs),
+                    max(r["ripple"] for r in group),
+                    "yes" if all(r["stable"] for r in group) else "no"))
     pool.close()
 
 
