@@ -36,7 +36,7 @@ Chip pins
    * - ``adc_dclk``
      - in
      - 
-     - 80 MHz forwarded digitizer clock (mode A)
+     - 80 MHz or 100 MHz forwarded digitizer clock (mode A)
    * - ``adc_data[59:0]``
      - in
      - ``adc_dclk`` (A), ``adc_clk_out`` (B)
@@ -570,9 +570,35 @@ Lock. ``ACQ_STATUS[2]`` is set after 4,096 consecutive samples with
 (a 17-bit comparison), counted on e of cycle m and shown from cycle m + 1. The
 count is held at 0 for the 65,536 samples that follow the sample domain
 leaving reset and each preset load (the load cycle is the first of them), so
-the error filter settles first; a load does not clear the flag. With the
-reset gains and an exact preset the flag sets 69,632 to 82,560 samples after
-reset (0.87 to 1.03 ms in mode A), depending on the mirror's starting phase.
+the error filter settles first; a load does not clear the flag.
+
+.. list-table:: Lock timing
+   :header-rows: 1
+
+   * - figure
+     - samples
+     - 80 MHz
+     - 100 MHz
+   * - hold-off after reset or a preset load
+     - 65,536
+     - 819.2 us
+     - 655.4 us
+   * - qualification, consecutive samples with |e| < ``LOCK_THRESH``
+     - 4,096
+     - 51.2 us
+     - 41.0 us
+   * - earliest lock flag
+     - 69,632
+     - 870.4 us
+     - 696.3 us
+   * - lock flag with the reset gains and the rate's preset from sample 0
+     - 69,632 to 82,560 (80 MHz), 69,632 to 105,931 (100 MHz)
+     - 0.87 to 1.03 ms
+     - 0.70 to 1.06 ms
+
+The last row depends on the mirror's starting phase. At 100 MHz a start near
+π can set the flag at 69,632 samples and clear it again before the lock that
+holds.
 
 Lock lost. ``ACQ_STATUS[4]`` records a loss of lock that is regained before
 software reads ``ACQ_STATUS`` again. If ``ACQ_STATUS[2]`` is 1 in cycle m - 1
@@ -586,7 +612,27 @@ flag of the cycle in which the read acts. The flag is new in release 1.3,
 where it was made in metal only, and is in the RTL from release 2.0.
 
 Writing ``FREQ_HI`` loads the preset from ``{FREQ_HI, FREQ_LO}`` and clears J.
-The reset preset 0x000346DC is a 4 kHz mirror at 80 MHz. The reset values of
+The preset is round(f_mirror / f_sample * 2^32):
+
+.. list-table:: NCO preset for a 4 kHz mirror
+   :header-rows: 1
+
+   * - sample rate
+     - ``FREQ_HI``, ``FREQ_LO``
+     - NCO frequency
+   * - 50 MHz (mode B)
+     - 0x0005, 0x3E2D
+     - 3,999.996 Hz
+   * - 80 MHz (mode A)
+     - 0x0003, 0x46DC (reset value)
+     - 3,999.993 Hz
+   * - 100 MHz (mode A)
+     - 0x0002, 0x9F17
+     - 4,000.007 Hz
+
+The reset preset is therefore 5 kHz at 100 MHz. A 4 kHz mirror lies 20% below
+it, inside the correction limit L, so the loop can lock to the mirror before
+software loads the 100 MHz preset, and the load then restarts the hold-off. The reset values of
 ``LOOP_CFG`` and ``LOCK_THRESH`` and the constant ``AMP_SHIFT`` come from the
 reference model's loop study, summarized in the specification, section Tracker
 loop. The loop gain scales
