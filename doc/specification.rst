@@ -223,7 +223,7 @@ Clocking
      - mode_a, mode_b
    * - ``adc_dclk``
      - pad, asynchronous to all others
-     - 12.5 ns
+     - 12.5 ns (80 MHz digitizer) or 10.0 ns (100 MHz)
      - mode_a
    * - ``div2``
      - ``core_clk``/2 in ``acq_clocks``
@@ -231,7 +231,7 @@ Clocking
      - mode_a, mode_b
    * - ``smp_clk``
      - glitch-free multiplexer of ``adc_dclk`` or ``div2``
-     - 12.5 ns or 20 ns
+     - as ``adc_dclk``, or 20 ns
      - mode_a or mode_b
    * - ``ring_clk``
      - pad, asynchronous
@@ -346,8 +346,10 @@ holds either a closed pixel (last flag, index, sum and count) or, with bit 43
 set, a line start or drop marker. The front end writes one word for each
 start, close or drop, so at most one word a sample cycle, and the read side
 takes one word in every ``core_clk`` cycle in which the FIFO is not empty.
-Since ``smp_clk`` is never faster than ``core_clk``, the FIFO does not fill
-while both clocks run. It fills only when ``core_clk`` stops while the front
+With a 100 MHz digitizer the two rates are equal but for the clocks'
+tolerances. A line writes at most 1,025 words, over which a difference of
+100 ppm gains a tenth of a word, so the FIFO does not fill while both clocks
+run. It fills only when ``core_clk`` stops while the front
 end still writes words, which does not happen in operation because the core
 gates close only after the FIFOs have drained.
 
@@ -405,10 +407,10 @@ Line timing. A 4 kHz mirror gives a 250 us period and 125 us (12,500
 the middle 90% of the sweep, the line covers mirror phases from
 acos(0.9) = 0.451 rad to π - 0.451 rad, so a line is active for 71% of the
 half period (8,910 core cycles) and each turnaround lasts 3,590 core cycles
-(1,436 samples in mode A). A pixel at the centre of the line spans 5.6 samples
-in mode A and 3.5 samples in mode B, and an outer pixel about 13 samples in
-mode A, so the rule that edges lie at least two samples apart holds with
-margin in both modes.
+(2,872 samples at 80 MHz, 3,590 at 100 MHz). A pixel at the centre of the line
+spans 5.6 samples at 80 MHz, 7.0 at 100 MHz and 3.5 in mode B, and an outer
+pixel about 13 samples at 80 MHz and 16 at 100 MHz, so the rule that edges lie
+at least two samples apart holds with margin at every rate.
 
 Edge weights. The spacing rule asks for an edge step of more than
 2 * ``NCO_FREQ`` / 2^15, and 1,024 pixels in the 16-bit table leave an
@@ -516,7 +518,9 @@ read data goes straight into a register beside the macro.
 Mode A capture. Data is valid from 5.5 ns after ``adc_dclk`` at the pin to
 1.0 ns after the next edge. With about 5.4 ns of capture clock latency and 5%
 OCV, hold needs about 4.7 ns of data path at the slow corner (about 1.6 ns at
-the fast corner), so hold binds at the slow corner.
+the fast corner), so hold binds at the slow corner. Hold does not depend on
+the period. Setup has 7.0 ns from the latest data change to the next edge at
+80 MHz and 4.5 ns at 100 MHz.
 
 Mode B capture. The launch is ``div2`` through the ``adc_clk_out`` pad (2.6 to
 5.0 ns at the slow corner with a 1 pF to 15 pF board load), plus 2.0 to
@@ -573,6 +577,85 @@ the toggle register drives a clock.
 
 Partition boundary. Data ports are registered on both sides, and each side
 takes at most 40% of the period.
+
+Synchronizers. Each crossing goes through a two-flop ``acq_sync``
+(``sg13g2_sdfrbpq_1``, or ``sg13g2_dfrbpq_1`` in the clock multiplexer). We
+use the usual estimate MTBF = exp(t_r / τ) / (T0 * f_c * f_d), with f_c the
+receiving clock, f_d the data changes a second and t_r the period less what
+the second flop and the clock take: its setup (0.3 ns), the setup uncertainty
+(0.3 ns), 0.3 ns for skew and wire, and at the top the delay cell that hold
+repair put between the two stages (0.6 ns). The kit publishes no resolution
+constants, so τ and T0 come from a transient simulation of the kit's SPICE
+netlist of ``sg13g2_sdfrbpq_1`` with its MOS models, 0.15 ns edges and a 5 fF
+load, bisecting the data edge onto the balance point and fitting clock-to-Q
+against the log of the offset (``model/metastability.py``):
+
+.. list-table:: Resolution constants of ``sg13g2_sdfrbpq_1``
+   :header-rows: 1
+
+   * - corner
+     - clock-to-Q
+     - τ
+     - T0
+   * - slow (1.08 V, 125 C)
+     - 0.319 ns
+     - 105 ps
+     - 0.95 ns
+   * - typical (1.20 V, 25 C)
+     - 0.211 ns
+     - 56 ps
+     - 1.2 ns
+
+The FIFO pointers change once a word, 1,025 words in a 125 us line
+(8.2 million a second at either rate). A ring request or acknowledge changes
+at most once a frame of 44 ``ring_clk`` cycles, and ``buf_busy``,
+``core_idle`` and ``smp_active`` a few times a line. With the slow corner's
+constants:
+
+.. list-table:: Synchronizer MTBF at the slow corner, years
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - t_r lost
+     - 80 MHz
+     - 100 MHz
+   * - FIFO read pointer, each partition
+     - ``smp_clk``
+     - 0.9 ns
+     - 10^35
+     - 10^24
+   * - ring request, sample side
+     - ``smp_clk``
+     - 1.5 ns
+     - 10^34
+     - 10^23
+   * - ``buf_busy``, ``core_idle``
+     - ``smp_clk``
+     - 1.5 ns
+     - 10^35
+     - 10^24
+   * - FIFO write pointer, each partition
+     - ``core_clk``
+     - 0.9 ns
+     - 10^24
+     - 10^24
+   * - ring request core side, ``smp_active``
+     - ``core_clk``
+     - 1.5 ns
+     - 10^23
+     - 10^23
+   * - acknowledges and status into ``ring_clk``
+     - ``ring_clk``
+     - 1.5 ns
+     - over 10^300
+     - over 10^300
+
+The sample rate changes only the synchronizers on ``smp_clk``, and the 10 ns
+period costs them eleven orders of magnitude. The weakest, the sample side's
+ring request, still gives 10^23 years, as do those on ``core_clk`` at
+either rate. The reset synchronizers and the multiplexer's select
+synchronizers change only at a release or a switch and are left out.
 
 Static IR drop. The 2.5% limit is shared as 1.0% inside a partition and 1.5%
 at the top, since the drops add.
@@ -745,16 +828,16 @@ gains:
    * - ``AMP_SHIFT``
      - 21
      - the in-phase filter's own lag leaves a phase offset of 0.20 pixel
-       (mode A) and 0.13 pixel (mode B); 22 halves it but doubles the
-       settling time
+       (80 MHz), 0.25 pixel (100 MHz) and 0.13 pixel (mode B); 22 halves it
+       but doubles the settling time
    * - ``lpf_shift``
      - 14
      - until the ripple removal converges, the error's ripple must stay under
        the largest 16-bit lock threshold (50,000 counts left at 14)
    * - ``kp_shift``
      - 1
-     - crossover 1.8 kHz in mode A with 22.6 degrees of phase margin; the only
-       setting that locks within 5 periods
+     - crossover 1.8 kHz at 80 MHz and 2.2 kHz at 100 MHz with 22.6 degrees
+       of phase margin; the only setting that locks within 5 periods
    * - ``ki_shift``
      - 20
      - a stronger integrator winds up while the loop escapes from phases near
@@ -779,6 +862,12 @@ gains:
      - 457
      - 0.20
      - 0.07
+   * - A (100 MHz)
+     - 4.23 (4.29 over 48 phases)
+     - 222
+     - 413
+     - 0.25
+     - 0.11
    * - B (50 MHz)
      - 5.73 (7.77 over 48 phases)
      - 182
@@ -786,13 +875,23 @@ gains:
      - 0.13
      - 0.04
 
-The loop locks over amplitudes of 300 to 2,040 counts. Its weak points are
-listed plainly:
+The loop is the same per sample at every rate, so one ``LOOP_CFG`` serves
+both mode A rates. At 100 MHz ``kp_shift`` 2 with ``ki_shift`` 21
+(``LOOP_CFG`` 0x2A2E) halves the early ripple and settles sooner, but its
+worst lock over 48 phases is 7.22 periods against 4.29, so the reset value is
+kept. The loop locks over amplitudes of 300 to 2,040 counts at each rate. Its
+weak points are listed plainly:
 
-* Until the ripple removal converges, about 450 mirror periods (0.11 s) in
-  mode A, the image carries up to 66 pixels peak-to-peak of ripple in mode A
-  and 25 in mode B. A higher ``kp_shift`` (3) lowers it to about 16 pixels at
-  the cost of a lock in 7.5 periods.
+* Until the ripple removal converges, about 450 mirror periods (0.11 s) at
+  80 MHz and 410 at 100 MHz, the image carries up to 66 pixels peak-to-peak of
+  ripple at 80 MHz, 106 at 100 MHz and 25 in mode B. A higher ``kp_shift`` (3)
+  lowers it to about 16 pixels at 80 MHz at the cost of a lock in 7.5 periods.
+* Starts near π can set the lock flag when the hold-off ends and drop it again
+  before the true lock, in 2 of 144 runs at 80 MHz and 10 of 144 at 100 MHz,
+  where the hold-off is 2.6 mirror periods instead of 3.3. The final lock of
+  every run came within 1.26 ms at 80 MHz and 1.07 ms at 100 MHz.
+* At 100 MHz the error's early ripple reaches 63,900 counts at 1,900 counts of
+  amplitude, close under the largest ``LOCK_THRESH``.
 * The loop gain scales with the mirror amplitude, so software sets
   ``LOOP_CFG`` and ``LOCK_THRESH`` for each mode and zoom. Below about 1,000
   counts the flag can set while the phase is more than 0.5 rad off, and below
@@ -801,7 +900,7 @@ listed plainly:
   the in-phase product's sign would prevent it; it is not in the design.
 
 Lock lost flag. The tracker can regain its lock as little as 4,096 samples
-(51 us in mode A) after the lock flag falls, so a loss of lock between two
+(51 us at 80 MHz, 41 us at 100 MHz) after the lock flag falls, so a loss of lock between two
 reads of ``ACQ_STATUS`` left no trace before release 1.3. Release 1.3 adds the
 sticky flag ``ACQ_STATUS[4]``, defined in the interface note, section Tracker,
 made in metal only on release 1.2's chip; from release 2.0 it is in the RTL.
