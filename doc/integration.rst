@@ -106,7 +106,7 @@ the sign-off, so the board only has to deliver these windows at the pins.
      - window at the pins
    * - digitizer bus, mode A
      - ``adc_data[59:0]`` in
-     - ``adc_dclk`` rising, 12.5 ns
+     - ``adc_dclk`` rising, 12.5 ns or 10.0 ns
      - valid from 5.5 ns after one edge to 1.0 ns after the next, captured at
        the next edge
    * - digitizer bus, mode B
@@ -135,7 +135,9 @@ the sign-off, so the board only has to deliver these windows at the pins.
 
 Mode A. The digitizer forwards ``adc_dclk`` with its data, so the board must
 keep the clock and the 60 data traces matched. Any skew between them comes out
-of the window above.
+of the window above. The window is the same at both rates. A data change must
+come 1.0 ns to 5.5 ns after the ``adc_dclk`` edge at the pins, which leaves
+7.0 ns to the next edge at 80 MHz and 4.5 ns at 100 MHz.
 
 Mode B. The chip sends ``div2`` to the digitizer on ``adc_clk_out`` and the
 bus is timed against that clock at the chip's own pin. The 2.0 to 10.0 ns
@@ -226,9 +228,9 @@ Clocks
      - must run whenever ``rst_n`` is high, since ``adc_clk_out`` and
        ``host_clk`` come from it
    * - ``adc_dclk``
-     - 80 MHz
+     - 80 MHz or 100 MHz
      - mode A
-     - 0.375 ns, 0.05 ns
+     - 0.375 ns (80 MHz) or 0.30 ns (100 MHz), 0.05 ns
      - asynchronous to the others, must run before a switch into or out
        of mode A
    * - ``ring_clk``
@@ -275,8 +277,8 @@ pads drive in R17.
      - rise (ns)
      - fall (ns)
      - distortion (ns)
-     - ``core_clk`` low phase (ns)
-     - ``adc_dclk`` low phase (ns)
+     - low phase at 10 ns (ns)
+     - low phase at 12.5 ns (ns)
    * - slow
      - 0.320
      - 1.106
@@ -304,13 +306,31 @@ to the distortion directly. The falling-edge registers and the lockup latches
 see the shortened low phase, and the timer takes it into account, since it
 uses the same tables. The low phase of ``adc_dclk`` agrees with what the
 delay-annotated switch simulation sees at the multiplexer input (5.441 ns
-slow, 5.691 ns fast).
+slow, 5.691 ns fast at 12.5 ns, 4.190 ns and 4.449 ns at 10 ns).
+
+100 MHz digitizer clock. With SDF and 50% duty at the pin, the shortest
+``smp_clk`` phase at the root is the low phase, 4.160 ns at the slow corner
+and 4.439 ns at the fast corner, so the pad and the multiplexer take 0.84 ns
+and 0.56 ns from it. In mode A every register and clock gate on ``smp_clk`` is
+timed at the rising edge, so the duty cycle at the pin enters no setup or hold
+check. It sets the two phases at the root. For a clock that is high for a
+fraction D of the period at the pin:
+
+* low phase at the root, slow corner: (1 - D) * 10 ns - 0.84 ns
+* high phase at the root, fast corner: D * 10 ns + 0.56 ns
+
+Each must stay above the minimum pulse width of the cells that the tree
+clocks, at most 0.85 ns in the kit's slow Liberty (the flops and
+``sg13g2_slgcp_1`` at a 0.52 ns clock edge), so the cells alone would take D
+from 3% to 83%. Sign-off and the switch check saw 50% only, so the board must
+hold the digitizer's clock between 45% and 55% high at the chip's pin. At 55%
+the low phase at the root is 3.66 ns, and at 45% the high phase is 5.06 ns.
 
 Mode switch
 -----------
 
-``smp_clk`` is ``adc_dclk`` in mode A (80 MHz) and ``div2`` in mode B
-(50 MHz). ``CLK_SEL`` can be written only while acquisition is ``IDLE``, and
+``smp_clk`` is ``adc_dclk`` in mode A (80 MHz or 100 MHz) and ``div2`` in
+mode B (50 MHz). ``CLK_SEL`` can be written only while acquisition is ``IDLE``, and
 the glitch-free multiplexer needs both sources running while it switches. We
 switch modes in this order:
 
@@ -327,13 +347,19 @@ switch modes in this order:
    multiplexer has no source, and accesses to the sample domain are refused.
 #. Load the NCO preset for the new sample rate, ``FREQ_LO`` first and then
    ``FREQ_HI``. The preset is the mirror frequency over the sample rate times
-   2^32, 0x000346DC for a 4 kHz mirror at 80 MHz and 0x00053E2D at 50 MHz.
+   2^32, for a 4 kHz mirror 0x000346DC at 80 MHz, 0x00029F17 at 100 MHz and
+   0x00053E2D at 50 MHz. The reset preset is the 80 MHz one, which is 5 kHz
+   at 100 MHz, so a 100 MHz part must load its preset after every reset of
+   the sample domain.
    Set ``LOOP_CFG`` and ``LOCK_THRESH`` for the mode and zoom (see the
    specification, section Tracker loop).
 #. Write ``ACQ_CTRL.run`` = 1. Acquisition restarts with a forward line. The
    lock flag (``ACQ_STATUS[2]``) shows when the tracker has settled at the new
    rate. From release 1.3, write ``ACQ_STATUS`` with bit 4 set once it has,
    so that the lock-lost flag (``ACQ_STATUS[4]``) then tells of a later loss.
+   At 100 MHz a start near π can set the lock flag once and drop it before the
+   lock holds, so we clear the flag no earlier than 1.1 ms after the preset
+   load.
 
 A write of ``CLK_SEL`` outside ``IDLE`` is refused, so a switch can never cut
 a line.
@@ -482,8 +508,10 @@ These paths stay untimed or only bounded:
   ``host_line_start`` are false paths, so the tester must not strobe them
   during shift.
 * ``adc_data``, ``ring_frame`` and ``ring_in`` are bounded to one scan period
-  (40 ns) with no hold check, and the tester must hold them through a capture
-  cycle. A register takes them only in capture. Because of the bound, sign-off
+  (40 ns) with no hold check. The test program must hold these functional
+  inputs steady from the last shift cycle of a pattern through its capture
+  cycle. A register takes them only in capture, and since they do not change
+  at that edge, shift mode declares their hold a false path. Because of the bound, sign-off
   takes them as asynchronous inputs in shift and lists their 200 paths to the
   capture registers and the ring's registers as a static crossing, which it
   does not verify.
