@@ -14,46 +14,11 @@ set liberty($corner) [lmap lib $liberty($corner) {regsub {^build/} $lib "$build/
 
 set out build/speed_grade/widths
 file mkdir $out
-set name ${view}_${period}_$corner
+set name ${view}_${corner}_$period
 
 # CONSTRAINTS
-# Mode A with the sample clock's period and its setup uncertainty (3%) replaced,
-# as in the speed probe.
-if {$level eq "acq_chip"} {
-  set sample_clock adc_dclk
-  set expected_uncertainty 2
-} else {
-  set sample_clock smp_clk
-  set expected_uncertainty 1
-}
-set uncertainty [format %.3f [expr {0.03 * $period}]]
-set channel [open constraints/$level/clocks_mode_a.sdc]
-set text [read $channel]
-close $channel
-set periods [regsub -all "(create_clock -name $sample_clock -period) 12.5 " $text "\\1 $period " text]
-set setups [regsub -all {(set_clock_uncertainty -setup) 0.375 } $text "\\1 $uncertainty " text]
-if {$periods != 1 || $setups != $expected_uncertainty} {
-  error "clocks_mode_a.sdc of $level: $periods periods and $setups setup uncertainties replaced"
-}
-set clocks_sdc $out/${name}_clocks_mode_a.sdc
-set channel [open $clocks_sdc w]
-puts -nonewline $channel $text
-close $channel
-
-set channel [open constraints/$level/mode_a.sdc]
-set text [read $channel]
-close $channel
-set roots [regsub {set constraints \[file dirname \[info script\]\]} $text \
-  "set constraints [file normalize constraints/$level]" text]
-set sources [regsub {source \$constraints/clocks_mode_a.sdc} $text \
-  "source [file normalize $clocks_sdc]" text]
-if {$roots != 1 || $sources != 1} {
-  error "mode_a.sdc of $level: the constraints folder or the clocks file not found"
-}
-set mode_sdc $out/${name}_mode_a.sdc
-set channel [open $mode_sdc w]
-puts -nonewline $channel $text
-close $channel
+source scripts/speed_grade_constraints.tcl
+set mode_sdc [speed_grade_sdc $level $period $out/${name}_sdc]
 
 # DESIGN
 # The top and the partition are read from their routed databases. The flat view
