@@ -379,6 +379,7 @@ module acq_chip (
     .smp_clk(smp_clk_root),
     .smp_pmt_gclk(smp_pmt_gclk),
     .smp_rst_n(smp_rst_n),
+    .smp_gate_en(smp_gate_en),
     .adc_data(adc_data_pad),
     .pos_data(pos_data),
     .pmt_data(pmt_data)
