@@ -72,7 +72,8 @@ def main():
         row = [unit]
         for _, power in columns:
             row.append(f"{sum(v for (l, u, k), v in power.items() if l == 'acq_chip' and u == unit and kind_of(l, u, k)):.3f}")
-        by_unit.append(row)
+        if any(float(value) != 0.0 for value in row[1:]):
+            by_unit.append(row)
     row = ["partitions (four)"]
     for _, power in columns:
         row.append(f"{sum(v for (l, u, k), v in power.items() if l == 'acq_channel' and kind_of(l, u, k)):.3f}")
