@@ -240,9 +240,10 @@ path:
 
 The 2.55 mW quoted for 80 MHz in the power recovery note for release 2.0
 (pad-side buffers 1.60, capture hold cells 0.59, D pins 0.36) are whole-unit
-rows, so they include the twelve mirror position bits (0.47 mW at 12.5 ns),
-which must keep running for the tracker. The photomultiplier bits alone draw
-2.040 mW at 12.5 ns and 2.550 mW at 10 ns.
+rows. The same rows on R49's netlists sum to 2.558 mW at 12.5 ns, and 0.52 mW
+of that belongs to the twelve mirror position bits, which must keep running
+for the tracker. The photomultiplier bits alone draw 2.040 mW at 12.5 ns and
+2.550 mW at 10 ns.
 
 Hold gate on the photomultiplier inputs
 ---------------------------------------

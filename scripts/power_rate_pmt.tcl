@@ -2,6 +2,7 @@
 #   pin BIT P2C_TRANSITIONS_PER_US
 #   cell BIT NAME MASTER SCOPE KIND INTERNAL_MW SWITCHING_MW LEAKAGE_MW TOTAL_MW
 #   sum GROUP SCOPE KIND CELLS INTERNAL_MW SWITCHING_MW LEAKAGE_MW TOTAL_MW
+#   top NAME MASTER OUTPUT_NET TOTAL_MW, for every cell of the top's own logic above 0.1 uW
 # GROUP is pmt for adc_data[47:0] and pos for adc_data[59:48]. SCOPE is pads for
 # cells at the top's own level (the flow's pad buffers, wire buffers and hold
 # cells) and u_capture for cells inside the capture unit.
@@ -106,6 +107,26 @@ foreach key [lsort [array names sum]] {
   set values [lrange $sum($key) 1 end]
   puts $out [join [concat sum $key [lindex $sum($key) 0] \
     [lmap value $values {format %.5f [expr {1e3 * $value}]}]] "\t"]
+}
+
+# TOP CELLS
+# For sorting the top's remaining idle power by clock tree and unit.
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical]} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {[string match u_channel* $name] || ![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  set total [lindex [sta::instance_power $inst $scene] 3]
+  if {$total < 1e-7} {
+    continue
+  }
+  set output [lindex [get_pins -quiet -of_objects $inst -filter "direction == output"] 0]
+  set net [expr {$output eq "" ? "" : [get_full_name [get_nets -quiet -of_objects $output]]}]
+  puts $out [join [list top $name $master $net [format %.5f [expr {1e3 * $total}]]] "\t"]
 }
 close $out
 if {$failures > 0} {
