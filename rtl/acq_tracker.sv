@@ -50,7 +50,12 @@ module acq_tracker (
   logic signed [21:0] error_abs;
   logic [16:0]        error_magnitude;  // |e|, saturated
   logic signed [63:0] integ_step;
-  logic signed [63:0] integ;            // J
+  logic [31:0]        integ_high;       // J = (integ_high + integ_carry) * 2^32 + integ_low
+  logic [31:0]        integ_low;
+  logic               integ_carry;
+  logic [32:0]        low_sum;
+  logic [32:0]        high_sum;
+  logic               integ_wrap;
   logic signed [21:0] prop;             // P
   logic [31:0]        preset;
   logic [31:0]        preset_max;
@@ -171,19 +176,33 @@ module acq_tracker (
   // A preset load acts in its own cycle: J is cleared before this cycle's
   // step is added, and the next frequency uses the new preset. |e| is kept
   // saturated at 2^17 - 1, above every 2 * LOCK_THRESH, so the 17-bit lock
-  // comparison stays exact.
+  // comparison stays exact. J is kept as two halves, and the low half's carry
+  // goes into the high half one cycle later, so no carry runs through all 64
+  // bits. Its users take the carry in with their own sums.
   assign error = filtered[31:10];
   assign integ_step = 64'(error) <<< cfg_ki_left;
   assign error_abs = error[21] ? -error : error;
+  assign low_sum = {1'b0, integ_low} + {1'b0, integ_step[31:0]};
+  assign high_sum = {integ_high, 1'b1} + {integ_step[63:32], integ_carry};
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       prop <= '0;
-      integ <= '0;
+      integ_high <= '0;
+      integ_low <= '0;
+      integ_carry <= 1'b0;
       error_magnitude <= '0;
     end else begin
       prop <= error >>> cfg_kp_shift;
-      integ <= cfg_freq_load ? integ_step : integ + integ_step;
+      if (cfg_freq_load) begin
+        integ_high <= integ_step[63:32];
+        integ_low <= integ_step[31:0];
+        integ_carry <= 1'b0;
+      end else begin
+        integ_high <= high_sum[32:1];
+        integ_low <= low_sum[31:0];
+        integ_carry <= low_sum[32];
+      end
       error_magnitude <= (error_abs[21:17] != '0) ? '1 : error_abs[16:0];
     end
   end
@@ -194,22 +213,26 @@ module acq_tracker (
   // to one carry chain each; preset + L and preset - L are registers written
   // with the preset. A load cycle has J = 0 and takes its candidates from the
   // new preset's registers in parallel, so the load strobe drives only the
-  // last select. -L - 1 is ~L in 34 bits.
+  // last select. -L - 1 is ~L in 34 bits. J_high is integ_high with the
+  // pending carry, which enters each sum at its free carry-in. Where that carry
+  // takes integ_high past the largest positive value, its sign extension is
+  // set ahead of the add.
   assign limit = {4'b0000, preset[31:2]};
   assign load_limit = {4'b0000, cfg_freq[31:2]};
-  assign integ_wide = 34'(signed'(integ[63:32]));
+  assign integ_wrap = integ_carry && integ_high == 32'h7FFF_FFFF;
+  assign integ_wide = {{2{integ_high[31] | integ_wrap}}, integ_high};
   assign prop_wide = 34'(prop);
 
   assign base_sum = integ_wide ^ prop_wide;
   assign base_carry = integ_wide & prop_wide;
-  assign above_carry = {(base_carry[32:0] | (base_sum[32:0] & ~limit[32:0])), 1'b0};
-  assign below_carry = {(base_carry[32:0] | (base_sum[32:0] & limit[32:0])), 1'b0};
+  assign above_carry = {(base_carry[32:0] | (base_sum[32:0] & ~limit[32:0])), integ_carry};
+  assign below_carry = {(base_carry[32:0] | (base_sum[32:0] & limit[32:0])), integ_carry};
   assign above_sum = (base_sum ^ ~limit) + above_carry;
   assign below_sum = (base_sum ^ limit) + below_carry;
 
-  assign free_sum = preset ^ integ[63:32] ^ 32'(prop);
-  assign free_carry = {((preset[30:0] & integ[62:32]) | (preset[30:0] & 31'(prop))
-                        | (integ[62:32] & 31'(prop))), 1'b0};
+  assign free_sum = preset ^ integ_high ^ 32'(prop);
+  assign free_carry = {((preset[30:0] & integ_high[30:0]) | (preset[30:0] & 31'(prop))
+                        | (integ_high[30:0] & 31'(prop))), integ_carry};
   assign freq_free = free_sum + free_carry;
 
   assign load_above_sum = prop_wide + ~load_limit;

@@ -423,7 +423,19 @@ proc check_chip {} {
     if {![string match u_pad_adc_data_* $name]} {
       continue
     }
-    foreach register [first_registers [[$inst findITerm p2c] getNet]] {
+    set net [[$inst findITerm p2c] getNet]
+    set found [first_registers $net]
+    foreach iterm [$net getITerms] {
+      if {![string match pad_buffer_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+        if {[string match u_capture/gen_hold* [[$load getInst] getName]]} {
+          lappend found {*}[first_registers [[[$load getInst] findITerm X] getNet]]
+        }
+      }
+    }
+    foreach register $found {
       incr registers
       set reg_box [$register getBBox]
       if {[expected_side $name] eq "west"} {

@@ -235,13 +235,15 @@ foreach row [$block getRows] {
 # PAD NEIGHBOURS
 # Each data input pad drives a buffer of its own. The buffers and the host link's output
 # registers are placed beside the pads and fixed before any other cell. The top's scan
-# inputs get theirs once the chains exist.
+# inputs get theirs once the chains exist. The photomultiplier bits' hold gates go beside
+# their buffers, with both nets ahead of them left alone, so that hold repair puts its
+# delay cells behind the gates, where they stop while acquisition is off.
 buffer_input_pads
-lassign [place_pad_neighbours FIRM] pad_buffers host_cells
+lassign [place_pad_neighbours FIRM] pad_buffers host_cells hold_gates
 
 # REGIONS
 # A pad neighbour joins the region that its place lies in, and no other.
-set neighbours [concat [dict values $pad_buffers] $host_cells]
+set neighbours [concat [dict values $pad_buffers] $hold_gates $host_cells]
 set neighbour_names [lmap inst $neighbours {$inst getName}]
 
 proc fence {name box insts} {
@@ -269,11 +271,22 @@ proc fence {name box insts} {
   puts [format "Region %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $members] {*}$box]
 }
 
-# Capture registers are the first registers behind each data pad.
+# Capture registers are the first registers behind each data pad, past the hold gates.
+set hold_outputs [dict create]
+foreach gate $hold_gates {
+  dict set hold_outputs [[$gate findITerm A] getNet] [[$gate findITerm X] getNet]
+}
 foreach side {west north} {
   set members($side) {}
   foreach name $signals($side) {
-    lappend members($side) {*}[first_registers [[[$block findInst $name] findITerm p2c] getNet]]
+    set net [[[$block findInst $name] findITerm p2c] getNet]
+    lappend members($side) {*}[first_registers $net]
+    foreach iterm [$net getITerms] {
+      set buffer_net [[[$iterm getInst] findITerm X] getNet]
+      if {[string match pad_buffer_* [[$iterm getInst] getName]] && [dict exists $hold_outputs $buffer_net]} {
+        lappend members($side) {*}[first_registers [dict get $hold_outputs $buffer_net]]
+      }
+    }
   }
 }
 fence west_capture [list $core_lx $core_ly [expr {$core_lx + $capture_strip}] $core_uy] \

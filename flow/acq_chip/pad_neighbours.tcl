@@ -71,6 +71,7 @@ proc place_pad_neighbours {status} {
   }
 
   set buffers {}
+  set hold_gates {}
   foreach pad [lsort -dictionary [lmap inst [$block getInsts] {expr {
       [[$inst getMaster] getName] eq "sg13g2_IOPadIn" ? [$inst getName] : [continue]}}]] {
     set output [[$block findInst $pad] findITerm p2c]
@@ -83,6 +84,16 @@ proc place_pad_neighbours {status} {
       if {[string match pad_buffer_* [$inst getName]]} {
         place_beside_pad $inst $output $status
         dict set buffers $pad $inst
+        set buffer_output [$inst findITerm X]
+        foreach load [[$buffer_output getNet] getITerms] {
+          set gate [$load getInst]
+          if {[string match u_capture/gen_hold* [$gate getName]]} {
+            place_beside_pad $gate $buffer_output $status
+            lappend hold_gates $gate
+            $net setDoNotTouch 1
+            [$buffer_output getNet] setDoNotTouch 1
+          }
+        }
       }
     }
   }
@@ -114,9 +125,9 @@ proc place_pad_neighbours {status} {
       set net [[$inst findITerm A] getNet]
     }
   }
-  utl::info FLW 46 "Pad neighbours: [dict size $buffers] input buffers, [llength $host_cells]\
-    host link cells, $status."
-  return [list $buffers $host_cells]
+  utl::info FLW 46 "Pad neighbours: [dict size $buffers] input buffers, [llength $hold_gates]\
+    photomultiplier hold gates, [llength $host_cells] host link cells, $status."
+  return [list $buffers $host_cells $hold_gates]
 }
 
 # A buffer beside each data input pad that drives anything and has none yet. The clock
