@@ -8,6 +8,7 @@ limit=900
 top=acq_clocks
 source=""
 sdf=""
+fixture=""
 netlists=()
 plusargs=()
 
@@ -17,7 +18,7 @@ fail() {
 }
 
 usage="--rtl | --synth | --netlist FILE... [--top acq_clocks|acq_chip] [--sdf FILE]"
-usage+=" [--rounds N] [--seed N] [--adc-period NS] [--work DIR] [--timeout SECONDS]"
+usage+=" [--rounds N] [--seed N] [--adc-period NS] [--fixture FILE.sv] [--work DIR] [--timeout SECONDS]"
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -29,6 +30,7 @@ while [ $# -gt 0 ]; do
     --rounds) plusargs+=("+rounds=$2"); shift 2 ;;
     --seed) plusargs+=("+seed=$2"); shift 2 ;;
     --adc-period) plusargs+=("+adc_period_ns=$2"); shift 2 ;;
+    --fixture) fixture="$2"; shift 2 ;;
     --work) work="$2"; shift 2 ;;
     --timeout) limit="$2"; shift 2 ;;
     *) fail "unknown argument $1; usage: $usage" ;;
@@ -54,7 +56,7 @@ sram_models=("$kit/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 for file in "$kit/verilog/sg13g2_stdcell.v" "$kit/verilog/sg13g2_io.v" "${sram_models[@]}" \
-    tests/mux_switch_tb.sv "${netlists[@]}" $sdf; do
+    tests/mux_switch_tb.sv "${netlists[@]}" $sdf $fixture; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -259,6 +261,7 @@ probe() {
 
 {
   [ "$top" = acq_clocks ] || echo '`define CHIP_TOP'
+  [ -z "$fixture" ] || echo '`define MUX_FIXTURE'
   [ -z "$sdf" ] || echo "\`define SDF_FILE \"$(realpath "$work/plain.sdf")\""
   echo "\`define PROBE_ROOT $(probe u_smp_tmux/u_cell X)"
   echo "\`define PROBE_OUT $(probe u_smp_mux/u_or X)"
@@ -267,13 +270,13 @@ probe() {
   echo "\`define PROBE_GATED_A $(probe u_smp_mux/u_gate_a/u_cell GCLK)"
   echo "\`define PROBE_GATED_B $(probe u_smp_mux/u_gate_b/u_cell GCLK)"
 } > "$work/mux_switch_probes.svh"
-echo "$name: top $top, ${source}${netlists[*]:+ ${netlists[*]}}${sdf:+, SDF $sdf}"
+echo "$name: top $top, ${source}${netlists[*]:+ ${netlists[*]}}${sdf:+, SDF $sdf}${fixture:+, fixture $fixture}"
 sed 's/^`define /  /' "$work/mux_switch_probes.svh"
 
 # BUILD AND RUN
 flags=(-g2012 -DFUNCTIONAL -I "$work")
 [ -z "$sdf" ] || flags+=(-gspecify -ginterconnect)
-iverilog "${flags[@]}" -s mux_switch_tb -o "$work/mux_switch.vvp" tests/mux_switch_tb.sv "${rtl[@]}" \
+iverilog "${flags[@]}" -s mux_switch_tb -o "$work/mux_switch.vvp" tests/mux_switch_tb.sv $fixture "${rtl[@]}" \
   "${plain_netlists[@]}" "$work/cells.v" "$work/io.v" "${sram_models[@]}" > "$work/compile.log" 2>&1
 status=$?
 grep -v 'sorry: ifnone\|sorry: constant selects\|Timing checks are not supported' "$work/compile.log" | head -20

@@ -13,22 +13,41 @@ check-reset-x:
 	scripts/check_reset_x.sh --work $(CHECK_WORK)/reset_x $(addprefix --netlist ,$(RESET_NETLISTS))
 
 # MUX SWITCH
-# Without netlists the clock unit is synthesized on its own. Every SDF file
-# listed adds a delay-annotated run of the same netlists.
+# Every rate in MUX_PERIODS (adc_dclk in ns) runs the RTL, the netlists
+# without delays and the netlists with each SDF file listed. Without
+# netlists the clock unit is synthesized on its own. MUX_FIXTURE adds a
+# module mux_fixture to every run, such as tests/fixtures/mux/late_rise.sv.
 MUX_NETLISTS ?=
 MUX_TOP ?= acq_clocks
 MUX_SDF ?=
+MUX_PERIODS ?= 12.5 10
+MUX_FIXTURE ?=
 MUX_SOURCE = $(if $(MUX_NETLISTS),$(addprefix --netlist ,$(MUX_NETLISTS)),--synth)
+MUX_WORK = $(CHECK_WORK)/mux_switch$(if $(MUX_FIXTURE),_$(basename $(notdir $(MUX_FIXTURE))))
 
 check-mux-switch:
-	scripts/check_mux_switch.sh --rtl --top $(MUX_TOP) --work $(CHECK_WORK)/mux_switch_rtl
-	scripts/check_mux_switch.sh $(MUX_SOURCE) --top $(MUX_TOP) --work $(CHECK_WORK)/mux_switch
-	status=0; \
-	for sdf in $(MUX_SDF); do \
-	  scripts/check_mux_switch.sh $(MUX_SOURCE) --top $(MUX_TOP) --sdf $$sdf \
-	    --work $(CHECK_WORK)/mux_switch_$$(basename $$sdf .sdf) || status=1; \
+	@mkdir -p $(MUX_WORK); : > $(MUX_WORK)/summary.txt; \
+	for period in $(MUX_PERIODS); do \
+	  for run in rtl zero_delay $(MUX_SDF); do \
+	    case $$run in \
+	      rtl) source=--rtl; label="RTL"; work=rtl ;; \
+	      zero_delay) source="$(MUX_SOURCE)"; label="netlist, zero delay"; work=zero_delay ;; \
+	      *) source="$(MUX_SOURCE) --sdf $$run"; label="netlist, SDF $$(basename $$run)"; \
+	        work=$$(basename $$run .sdf) ;; \
+	    esac; \
+	    work=$(MUX_WORK)/$${period}ns_$$work; \
+	    echo "=== mux_switch at $$period ns: $$label"; \
+	    scripts/check_mux_switch.sh $$source --top $(MUX_TOP) --adc-period $$period \
+	      $(if $(MUX_FIXTURE),--fixture $(MUX_FIXTURE)) --work $$work > $$work.log 2>&1; \
+	    status=$$?; \
+	    grep '^mux_switch: [0-9]* requests\|min high\|handover\|FAIL at' $$work.log | head -12; \
+	    verdict=$$(tail -1 $$work.log); \
+	    [ $$status -eq 0 ] && verdict="PASS" || verdict="FAIL ($${verdict#check_mux_switch: FAIL })"; \
+	    echo "$$period ns, $$label: $$verdict" | tee -a $(MUX_WORK)/summary.txt; \
+	  done; \
 	done; \
-	exit $$status
+	echo "=== mux_switch summary"; cat $(MUX_WORK)/summary.txt; \
+	[ -s $(MUX_WORK)/summary.txt ] && ! grep -q ': FAIL' $(MUX_WORK)/summary.txt
 
 # SCAN SHIFT
 # The netlists are written from the scan-inserted databases. The chip's run

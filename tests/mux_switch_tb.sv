@@ -95,6 +95,10 @@ module mux_switch_tb;
   );
 `endif
 
+`ifdef MUX_FIXTURE
+  mux_fixture fixture ();
+`endif
+
 `ifdef SDF_FILE
   initial $sdf_annotate(`SDF_FILE, dut);
 `endif
