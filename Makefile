@@ -113,6 +113,7 @@ clean:
 -include scripts/checks.mk
 include scripts/timing_checks.mk
 include scripts/power_checks.mk
+include scripts/bench_rates.mk
 include scripts/fill.mk
 include scripts/antenna.mk
 
