@@ -40,9 +40,10 @@ check-mux-switch:
 	    scripts/check_mux_switch.sh $$source --top $(MUX_TOP) --adc-period $$period \
 	      $(if $(MUX_FIXTURE),--fixture $(MUX_FIXTURE)) --work $$work > $$work.log 2>&1; \
 	    status=$$?; \
-	    grep '^mux_switch: [0-9]* requests\|min high\|handover\|FAIL at' $$work.log | head -12; \
+	    grep '^mux_switch: FAIL at' $$work.log | head -3; \
+	    grep '^mux_switch: [0-9]* requests\|min high\|handover' $$work.log; \
 	    verdict=$$(tail -1 $$work.log); \
-	    [ $$status -eq 0 ] && verdict="PASS" || verdict="FAIL ($${verdict#check_mux_switch: FAIL })"; \
+	    [ $$status -eq 0 ] && verdict="PASS" || verdict="FAIL $${verdict#check_mux_switch: FAIL }"; \
 	    echo "$$period ns, $$label: $$verdict" | tee -a $(MUX_WORK)/summary.txt; \
 	  done; \
 	done; \
