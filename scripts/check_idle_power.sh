@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 name=check_idle_power
 work=build/checks/idle_power
 limit_pct=15
+max_workload_mw=""
+max_idle_mw=""
 limit=3600
 netlists=()
 top_spef=""
@@ -12,7 +14,9 @@ partition_spef=""
 development=0
 fixture=""
 breakdown=0
-sdc=constraints/acq_chip/mode_a.sdc
+constraints=constraints/acq_chip
+adc_period=""
+build=""
 windows_only=0
 bench_args=()
 
@@ -22,7 +26,8 @@ fail() {
 }
 
 usage="--netlist TOP.v --netlist PARTITION.v --partition-spef FILE (--spef TOP.spef | --no-top-parasitics)\
- [--limit PERCENT] [--work DIR] [--timeout SECONDS] [--fixture FILE.sv] [--breakdown]\
+ --adc-period NS [--limit PERCENT] [--max-workload-mw MW] [--max-idle-mw MW] [--work DIR] [--build DIR]\
+ [--timeout SECONDS] [--fixture FILE.sv] [--breakdown]\
  [--bench-arg +PLUSARG]... (for instance +adc_period_ns=10 +mirror_hz=4000; the bench reports its windows)
  or: --windows-only [--work DIR] (reads the windows from DIR/workload.full.log and DIR/idle.full.log and stops)"
 
@@ -61,6 +66,10 @@ while [ $# -gt 0 ]; do
     --partition-spef) partition_spef="$2"; shift 2 ;;
     --no-top-parasitics) development=1; shift ;;
     --limit) limit_pct="$2"; shift 2 ;;
+    --max-workload-mw) max_workload_mw="$2"; shift 2 ;;
+    --max-idle-mw) max_idle_mw="$2"; shift 2 ;;
+    --adc-period) adc_period="$2"; shift 2 ;;
+    --build) build="$2"; shift 2 ;;
     --work) work="$2"; shift 2 ;;
     --timeout) limit="$2"; shift 2 ;;
     --fixture) fixture="$2"; shift 2 ;;
@@ -81,6 +90,8 @@ fi
 [ -n "$partition_spef" ] || fail "no partition parasitics given; usage: $usage"
 [ -n "$top_spef" ] || [ $development -eq 1 ] || fail "no top parasitics given; usage: $usage"
 [ -z "$top_spef" ] || [ $development -eq 0 ] || fail "--spef and --no-top-parasitics exclude each other"
+[[ "$adc_period" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no sample clock period given (--adc-period NS); usage: $usage"
+build=${build:-$work/obj}
 
 # TOOLS AND FILES
 for tool in verilator yosys sta jq timeout awk md5sum; do
@@ -98,7 +109,8 @@ sram_models=("$platform/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"
   "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 bench=($(jq -r '.bench.files[]' design.json))
 for file in "${liberty[@]}" "${sram_models[@]}" "$platform/verilog/sg13g2_io.v" "${bench[@]}" \
-    "${netlists[@]}" "$partition_spef" $top_spef $fixture "$sdc" scripts/check_idle_power.tcl scripts/power_breakdown.tcl; do
+    "${netlists[@]}" "$partition_spef" $top_spef $fixture "$constraints/mode_a.sdc" "$constraints/clocks_mode_a.sdc" \
+    scripts/check_idle_power.tcl scripts/power_breakdown.tcl; do
   [ -f "$file" ] || fail "missing $file"
 done
 grep -q '^module acq_chip\b' "${netlists[0]}" || fail "${netlists[0]} does not define acq_chip"
@@ -106,6 +118,17 @@ grep -q '^module acq_channel\b' "${netlists[1]}" || fail "${netlists[1]} does no
 
 mkdir -p "$work" || fail "cannot create $work"
 rm -f "$work"/*.vcd "$work"/*.log
+
+# CONSTRAINTS
+# Mode A's constraints are copied with adc_dclk at the period asked for, so
+# the result does not depend on the period that the constraints give. The
+# power script reports the period that it read, which must match.
+rm -rf "$work/sdc"
+mkdir -p "$work/sdc" && cp "$constraints"/*.sdc "$work/sdc/" || fail "cannot copy $constraints"
+sed -i -E "s/^(create_clock -name adc_dclk -period )[0-9.]+( )/\1$adc_period\2/" "$work/sdc/clocks_mode_a.sdc"
+[ "$(grep -cE "^create_clock -name adc_dclk -period $adc_period " "$work/sdc/clocks_mode_a.sdc")" -eq 1 ] \
+  || fail "cannot set adc_dclk's period in $work/sdc/clocks_mode_a.sdc"
+sdc=$work/sdc/mode_a.sdc
 
 # CELL MODELS
 # Verilator cannot run the kit's UDP models, so the cells come from the
@@ -178,18 +201,20 @@ EOF
 printf '`verilator_config\ntracing_off -file "*RM_IHPSG13_*"\n' > "$work/trace.vlt"
 
 # BUILD
-# The build takes minutes, so it is kept while its sources are unchanged.
+# The build takes minutes, so it is kept while its sources are unchanged. The
+# digest takes file names without their folders, so that runs at other rates,
+# each in a work folder of its own, share one --build folder.
 sources=("$work/trace.vlt" "${bench[@]}" "$work/power_top.sv" $fixture "${netlists[@]}" "$work/cells.v" \
   "$work/io.v" "${sram_models[@]}")
 flags=(--binary --timing --trace --trace-underscore -j 2 --threads 1 -DFUNCTIONAL --timescale 1ns/1ps
-  -Wno-fatal -Wno-lint -Wno-style --top-module power_top -Mdir "$work/obj" -o simulation)
-digest=$( (echo "${flags[*]} ${sources[*]}"; cat "${sources[@]}") | md5sum | cut -d' ' -f1)
-if [ ! -x "$work/obj/simulation" ] || [ "$(cat "$work/build.digest" 2>/dev/null)" != "$digest" ]; then
-  rm -rf "$work/obj" "$work/build.digest"
+  -Wno-fatal -Wno-lint -Wno-style --top-module power_top -Mdir "$build" -o simulation)
+digest=$( (echo "${flags[*]} ${sources[*]##*/}"; cat "${sources[@]}") | md5sum | cut -d' ' -f1)
+if [ ! -x "$build/simulation" ] || [ "$(cat "$build.digest" 2>/dev/null)" != "$digest" ]; then
+  rm -rf "$build" "$build.digest"
   started=$SECONDS
-  timeout "$limit" verilator "${flags[@]}" "${sources[@]}" > "$work/build.txt" 2>&1 \
-    || fail "verilator failed, see $work/build.txt"
-  echo "$digest" > "$work/build.digest"
+  timeout "$limit" verilator "${flags[@]}" "${sources[@]}" > "$build.txt" 2>&1 \
+    || fail "verilator failed, see $build.txt"
+  echo "$digest" > "$build.digest"
   echo "$name: simulation built in $((SECONDS - started)) s"
 fi
 
@@ -197,7 +222,7 @@ fi
 # Each run must pass on the netlist, and gives its own window.
 started=$SECONDS
 for test in workload idle; do
-  timeout "$limit" "$work/obj/simulation" +test=$test "${bench_args[@]}" > "$work/$test.full.log" 2>&1 &
+  timeout "$limit" "$build/simulation" +test=$test "${bench_args[@]}" > "$work/$test.full.log" 2>&1 &
 done
 wait
 for test in workload idle; do
@@ -210,7 +235,7 @@ echo "$name: bench passes on the netlists in $((SECONDS - started)) s; windows: 
 # ACTIVITY
 started=$SECONDS
 for test in workload idle; do
-  timeout "$limit" "$work/obj/simulation" +test=$test "${bench_args[@]}" +power_from_ns=${window_from[$test]} \
+  timeout "$limit" "$build/simulation" +test=$test "${bench_args[@]}" +power_from_ns=${window_from[$test]} \
     +power_to_ns=${window_to[$test]} +power_vcd="$work/$test.vcd" > "$work/$test.dump.log" 2>&1 &
 done
 wait
@@ -228,22 +253,23 @@ done
 echo "$name: activity dumped in $((SECONDS - started)) s"
 
 # POWER
+# The breakdown of both windows follows the power runs, to keep two analyses
+# running at a time.
 started=$SECONDS
+power_env=(POWER_LIBERTY="${liberty[*]}" POWER_NETLISTS="${netlists[*]}" POWER_SDC="$sdc"
+  POWER_TOP_SPEF="$top_spef" POWER_PARTITION_SPEF="$partition_spef" POWER_SCOPE=power_top/bench/dut)
 for test in workload idle; do
-  POWER_LIBERTY="${liberty[*]}" POWER_NETLISTS="${netlists[*]}" POWER_SDC="$sdc" POWER_TOP_SPEF="$top_spef" \
-    POWER_PARTITION_SPEF="$partition_spef" POWER_VCD="$work/$test.vcd" POWER_SCOPE=power_top/bench/dut \
+  env "${power_env[@]}" POWER_VCD="$work/$test.vcd" \
     timeout "$limit" sta -no_init -exit scripts/check_idle_power.tcl > "$work/$test.power.log" 2>&1 &
-  # --breakdown: the same window by level, unit and class (scripts/power_breakdown.tcl)
-  if [ $breakdown -eq 1 ]; then
-    rm -f "$work/$test.breakdown.tsv"
-    POWER_LIBERTY="${liberty[*]}" POWER_NETLISTS="${netlists[*]}" POWER_SDC="$sdc" POWER_TOP_SPEF="$top_spef" \
-      POWER_PARTITION_SPEF="$partition_spef" POWER_VCD="$work/$test.vcd" POWER_SCOPE=power_top/bench/dut \
-      POWER_BREAKDOWN_OUT="$work/$test.breakdown.tsv" \
-      timeout "$limit" sta -no_init -exit scripts/power_breakdown.tcl > "$work/$test.breakdown.log" 2>&1 &
-  fi
 done
 wait
 if [ $breakdown -eq 1 ]; then
+  for test in workload idle; do
+    rm -f "$work/$test.breakdown.tsv"
+    env "${power_env[@]}" POWER_VCD="$work/$test.vcd" POWER_BREAKDOWN_OUT="$work/$test.breakdown.tsv" \
+      timeout "$limit" sta -no_init -exit scripts/power_breakdown.tcl > "$work/$test.breakdown.log" 2>&1 &
+  done
+  wait
   for test in workload idle; do
     grep -q '^power_breakdown:' "$work/$test.breakdown.log" && [ -s "$work/$test.breakdown.tsv" ] \
       || fail "no power breakdown for $test, see $work/$test.breakdown.log"
@@ -254,10 +280,12 @@ for test in workload idle; do
   line=$(grep '^power:' "$work/$test.power.log")
   [ -n "$line" ] || fail "no power report for $test, see $work/$test.power.log"
   echo "$name: $test $line"
-  read -r standard[$test] other annotated unannotated top_drivers partition_drivers <<< "$(awk '
+  read -r standard[$test] other annotated unannotated top_drivers partition_drivers period <<< "$(awk '
     { for (i = 2; i < NF; i += 2) value[$i] = $(i + 1) }
     END { print value["standard_mw"], value["other"], value["annotated"], value["unannotated"],
-      value["unannotated_top_drivers"], value["unannotated_partition_drivers"] }' <<< "$line")"
+      value["unannotated_top_drivers"], value["unannotated_partition_drivers"], value["adc_period_ns"] }' <<< "$line")"
+  awk -v p="$period" -v q="$adc_period" 'BEGIN { exit !(p != "" && p - q < 0.001 && q - p < 0.001) }' \
+    || fail "$test: adc_dclk has a period of ${period:-(none)} ns in the power analysis, not $adc_period ns"
   [ "$other" -eq 0 ] || fail "$test: $other cells of no known library"
   [ "$partition_drivers" -eq 0 ] || fail "$test: $partition_drivers partition drivers without parasitics"
   [ $development -eq 1 ] || [ "$top_drivers" -eq 0 ] || fail "$test: $top_drivers top drivers without parasitics"
@@ -270,6 +298,12 @@ rm -f "$work"/*.vcd
 # VERDICT
 ratio=$(awk -v i="${standard[idle]}" -v w="${standard[workload]}" 'BEGIN { printf "%.2f", 100 * i / w }')
 scope=$([ $development -eq 1 ] && echo "; development only, top without parasitics" || echo "")
-summary="idle ${standard[idle]} mW, workload ${standard[workload]} mW, $ratio% (limit $limit_pct%)$scope"
+summary="adc_dclk $adc_period ns: idle ${standard[idle]} mW${max_idle_mw:+ (limit $max_idle_mw)},"
+summary+=" workload ${standard[workload]} mW${max_workload_mw:+ (limit $max_workload_mw)},"
+summary+=" $ratio% (limit $limit_pct%)$scope"
 awk -v r="$ratio" -v l="$limit_pct" 'BEGIN { exit !(r <= l) }' || fail "$summary"
+[ -z "$max_idle_mw" ] || awk -v p="${standard[idle]}" -v l="$max_idle_mw" 'BEGIN { exit !(p <= l) }' \
+  || fail "$summary"
+[ -z "$max_workload_mw" ] || awk -v p="${standard[workload]}" -v l="$max_workload_mw" 'BEGIN { exit !(p <= l) }' \
+  || fail "$summary"
 echo "$name: PASS ($summary)"

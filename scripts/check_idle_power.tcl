@@ -96,9 +96,9 @@ foreach inst [get_cells -hierarchical *] {
 
 puts [format "power: standard_mw %.4f top_mw %.4f partitions_mw %.4f sram_mw %.4f pad_mw %.4f\
   standard_cells %d srams %d pads %d other %d annotated %d unannotated %d\
-  unannotated_top_drivers %d unannotated_partition_drivers %d" \
+  unannotated_top_drivers %d unannotated_partition_drivers %d adc_period_ns %.3f" \
   [expr {1e3 * $power(standard)}] [expr {1e3 * $standard(top)}] [expr {1e3 * $standard(partitions)}] \
   [expr {1e3 * $power(sram)}] [expr {1e3 * $power(pad)}] \
   $cells(standard) $cells(sram) $cells(pad) $cells(other) $annotated $unannotated \
-  $unannotated_top $unannotated_partitions]
+  $unannotated_top $unannotated_partitions [get_property [get_clocks adc_dclk] period]]
 report_power
