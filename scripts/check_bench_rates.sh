@@ -72,8 +72,23 @@ mkdir -p "$work" || fail "cannot create $work"
 # gives the clock gate as a state table, which yosys skips. Pads drive one
 # way only, and the bond pads have no model of their own.
 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $cell_liberty; proc; opt_clean;
-  write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 || fail "yosys failed, see $work/cells.log"
+  write_verilog -noattr $work/liberty_cells.v" > "$work/cells.log" 2>&1 || fail "yosys failed, see $work/cells.log"
+
+# A reset that is low from the start has no edge, so a flop behind a reset
+# synchronizer that starts at 0 would keep its random start until its clock
+# runs. Every flop with an asynchronous set or reset is therefore also
+# evaluated once at power-on. The event is one package variable, since a
+# variable in each flop makes every evaluation test 100,000 triggers.
+{
+  printf 'package cell_power;\n  bit on = 1'"'"'b0;\nendpackage\n'
+  awk '/^module / { declared = 0 }
+    /^ *always @\(posedge CLK, / {
+      if (!declared) { print "  initial cell_power::on = 1'"'"'b1;"; declared = 1 }
+      sub(/\)$/, ", posedge cell_power::on)") }
+    { print }' "$work/liberty_cells.v"
+} > "$work/cells.v"
 [ "$(grep -c '^module sg13g2_sdfrbpq_1\b' "$work/cells.v")" -eq 1 ] || fail "no scan flop in the cell models"
+[ "$(grep -c 'posedge cell_power::on)$' "$work/cells.v")" -gt 0 ] || fail "no flop with an asynchronous reset in the cell models"
 cat >> "$work/cells.v" << 'EOF'
 module sg13g2_slgcp_1 (GCLK, GATE, SCE, CLK);
   output GCLK;
