@@ -74,7 +74,9 @@ for corner in slow fast; do
   step "sdf $corner" env SDF_LEVEL=acq_chip SDF_CORNER=$corner \
     openroad -no_init -threads 4 -exit scripts/write_sdf.tcl
 done
+step "equivalence" make check-equivalence
 step "reset_x" make check-reset-x RESET_NETLISTS="$final_netlists"
+# The mux switch and idle power checks run at both sample rates, 12.5 and 10 ns.
 step "mux_switch" make check-mux-switch MUX_TOP=acq_chip MUX_NETLISTS="$final_netlists" \
   MUX_SDF="build/checks/sdf/acq_chip_slow.sdf build/checks/sdf/acq_chip_fast.sdf"
 step "scan_shift" make check-scan-shift SCAN_LEVELS="acq_channel acq_chip" \
@@ -82,6 +84,7 @@ step "scan_shift" make check-scan-shift SCAN_LEVELS="acq_channel acq_chip" \
 step "clock_tree" make -j4 check-clock-tree
 step "flat_timing" make -j4 check-flat-timing
 step "idle_power" make check-idle-power POWER_BREAKDOWN=1
+step "bench_80" make check-bench-80 JOBS=4
 step "outline" make check-outline
 step "density" make check-density
 wait $antenna_strict || failed=$((failed + 1))
