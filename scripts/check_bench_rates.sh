@@ -78,7 +78,7 @@ yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $cell_libert
 # synchronizer that starts at 0 would keep its random start until its clock
 # runs. Every flop with an asynchronous set or reset is therefore also
 # evaluated once at power-on. The event is one package variable, since a
-# variable in each flop makes every evaluation test 100,000 triggers.
+# variable of each flop's own made the chip's runs many times slower.
 {
   printf 'package cell_power;\n  bit on = 1'"'"'b0;\nendpackage\n'
   awk '/^module / { declared = 0 }
@@ -112,8 +112,7 @@ printf 'module bondpad_70x70 (pad);\n\tinput pad;\nendmodule\n' >> "$work/io.v"
 # netlist keeps the partition's RTL). A build is kept while its sources are
 # unchanged.
 flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
-  -j "$jobs" -o bench)
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -o bench)
 build() {
   local folder="$1" top="$2"
   shift 2
@@ -126,7 +125,7 @@ build() {
   rm -rf "$folder/obj" "$folder/build.digest"
   mkdir -p "$folder"
   local started=$SECONDS
-  timeout 3600 verilator "${flags[@]}" --top-module "$top" -Mdir "$folder/obj" "$@" > "$folder/build.log" 2>&1 \
+  timeout 3600 verilator "${flags[@]}" -j "$jobs" --top-module "$top" -Mdir "$folder/obj" "$@" > "$folder/build.log" 2>&1 \
     || return 1
   echo "$digest" > "$folder/build.digest"
   echo "$name: $folder built in $((SECONDS - started)) s"
