@@ -135,6 +135,15 @@ pads (1.580 to 1.978 mW), the tracker's register clocks (1.325 to 1.645 mW)
 and the capture stage (0.616 to 0.771 mW). At the same full load, release
 3.0 needs 0.6 mW less idle power at 10 ns to pass.
 
+Two bad inputs were run at 12.5 ns:
+
+* ``POWER_FIXTURE=tests/fixtures/power/gates_open.sv`` (root clock gates
+  stuck open): idle 51.616 mW against 62.125 mW, 83.08%, FAIL on the ratio
+  and on the 9.66 mW idle limit.
+* R49 with the limits set to 60 mW at full load and 8.5 mW at idle: FAIL
+  with ``over the limit: idle workload`` at 14.48%, which shows both absolute
+  limits acting on their own.
+
 Bench runs at 80 MHz
 --------------------
 
@@ -198,6 +207,9 @@ message. The cause was not traced. Some state that the first pair reads is
 likely left to its start value, which sign-off's random draws did not
 disturb.
 
+At 10 ns (``make check-bench-rate BENCH_PERIOD=10``) the same two runs
+failed with the same messages and the other 53 passed.
+
 A copy of the partition's netlist with the D input of ``u_corr/sum[10]``
 tied to 0 passed all five RTL runs and failed all 20 netlist runs
 (``corr_sum ... expected ...``).
@@ -214,5 +226,7 @@ Not checked
 
 * The script's own steps were not run end to end. Each target was run on
   its own.
-* The 10 ns bench runs with random starts were run once, on R49 only.
+* The power-on evaluation of the flops was checked only by the runs above.
+  It captures D once in a flop that is not in reset, which a random start
+  allows anyway.
 * No release 3.0 netlist existed, so none of the checks ran on one.

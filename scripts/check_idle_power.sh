@@ -301,9 +301,11 @@ scope=$([ $development -eq 1 ] && echo "; development only, top without parasiti
 summary="adc_dclk $adc_period ns: idle ${standard[idle]} mW${max_idle_mw:+ (limit $max_idle_mw)},"
 summary+=" workload ${standard[workload]} mW${max_workload_mw:+ (limit $max_workload_mw)},"
 summary+=" $ratio% (limit $limit_pct%)$scope"
-awk -v r="$ratio" -v l="$limit_pct" 'BEGIN { exit !(r <= l) }' || fail "$summary"
+missed=()
+awk -v r="$ratio" -v l="$limit_pct" 'BEGIN { exit !(r <= l) }' || missed+=("ratio")
 [ -z "$max_idle_mw" ] || awk -v p="${standard[idle]}" -v l="$max_idle_mw" 'BEGIN { exit !(p <= l) }' \
-  || fail "$summary"
+  || missed+=("idle")
 [ -z "$max_workload_mw" ] || awk -v p="${standard[workload]}" -v l="$max_workload_mw" 'BEGIN { exit !(p <= l) }' \
-  || fail "$summary"
+  || missed+=("workload")
+[ ${#missed[@]} -eq 0 ] || fail "$summary; over the limit: ${missed[*]}"
 echo "$name: PASS ($summary)"
