@@ -168,7 +168,7 @@ itself starts at 0, so the sample domain kept its random state until a clock
 ran. The cell models now evaluate every flop with an asynchronous set or
 reset once at power-on.
 
-.. list-table:: R49 at 12.5 ns, 55 runs, two at a time
+.. list-table:: R49 at 12.5 ns, 55 runs two at a time in 146 s
    :header-rows: 1
 
    * - level
@@ -178,11 +178,11 @@ reset once at power-on.
    * - chip, RTL
      - 6
      - 6
-     - 14.7
+     - 13.4
    * - chip, netlist
      - 24
      - 22
-     - 25.4
+     - 23.4
    * - partition, RTL
      - 5
      - 5
