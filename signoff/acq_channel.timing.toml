@@ -19,6 +19,16 @@ sdc = ["constraints/acq_channel/shift.sdc"]
 name = ["core_clk", "smp_clk"]
 driver = "sg13g2_buf_8"
 
+# smp_rst_n leaves one synchronizer at the top through a tree of its own, not a
+# register beside the pin, so its budget is the top's measured arrival with a
+# margin (constraints, sample reset), and the top's flat timing check holds the
+# arrival to it.
+[[timing.port]]
+name = ["smp_rst_n"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 60.0]
