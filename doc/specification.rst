@@ -728,8 +728,11 @@ corridor east of the partitions is 20 um wide, enough for one register
 (17.28 um) and the wires from the band. Capture strips 30 um wide run along the
 inside of the west and north pad rows. Each data input pad drives a buffer that
 is placed and fixed beside its pad in the strip before any other cell, and the
-capture registers fill the strip around the buffers. North data reaches the
-band through the 30 um channel between the north partitions. Partitions keep a
+capture registers fill the strip around the buffers. Each photomultiplier
+bit passes an AND gate (``u_capture/gen_hold``) placed beside its buffer,
+which holds the bit low while the photomultiplier gate is closed, so that the
+capture hold cells behind it stop switching with acquisition off. North data
+reaches the band through the 30 um channel between the north partitions. Partitions keep a
 1 um halo and the edge table 10 um.
 
 Power
@@ -803,6 +806,25 @@ scan clock with the scan input budgets.
 
 Tracker loop
 ------------
+
+Release 3.0 keeps the loop's cycle behaviour of release 2.2 and changes only
+the form of three stages, so that each fits a 10 ns sample period:
+
+* The frequency stage (6) holds the preset's limits (preset plus and minus its
+  quarter) in registers written with the preset. The ring's sample side forms
+  them at the ``NCO_FREQ`` write. A load cycle's candidates are formed beside
+  the loop's, and the load strobe drives only the last select. The limit tests
+  and the free sum are carry-save sums with one carry chain each.
+* The PI stage (5) takes the integrator's shift as 32 - ``ki_shift``, decoded
+  at the ``LOOP_CFG`` write, and keeps J as two 32-bit halves, the low half's
+  carry entering the high half one cycle later and the frequency stage's sums
+  at their carry-in.
+* The in-phase filter (3) forms its step as the difference of the parts above
+  bit 21 less the borrow of the parts below, one carry-save add with the
+  borrow selected after it.
+
+A sequential equivalence proof holds the restructured tracker and ring sample
+side to release 2.2's (``make check-equivalence``).
 
 The first form of the loop, a single quadrature product through a low-pass
 filter into a PI filter, could not be made to work by choosing gains. The
