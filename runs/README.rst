@@ -684,3 +684,14 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers
      - 389,846 (chip)
      - release-2.2.rst
+   * - R50
+     - 89dc849
+     - both
+     - release 2.2 rebuilt from its tag: ``make handoff`` from a clean clone, 8 threads, 34 min; all 57 stage outputs and hand-off files equal to R49's
+     - as R49
+     - 0
+     - as R49
+     - 0
+     - as R49
+     - as R49
+     - repeat-R49-R50.txt
