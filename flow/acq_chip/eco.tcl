@@ -20,19 +20,28 @@ source flow/acq_chip/settings.tcl
 #   stage's hold read up to 0.03 ns more than sign-off's (R21, ring_out: 0.014 against
 #   -0.013 ns).
 # * an endpoint short of setup at the slow corner, in any mode, whose path has a net longer
-#   than 150 um from a cell weaker than sg13g2_buf_4 gets an sg13g2_buf_4 beside that driver
-#   for all of the net's loads. In R38 u_tracker/_14006_, an o21ai_1, drove 381 um to
-#   u_tracker/nco_freq[11] with a 1.31 ns slew, and mode A setup at slow missed by 0.061 ns.
-# The new and the merged nets are then routed again, and nothing else moves.
+#   than 150 um from a standard cell weaker than sg13g2_buf_4 gets an sg13g2_buf_4 beside
+#   that driver for all of the net's loads. In R38 u_tracker/_14006_, an o21ai_1, drove
+#   381 um to u_tracker/nco_freq[11] with a 1.31 ns slew, and mode A setup at slow missed by
+#   0.061 ns.
+# The new and the merged nets are then routed again, and nothing else moves. The result is
+# extracted and measured again in every mode and corner, and each change is compared with
+# the same paths before the ECO. A change that gains nothing or does harm is taken out, and
+# a hold chain that costs setup loses cells from its driver's end. The stage then routes
+# and measures once more.
 set eco_dir [build_path eco]
+set eco_script [info script]
 set setup_target 0.15
 set hold_target 0.10
 set hold_fix_below 0.05
 set hold_fix_to 0.10
 set setup_fix_below 0.05
+set worse_by 0.005
 set long_net_um 150
+set antenna_rounds 3
 set strong_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
 set modes {mode_a mode_b shift}
 set corners {slow fast}
 # Per cell: the least it delays at the slow corner (what its removal gains in setup), and
@@ -50,171 +59,244 @@ proc read_corner_views {corner} {
   }
 }
 
+# A pin by its full name, whose brackets are no pattern
+proc named_pin {name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    utl::error FLW 99 "No pin $name."
+  }
+  return $pin
+}
+
+# The worst slack of a list of paths, or an empty string
+proc worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A session's database, extraction and results belong to a round: route for the stage's
+# input, edit and final for its own results.
+if {[info exists ::env(ECO_SESSION)]} {
+  set round_dir $eco_dir/$::env(ECO_ROUND)
+  set measure $::env(ECO_MEASURE)
+}
+
 if {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "extract"} {
   # EXTRACTION
   # As in the final stage: one nominal extraction, scaled 12% each way.
-  read_db [build_path route.odb]
+  read_db $::env(ECO_DB)
   read_corner_views slow
   define_process_corner -ext_model_index 0 X
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $eco_dir/$corner.spef
+    write_spef $round_dir/$corner.spef
   }
   exit
 }
 
 if {[info exists ::env(ECO_SESSION)]} {
   # MEASUREMENT
-  # Each line: pin, max or min, slack. The capture registers' data pins on both sides, and
-  # every endpoint within 0.3 ns of the hold target or 0.5 ns of the setup target.
   lassign [split $::env(ECO_SESSION) /] mode corner
-  read_db [build_path route.odb]
+  read_db $::env(ECO_DB)
   read_corner_views $corner
   set ::clock_tree_built 1
-  set ::sdc_file constraints/acq_chip/$mode.sdc
+  set ::sdc_file [file dirname $::sdc_file]/$mode.sdc
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $eco_dir/$corner.spef
-  if {[info exists ::env(ECO_PINS)]} {
-    # Both sides of the listed pins only
-    set out [open $eco_dir/${mode}_${corner}_pins.tsv w]
-    set list [open $::env(ECO_PINS) r]
-    while {[gets $list name] >= 0} {
-      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  read_spef $round_dir/$corner.spef
+
+  # Each line: to or through, pin, max or min, the worst slack of the paths
+  if {"pins" in $measure} {
+    set out [open $round_dir/${mode}_${corner}_pins.tsv w]
+    set list [open $eco_dir/watched.txt r]
+    while {[gets $list line] >= 0} {
+      lassign [split $line \t] how name
+      set pin [named_pin $name]
       foreach side {max min} {
-        set paths [find_timing_paths -to $pin -path_delay $side]
-        if {[llength $paths] > 0} {
-          puts $out [join [list $name $side [get_property [lindex $paths 0] slack]] \t]
+        set slack [worst_slack [find_timing_paths -$how $pin -path_delay $side -sort_by_slack]]
+        if {$slack ne ""} {
+          puts $out [join [list $how $name $side $slack] \t]
         }
       }
     }
     close $list
     close $out
-    exit
   }
-  set out [open $eco_dir/${mode}_$corner.tsv w]
-  foreach pin [get_pins u_capture/*/D] {
-    foreach side {max min} {
-      set paths [find_timing_paths -to $pin -path_delay $side]
-      if {[llength $paths] > 0} {
-        puts $out [join [list [get_full_name $pin] $side [get_property [lindex $paths 0] slack]] \t]
+
+  # Each line: pin, max or min, slack. The capture registers' data pins on both sides, and
+  # every endpoint within 0.3 ns of the hold target or 0.5 ns of the setup target.
+  if {"tables" in $measure} {
+    set out [open $round_dir/${mode}_$corner.tsv w]
+    foreach pin [get_pins u_capture/*/D] {
+      foreach side {max min} {
+        set slack [worst_slack [find_timing_paths -to $pin -path_delay $side -sort_by_slack]]
+        if {$slack ne ""} {
+          puts $out [join [list [get_full_name $pin] $side $slack] \t]
+        }
       }
     }
-  }
-  foreach {side limit} [list min [expr {$hold_target + 0.3}] max [expr {$setup_target + 0.5}]] {
-    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $limit] {
-      set pin [get_property $path endpoint]
-      puts $out [join [list [get_full_name $pin] $side [get_property $path slack]] \t]
+    foreach {side limit} [list min [expr {$hold_target + 0.3}] max [expr {$setup_target + 0.5}]] {
+      foreach path [find_timing_paths -path_delay $side -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        set pin [get_property $path endpoint]
+        puts $out [join [list [get_full_name $pin] $side [get_property $path slack]] \t]
+      }
     }
+    close $out
+
+    # Each line: max or min, the worst slack, its endpoint
+    set out [open $round_dir/${mode}_${corner}_worst.tsv w]
+    foreach side {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+        if {$worst eq "" || [get_property $path slack] < [lindex $worst 0]} {
+          set worst [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      if {$worst ne ""} {
+        puts $out [join [concat $side $worst] \t]
+      }
+    }
+    close $out
   }
-  close $out
 
   # Each line: endpoint short of setup, the driver of the longest net on its path, the
   # net's span in um (the half perimeter of its cells' origins)
-  set out [open $eco_dir/${mode}_${corner}_long.tsv w]
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $setup_fix_below] {
-    set longest ""
-    set longest_um 0.0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
+  if {"long" in $measure} {
+    set out [open $round_dir/${mode}_${corner}_long.tsv w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $setup_fix_below] {
+      set longest ""
+      set longest_um 0.0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$span > $longest_um} {
+          set longest [get_full_name $pin]
+          set longest_um $span
+        }
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-      if {$span > $longest_um} {
-        set longest [get_full_name $pin]
-        set longest_um $span
+      if {$longest ne ""} {
+        puts $out [join [list [get_full_name [get_property $path endpoint]] $longest \
+          [format %.1f $longest_um] [get_property $path slack]] \t]
       }
     }
-    if {$longest ne ""} {
-      puts $out [join [list [get_full_name [get_property $path endpoint]] $longest \
-        [format %.1f $longest_um] [get_property $path slack]] \t]
-    }
+    close $out
   }
-  close $out
   exit
 }
 
 # SESSIONS
-file mkdir $eco_dir
-foreach session [concat extract [lmap pair [lsort [concat {*}[lmap mode $modes {
-    lmap corner $corners {list $mode $corner}}]]] {join $pair /}]] {
-  exec env ECO_SESSION=$session openroad -no_init -threads $::env(THREADS) -exit [info script] \
-    >@ stdout 2>@ stderr
-}
-foreach mode $modes {
-  foreach corner $corners {
-    set channel [open $eco_dir/${mode}_$corner.tsv r]
-    while {[gets $channel line] >= 0} {
-      lassign [split $line \t] pin side value
-      set key [list $pin $mode $corner $side]
-      if {![info exists slack($key)] || $value < $slack($key)} {
-        set slack($key) $value
-      }
-    }
-    close $channel
-  }
+proc run_session {session round db measure} {
+  exec env ECO_SESSION=$session ECO_ROUND=$round ECO_DB=$db ECO_MEASURE=$measure openroad \
+    -no_init -threads $::env(THREADS) -exit $::eco_script >@ stdout 2>@ stderr
 }
 
-# The endpoints short of hold anywhere, with their worst hold slack
-set hold_pins {}
-foreach key [array names slack] {
-  lassign $key pin mode corner side
-  if {$side eq "min" && $slack($key) < $hold_fix_below} {
-    if {![dict exists $hold_pins $pin] || $slack($key) < [dict get $hold_pins $pin]} {
-      dict set hold_pins $pin $slack($key)
-    }
-  }
-}
-
-# Their setup at the slow corner in every mode, in sessions of their own
-if {[dict size $hold_pins] > 0} {
-  set channel [open $eco_dir/hold_pins.txt w]
-  puts $channel [join [lsort [dict keys $hold_pins]] \n]
-  close $channel
-  foreach mode $modes {
-    exec env ECO_SESSION=$mode/slow ECO_PINS=$eco_dir/hold_pins.txt openroad -no_init \
-      -threads $::env(THREADS) -exit [info script] >@ stdout 2>@ stderr
-    set channel [open $eco_dir/${mode}_slow_pins.tsv r]
-    while {[gets $channel line] >= 0} {
-      lassign [split $line \t] pin side value
-      if {$side eq "max"} {
-        set pin_setup([list $pin $mode]) $value
-      }
-    }
-    close $channel
-  }
-}
-
-# Setup slack of a pin at the slow corner, the worst over the modes that time it
-proc setup_at_slow {pin} {
-  set worst ""
+proc measure_sessions {round db measure} {
   foreach mode $::modes {
-    set key [list $pin $mode]
-    if {[info exists ::pin_setup($key)] && ($worst eq "" || $::pin_setup($key) < $worst)} {
-      set worst $::pin_setup($key)
+    foreach corner $::corners {
+      run_session $mode/$corner $round $db $measure
     }
   }
-  if {$worst eq ""} {
-    utl::error FLW 100 "$pin has no setup path at the slow corner."
+}
+
+proc measure_round {round db measure} {
+  file mkdir $::eco_dir/$round
+  run_session extract $round $db {}
+  measure_sessions $round $db $measure
+}
+
+# Endpoint slacks as {pin mode corner side}, the worst of each
+proc read_tables {round} {
+  set slacks {}
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set channel [open $::eco_dir/$round/${mode}_$corner.tsv r]
+      while {[gets $channel line] >= 0} {
+        lassign [split $line \t] pin side value
+        set key [list $pin $mode $corner $side]
+        if {![dict exists $slacks $key] || $value < [dict get $slacks $key]} {
+          dict set slacks $key $value
+        }
+      }
+      close $channel
+    }
+  }
+  return $slacks
+}
+
+# Watched pins' slacks as {how pin side mode corner}
+proc read_watched {round} {
+  set slacks {}
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set channel [open $::eco_dir/$round/${mode}_${corner}_pins.tsv r]
+      while {[gets $channel line] >= 0} {
+        lassign [split $line \t] how pin side value
+        dict set slacks [list $how $pin $side $mode $corner] $value
+      }
+      close $channel
+    }
+  }
+  return $slacks
+}
+
+# Worst slack and endpoint as {mode corner side}
+proc read_worst {round} {
+  set worst {}
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set channel [open $::eco_dir/$round/${mode}_${corner}_worst.tsv r]
+      while {[gets $channel line] >= 0} {
+        lassign [split $line \t] side value endpoint
+        dict set worst [list $mode $corner $side] [list $value $endpoint]
+      }
+      close $channel
+    }
   }
   return $worst
+}
+
+# MEASUREMENT OF THE ROUTE
+file mkdir $eco_dir [build_path reports]
+measure_round route [build_path route.odb] {tables long}
+set slack [read_tables route]
+
+# The endpoints short of hold anywhere, with their worst hold slack. A port gets no cells.
+set hold_pins {}
+dict for {key value} $slack {
+  lassign $key pin mode corner side
+  if {$side eq "min" && $value < $hold_fix_below && [string first / $pin] < 0} {
+    utl::warn FLW 116 [format "Port %s: hold %.3f ns in %s at %s, not fixed here." $pin $value \
+      $mode $corner]
+  } elseif {$side eq "min" && $value < $hold_fix_below} {
+    if {![dict exists $hold_pins $pin] || $value < [dict get $hold_pins $pin]} {
+      dict set hold_pins $pin $value
+    }
+  }
 }
 
 set ::clock_tree_built 1
@@ -226,21 +308,141 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
+
+# The driver of a pin's net as a full pin name, or an empty string for a port
+proc net_driver {pin_name} {
+  set driver [[[sta::sta_to_db_pin [named_pin $pin_name]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [[$driver getInst] getName]/[[$driver getMTerm] getName]
+}
+
+# SETUP CANDIDATES
+# The driver of each long net on a path short of setup, with the endpoint that found it
+set drivers {}
+foreach mode $modes {
+  set channel [open $eco_dir/route/${mode}_slow_long.tsv r]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] endpoint driver span value
+    if {[string match u_capture/*/D $endpoint]} {
+      continue
+    }
+    dict set drivers $driver [list $span $endpoint $mode $value]
+  }
+  close $channel
+}
+set buffer_drivers {}
+foreach driver [lsort [dict keys $drivers]] {
+  lassign [dict get $drivers $driver] span endpoint mode value
+  set master [[[sta::sta_to_db_pin [named_pin $driver]] getInst] getMaster]
+  if {$span < $long_net_um || [$master getName] in $strong_drivers || [$master isBlock]} {
+    utl::warn FLW 102 [format "%s: %s setup %.3f ns at slow, longest net %.1f um from %s (%s), not buffered" \
+      $endpoint $mode $value $span $driver [$master getName]]
+    continue
+  }
+  dict set buffer_drivers $driver [list $span $endpoint $mode $value [$master getName]]
+}
+
+# WATCHED PINS
+# Each endpoint that a change is for, and the driver of the net that the change splits.
+# Their setup and hold are measured before and after the change.
+set watched {}
+foreach pin [dict keys $hold_pins] {
+  dict set watched [list to $pin] 1
+  set driver [net_driver $pin]
+  if {$driver ne ""} {
+    dict set watched [list through $driver] 1
   }
 }
+dict for {driver record} $buffer_drivers {
+  dict set watched [list to [lindex $record 1]] 1
+  dict set watched [list through $driver] 1
+}
+dict for {key value} $slack {
+  lassign $key pin mode corner side
+  if {$mode eq "mode_b" && $corner eq "slow" && $side eq "max" && [string match u_capture/*/D $pin]
+      && $value < $setup_target} {
+    dict set watched [list to $pin] 1
+  }
+}
+set channel [open $eco_dir/watched.txt w]
+foreach item [lsort [dict keys $watched]] {
+  puts $channel [join $item \t]
+}
+close $channel
+set before {}
+if {[dict size $watched] > 0} {
+  measure_sessions route [build_path route.odb] pins
+  set before [read_watched route]
+}
+
+# Setup slack of a pin at the slow corner, the worst over the modes that time it
+proc setup_at_slow {pin} {
+  set worst ""
+  foreach mode $::modes {
+    set key [list to $pin max $mode slow]
+    if {[dict exists $::before $key] && ($worst eq "" || [dict get $::before $key] < $worst)} {
+      set worst [dict get $::before $key]
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 100 "$pin has no setup path at the slow corner."
+  }
+  return $worst
+}
+
+proc remove_fillers {} {
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+remove_fillers
 global_route -start_incremental
 
-# A pin by its full name, whose brackets are no pattern
-proc named_pin {name} {
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} {
-    utl::error FLW 99 "No pin $name."
+# A buffer or delay cell goes: its output net's pins move to its input net, which keeps its
+# name. Returns the two nets' names.
+proc remove_cell {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set names [list [$in_net getName] [$out_net getName]]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
   }
-  return $pin
+  foreach bterm [$out_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $names
 }
+
+# A chain of cells ahead of a pin, the first nearest the pin. Returns their names.
+proc insert_chain {pin_name cells name} {
+  set sta_pin [named_pin $pin_name]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $sta_pin]] getLocation] x y
+  set load $sta_pin
+  set names {}
+  foreach cell $cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name $name]
+    lappend names [get_full_name $buffer]
+    set load [get_pins -of_objects $buffer -filter "direction==input"]
+  }
+  return $names
+}
+
+# Each change is a dict: kind (capture, hold or setup), endpoint, driver, cells (in order from
+# the endpoint), masters (of cells taken out) and diodes (for each cell, those it brought).
+set changes {}
+set touched {}
 
 # CAPTURE HOLD CELLS OUT
 # The capture hold cells ahead of a data pin, nearest the pin first
@@ -264,26 +466,26 @@ proc capture_chain {pin_name} {
   return $chain
 }
 
-set touched {}
 set removed 0
-foreach key [lsort [array names slack]] {
+foreach key [lsort [dict keys $slack]] {
   lassign $key pin mode corner side
   if {$mode ne "mode_b" || $corner ne "slow" || $side ne "max" || ![string match u_capture/*/D $pin]
-      || $slack($key) >= $setup_target} {
+      || [dict get $slack $key] >= $setup_target} {
     continue
   }
-  set setup $slack($key)
+  set setup [dict get $slack $key]
   set holds {}
   foreach hold_mode {mode_a mode_b} {
     foreach hold_corner $corners {
       set hold_key [list $pin $hold_mode $hold_corner min]
-      if {![info exists slack($hold_key)]} {
+      if {![dict exists $slack $hold_key]} {
         utl::error FLW 95 "$pin has no hold slack in $hold_mode at $hold_corner."
       }
-      lappend holds $hold_corner $slack($hold_key)
+      lappend holds $hold_corner [dict get $slack $hold_key]
     }
   }
   set taken {}
+  set masters {}
   foreach inst [capture_chain $pin] {
     if {$setup >= $setup_target} {
       break
@@ -304,27 +506,22 @@ foreach key [lsort [array names slack]] {
     set holds $after
     set setup [expr {$setup + $least_slow($master)}]
     lappend taken [$inst getName]
-    # The cell's output net goes; its loads move to the input net, which is routed again.
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    dict unset touched [$out_net getName]
-    odb::dbNet_destroy $out_net
-    dict set touched [$in_net getName] 1
+    lappend masters $master
+    lassign [remove_cell $inst] in_name out_name
+    dict unset touched $out_name
+    dict set touched $in_name 1
     incr removed
   }
+  if {[llength $taken] > 0} {
+    lappend changes [dict create kind capture endpoint $pin driver "" cells {} masters $masters \
+      diodes {}]
+  }
   utl::info FLW 92 [format "%s: mode B setup %.3f ns at slow, %d capture hold cells out: %s" \
-    $pin $slack($key) [llength $taken] [join $taken]]
+    $pin [dict get $slack $key] [llength $taken] [join $taken]]
 }
 
 # HOLD CELLS IN
-set inserted {}
+set hold_cells 0
 foreach pin [lsort [dict keys $hold_pins]] {
   set worst [dict get $hold_pins $pin]
   set missing [expr {$hold_fix_to - $worst}]
@@ -348,50 +545,27 @@ foreach pin [lsort [dict keys $hold_pins]] {
       $pin $worst $setup $cells]
     continue
   }
-  set sta_pin [named_pin $pin]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $sta_pin]] getLocation] x y
-  set load $sta_pin
-  foreach cell $cells {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold]
-    lappend inserted [get_full_name $buffer]
-    set load [get_pins -of_objects $buffer -filter "direction==input"]
-  }
+  set driver [net_driver $pin]
+  set names [insert_chain $pin $cells eco_hold]
+  lappend changes [dict create kind hold endpoint $pin driver $driver cells $names masters {} \
+    diodes {}]
+  incr hold_cells [llength $names]
   utl::info FLW 94 [format "%s: hold %.3f ns, setup at slow %.3f ns, %s in" $pin $worst $setup $cells]
 }
-utl::info FLW 96 "$removed capture hold cells out, [llength $inserted] hold cells in."
+utl::info FLW 96 "$removed capture hold cells out, $hold_cells hold cells in."
 
 # SETUP BUFFERS
-set drivers {}
-foreach mode $modes {
-  set channel [open $eco_dir/${mode}_slow_long.tsv r]
-  while {[gets $channel line] >= 0} {
-    lassign [split $line \t] endpoint driver span value
-    if {[string match u_capture/*/D $endpoint]} {
-      continue
-    }
-    dict set drivers $driver [list $span $endpoint $mode $value]
-  }
-  close $channel
-}
 set buffered 0
-foreach driver [lsort [dict keys $drivers]] {
-  lassign [dict get $drivers $driver] span endpoint mode value
+dict for {driver record} $buffer_drivers {
+  lassign $record span endpoint mode value master
   set sta_pin [named_pin $driver]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
-  set master [[$inst getMaster] getName]
-  if {$span < $long_net_um || $master in $strong_drivers} {
-    utl::warn FLW 102 [format "%s: %s setup %.3f ns at slow, longest net %.1f um from %s (%s), not buffered" \
-      $endpoint $mode $value $span $driver $master]
-    continue
-  }
-  set net [[sta::sta_to_db_pin $sta_pin] getNet]
   set loads [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction==input"]
   lassign [$inst getLocation] x y
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_setup]
-  lappend inserted [get_full_name $buffer]
-  dict set touched [$net getName] 1
+  lappend changes [dict create kind setup endpoint $endpoint driver $driver \
+    cells [list [get_full_name $buffer]] masters {} diodes {}]
   incr buffered
   utl::info FLW 101 [format "%s: %s setup %.3f ns at slow, %.1f um net from %s (%s) buffered" \
     $endpoint $mode $value $span $driver $master]
@@ -401,61 +575,377 @@ utl::info FLW 103 "$buffered setup buffers in."
 # ANTENNA DIODES
 # A new cell's input takes the driver's wire, which can be long: in R21 the cell ahead of
 # u_ring/ring_out reached an antenna ratio of 733 on Metal2 against 200. Each new cell gets
-# a diode beside its input.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach name $inserted {
-  set inst [$block findInst $name]
-  set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
-  lassign [$inst getLocation] x y
-  $diode setLocation $x $y
+# a diode beside its input. A partition or SRAM input on a new net gets one beside its pin
+# unless a diode moved there with it, as the route stage gives them, because the checks do
+# not see the block's own wiring behind the pin.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diode_count 0
+proc place_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master eco_diode_[incr ::diode_count]]
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
   $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [[$inst findITerm A] getNet]
-  lappend inserted [$diode getName]
+  [$diode findITerm A] connect $net
+  return [$diode getName]
+}
+
+proc has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $::diode_master} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set inserted {}
+set index 0
+foreach change $changes {
+  set diodes {}
+  foreach name [dict get $change cells] {
+    set inst [$block findInst $name]
+    lappend inserted $name
+    lassign [$inst getLocation] x y
+    set beside [list [place_diode [[$inst findITerm A] getNet] $x $y]]
+    set out_net [[$inst findITerm X] getNet]
+    if {![has_diode $out_net]} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend beside [place_diode $out_net $x $y]
+        }
+      }
+    }
+    dict set diodes $name $beside
+    lappend inserted {*}$beside
+  }
+  lset changes $index [dict replace $change diodes $diodes]
+  incr index
 }
 global_connect
 
 # PLACEMENT
-# Only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $inserted} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the named new cells move.
+proc place_new {names} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize $::legalize_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-legalize $legalize_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_new $inserted
 
 # ROUTING
-# The merged nets and the nets of the new cells lose their wires and are routed again.
-foreach name $inserted {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] 1
+# The named nets lose their wires and are routed again with the others, which the
+# incremental global route started before the edits.
+proc route_again {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 98 "Net $name of the ECO is gone."
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc [build_path reports/eco_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
+# Signal nets of the named cells
+proc cell_nets {names} {
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+foreach name [cell_nets $inserted] {
+  dict set touched $name 1
+}
+route_again [dict keys $touched]
+
+# ANTENNA CHECK
+# Each net that the ECO made or split is checked on its routed wires. A net that breaks the
+# rule gets a diode beside every gate it drives and is routed again. In R46 a setup buffer's
+# new net to u_tracker/nco_freq[12] reached a ratio of 370 on Metal3 against 200 with the
+# only diode at the buffer's input. A net that the router moved without being asked is
+# found by the full count and repaired alike.
+proc antenna_failures {names} {
+  set total [check_antennas -report_file [build_path reports/eco_antenna.rpt]]
+  set failing {}
+  foreach name $names {
+    if {[$::block findNet $name] ne "NULL" && [ant::check_net_violation $name]} {
+      lappend failing $name
+    }
+  }
+  if {$total > [llength $failing]} {
+    set failing {}
+    foreach net [$::block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+          && [ant::check_net_violation [$net getName]]} {
+        lappend failing [$net getName]
+      }
+    }
+  }
+  return [lsort $failing]
+}
+
+proc protect_antennas {names} {
+  set rounds 0
+  while {[llength [set failing [antenna_failures $names]]] > 0} {
+    if {$rounds == $::antenna_rounds} {
+      utl::error FLW 97 "[llength $failing] nets break the antenna rule after $rounds diode\
+        rounds of the ECO: [join $failing]"
+    }
+    incr rounds
+    global_route -start_incremental
+    remove_fillers
+    set diodes {}
+    foreach name $failing {
+      set net [$::block findNet $name]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || $master eq $::diode_master} {
+          continue
+        }
+        if {[$master isBlock]} {
+          lassign [$iterm getAvgXY] found x y
+        } else {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend diodes [place_diode $net $x $y]
+      }
+    }
+    utl::info FLW 107 "Antenna round $rounds: [llength $diodes] diodes on [llength $failing] nets:\
+      [join $failing]"
+    global_connect
+    place_new $diodes
+    route_again $failing
+  }
+  utl::info FLW 108 "No antenna violation after $rounds diode rounds of the ECO."
+}
+protect_antennas [dict keys $touched]
+
+# TIMING OF THE EDITS
+write_db $eco_dir/edit.odb
+measure_round edit $eco_dir/edit.odb {tables pins}
+set after [read_watched edit]
+
+# Slack of a watched pin, over the given modes and corners, before or after
+proc watched_slack {values how pin side modes corners} {
+  set worst ""
+  foreach mode $modes {
+    foreach corner $corners {
+      set key [list $how $pin $side $mode $corner]
+      if {[dict exists $values $key] && ($worst eq "" || [dict get $values $key] < $worst)} {
+        set worst [dict get $values $key]
+      }
+    }
+  }
+  return $worst
+}
+
+# JUDGEMENT
+# A setup buffer is judged by the worst setup through its driver at the slow corner, which
+# covers every load of the split net. One of those endpoints can lose a little while the
+# worst gains: in the first 10 ns trial the buffer on cfg_freq_load took the worst through
+# it from -2.149 to -1.784 ns and its own endpoint nco_freq[28] from -1.398 to -1.473. A
+# hold chain is judged by the worst hold at its endpoint. Any other watched path that is
+# more than 0.005 ns worse and short of the target, or that misses and did not, counts as
+# harm. Returns keep, undo or trim with a reason, and for trim the setup that is missing.
+proc judge {change} {
+  set endpoint [dict get $change endpoint]
+  set driver [dict get $change driver]
+  set kind [dict get $change kind]
+  switch $kind {
+    setup {
+      set gain_item [list through $driver max]
+      set gain_corners slow
+    }
+    hold {
+      set gain_item [list to $endpoint min]
+      set gain_corners $::corners
+    }
+    capture {
+      set gain_item [list to $endpoint max]
+      set gain_corners slow
+    }
+  }
+  lassign $gain_item how pin side
+  set was [watched_slack $::before $how $pin $side $::modes $gain_corners]
+  set now [watched_slack $::after $how $pin $side $::modes $gain_corners]
+  if {$was eq "" || $now eq ""} {
+    utl::error FLW 109 "$pin has no $side path before or after the ECO."
+  }
+  set gain [format "%s %s %s %.3f ns before, %.3f after" $how $pin $side $was $now]
+  if {$kind ne "capture" && $now < $was + $::worse_by} {
+    return [list undo $gain 0]
+  }
+
+  set items [list [list to $endpoint]]
+  if {$driver ne ""} {
+    lappend items [list through $driver]
+  }
+  set harm {}
+  set missing 0.0
+  foreach item $items {
+    lassign $item how pin
+    foreach {side target} [list max $::setup_target min $::hold_target] {
+      foreach mode $::modes {
+        foreach corner $::corners {
+          set was [watched_slack $::before $how $pin $side $mode $corner]
+          set now [watched_slack $::after $how $pin $side $mode $corner]
+          if {$was eq "" || $now eq ""} {
+            continue
+          }
+          set new_miss [expr {$now < 0 && $was >= 0}]
+          set judged [expr {!($kind eq "setup" && $side eq "max" && $corner in $gain_corners)}]
+          if {!$new_miss && !($judged && $now < $was - $::worse_by && $now < $target)} {
+            continue
+          }
+          lappend harm [format "%s %s %s %s %s %.3f ns before, %.3f after" \
+            $how $pin $side $mode $corner $was $now]
+          if {$side eq "min" || $kind ne "hold"} {
+            return [list undo [lindex $harm end] 0]
+          }
+          set missing [expr {max($missing, min($was, $target) - $now)}]
+        }
+      }
+    }
+  }
+  if {[llength $harm] > 0} {
+    return [list trim [lindex $harm 0] $missing]
+  }
+  return [list keep $gain 0]
+}
+
+set undone {}
+set put_back {}
+set merged {}
+set kept 0
+foreach change $changes {
+  lassign [judge $change] verdict reason missing
+  set kind [dict get $change kind]
+  set endpoint [dict get $change endpoint]
+  set cells [dict get $change cells]
+  if {$verdict eq "keep"} {
+    incr kept
+    utl::info FLW 104 "$endpoint: $kind change [join $cells] kept, $reason."
+    continue
+  }
+  if {$kind eq "capture"} {
+    dict set put_back $endpoint [dict get $change masters]
+    utl::info FLW 105 "$endpoint: capture hold cells [dict get $change masters] put back, $reason."
+    continue
+  }
+  # A hold chain gives up cells from its driver's end until their least delay covers the
+  # setup that is missing.
+  set drop $cells
+  if {$verdict eq "trim"} {
+    set drop {}
+    set gained 0.0
+    foreach name [lreverse $cells] {
+      if {$gained >= $missing} {
+        break
+      }
+      lappend drop $name
+      set gained [expr {$gained + $least_slow([[[$block findInst $name] getMaster] getName])}]
+    }
+  }
+  foreach name $drop {
+    lappend undone $name {*}[dict get $change diodes $name]
+  }
+  utl::info FLW 105 "$endpoint: $kind change, [llength $drop] of [llength $cells] cells out\
+    ([join $drop]), $reason."
+}
+
+# UNDO
+set final_round edit
+if {[llength $undone] > 0 || [dict size $put_back] > 0} {
+  global_route -start_incremental
+  remove_fillers
+  foreach name $undone {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] eq $diode_master} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    lassign [remove_cell $inst] in_name out_name
+    dict set merged $in_name 1
+  }
+  # A chain that loses several cells merges nets that a later removal destroys.
+  set merged [dict filter $merged script {name value} {expr {[$block findNet $name] ne "NULL"}}]
+  set restored {}
+  dict for {pin masters} $put_back {
+    lappend restored {*}[insert_chain $pin $masters capture_hold]
+  }
+  global_connect
+  place_new $restored
+  foreach name [cell_nets $restored] {
+    dict set merged $name 1
+  }
+  route_again [lsort [dict keys $merged]]
+  set checked {}
+  foreach name [concat [dict keys $touched] [dict keys $merged]] {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set checked $name 1
+    }
+  }
+  protect_antennas [dict keys $checked]
+  write_db $eco_dir/final.odb
+  measure_round final $eco_dir/final.odb tables
+  set final_round final
+}
+utl::info FLW 113 "[llength $changes] ECO changes, $kept kept, [expr {[llength $changes] - $kept}]\
+  undone or trimmed."
+
+# TIMING BEFORE AND AFTER
+# Each line of eco_timing.tsv: mode, corner, max or min, worst slack before and after, and
+# the endpoint after. An endpoint that misses after the ECO and did not before is a new miss.
+set worst_before [read_worst route]
+set worst_after [read_worst $final_round]
+set out [open [build_path reports/eco_timing.tsv] w]
+foreach mode $modes {
+  foreach corner $corners {
+    foreach side {max min} {
+      set key [list $mode $corner $side]
+      if {![dict exists $worst_before $key] || ![dict exists $worst_after $key]} {
+        utl::error FLW 115 "No $side path in $mode at $corner before or after the ECO."
+      }
+      lassign [dict get $worst_before $key] was
+      lassign [dict get $worst_after $key] now endpoint
+      puts $out [join [list $mode $corner $side $was $now $endpoint] \t]
+      utl::info FLW 114 [format "%s %s %s: worst slack %.3f ns before the ECO, %.3f after (%s)" \
+        $mode $corner $side $was $now $endpoint]
     }
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 98 "Net $name of the ECO is gone."
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+close $out
+set final [read_tables $final_round]
+set new_misses {}
+dict for {key value} $final {
+  if {$value < 0 && (![dict exists $slack $key] || [dict get $slack $key] >= 0)} {
+    lappend new_misses [concat $key $value]
   }
 }
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc [build_path reports/eco_drc.rpt] -droute_end_iter 64 -verbose 1
-set violations [check_antennas -report_file [build_path reports/eco_antenna.rpt]]
-if {$violations > 0} {
-  utl::warn FLW 97 "$violations nets break the antenna rule after the ECO."
+if {[llength $new_misses] > 0} {
+  utl::warn FLW 106 "[llength $new_misses] endpoints miss after the ECO and did not before:\
+    [join [lsort $new_misses] {, }]"
 }
 
 global_connect
