@@ -309,13 +309,15 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The driver of a pin's net as a full pin name, or an empty string for a port
+# The driver of a pin's net by its timing name, or an empty string for a port. The
+# database escapes the brackets in flattened instance names, and the timer does not.
 proc net_driver {pin_name} {
-  set driver [[[sta::sta_to_db_pin [named_pin $pin_name]] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
+  set driver [get_pins -of_objects [get_nets -of_objects [named_pin $pin_name]] \
+    -filter "direction==output"]
+  if {[llength $driver] != 1} {
     return ""
   }
-  return [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  return [get_full_name $driver]
 }
 
 # SETUP CANDIDATES
@@ -763,11 +765,12 @@ proc watched_slack {values how pin side modes corners} {
 # JUDGEMENT
 # A setup buffer is judged by the worst setup through its driver at the slow corner, which
 # covers every load of the split net. One of those endpoints can lose a little while the
-# worst gains: in the first 10 ns trial the buffer on cfg_freq_load took the worst through
-# it from -2.149 to -1.784 ns and its own endpoint nco_freq[28] from -1.398 to -1.473. A
-# hold chain is judged by the worst hold at its endpoint. Any other watched path that is
-# more than 0.005 ns worse and short of the target, or that misses and did not, counts as
-# harm. Returns keep, undo or trim with a reason, and for trim the setup that is missing.
+# worst gains: on R49's route with mode A at 10.0 ns, the buffer on cfg_freq_load took the
+# worst through it from -2.149 to -1.784 ns and its own endpoint nco_freq[28] from -1.398
+# to -1.473. A hold chain is judged by the worst hold at its endpoint. Any other watched
+# path that is more than 0.005 ns worse and short of the target, or that misses and did
+# not, counts as harm. Returns keep, undo or trim with a reason, and for trim the setup
+# that is missing.
 proc judge {change} {
   set endpoint [dict get $change endpoint]
   set driver [dict get $change driver]
