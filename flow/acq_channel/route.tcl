@@ -70,9 +70,10 @@ repair_design -cap_margin 40 -slew_margin 10
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.15 -repair_tns 100 \
   -max_buffer_percent 10
 # A hold cell ahead of an SRAM input drives its diode and wire weakly, which took an
-# input to 0.70 ns of slew at 10 ns against the macro's 0.60, so the limits are
-# repaired again behind the hold cells.
-repair_design -cap_margin 40 -slew_margin 10
+# input to 0.70 ns of slew after detailed routing at 10 ns against the macro's 0.60,
+# where this estimate read less than 90% of it. The limits are repaired again behind
+# the hold cells, with room for the detailed wires.
+repair_design -cap_margin 40 -slew_margin 30
 legalize
 global_route -end_incremental -congestion_report_file [build_path reports/congestion_repair.rpt]
 
