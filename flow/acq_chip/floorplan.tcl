@@ -282,8 +282,11 @@ foreach side {west north} {
     set net [[[$block findInst $name] findITerm p2c] getNet]
     lappend members($side) {*}[first_registers $net]
     foreach iterm [$net getITerms] {
+      if {![string match pad_buffer_* [[$iterm getInst] getName]]} {
+        continue
+      }
       set buffer_net [[[$iterm getInst] findITerm X] getNet]
-      if {[string match pad_buffer_* [[$iterm getInst] getName]] && [dict exists $hold_outputs $buffer_net]} {
+      if {[dict exists $hold_outputs $buffer_net]} {
         lappend members($side) {*}[first_registers [dict get $hold_outputs $buffer_net]]
       }
     }
