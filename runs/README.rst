@@ -695,3 +695,25 @@ the run did not produce. Records of the runs are beside this file.
      - as R49
      - as R49
      - repeat-R49-R50.txt
+   * - R51
+     - 18efb28
+     - both
+     - first build at a 10 ns sample clock: ``make signoff`` from a clean clone, 8 threads, stopped in the chip's sign-off once its results below were in; the partition failed sign-off on the 60% port rule at ``smp_rst_n`` (budget 3.5 ns, mended by a port entry in beca6c5) and on 2 SRAM data inputs at 0.70 and 0.61 ns of slew (limit 0.60, behind a hold cell, mended in 935ab0e); the chip failed setup on 3 endpoints and its gatesim on ``workload`` and ``control`` from random starts
+     - chip mode_a slow -0.182 (``integ[62]``, a 64-bit ripple chain behind the shifter; every other sample path +0.09 or more); partition +0.331
+     - 3 (chip)
+     - +0.090 (partition)
+     - 0
+     - not run
+     - not run
+     - speed-grade.rst
+   * - R52
+     - beca6c5
+     - both
+     - second build at 10 ns, stopped at the chip's floorplan (a walk past the hold gates asked a pad for an output it lacks, mended in 64cef83); its partition equals R51's in slack and still had the slew miss
+     - partition +0.331
+     - 0
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - none
