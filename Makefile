@@ -115,6 +115,7 @@ include scripts/timing_checks.mk
 include scripts/power_checks.mk
 include scripts/fill.mk
 include scripts/antenna.mk
+include scripts/equiv.mk
 
 # Two builds of one commit compared stage by stage: make compare-builds OTHER_BUILD=folder
 .PHONY: compare-builds

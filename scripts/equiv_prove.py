@@ -4,6 +4,7 @@ import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -25,17 +26,6 @@ def properties():
     return names
 
 
-def sby_text(names):
-    # One task per property. Each keeps every assumption and only its own
-    # assertion, which the model check below confirms.
-    lines = ["[tasks]"] + names + [""]
-    for line in TEMPLATE.read_text().splitlines():
-        lines.append(line)
-        if line == "opt_clean":
-            lines += [f"{name}: chformal -assert -remove t:$check c:{name} %d" for name in names]
-    return "\n".join(lines) + "\n"
-
-
 def fixture_module(path):
     match = re.search(r"^module (\w+)", path.read_text(), re.MULTILINE)
     if not match or match.group(1) not in REPLACED:
@@ -47,8 +37,8 @@ def main():
     parser = argparse.ArgumentParser(description="Sequential equivalence of the tracker pair with release 2.2")
     parser.add_argument("--fixture", help="a changed copy of acq_tracker.sv or acq_ring_smp.sv to use instead")
     parser.add_argument("--work", default="build/equiv/proof")
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the whole run")
-    parser.add_argument("--jobs", type=int, default=3)
+    # sby stops its own run at the limit in the .sby file. This one is for a run that hangs.
+    parser.add_argument("--timeout", type=int, default=1260, help="seconds for the whole run")
     args = parser.parse_args()
 
     os.chdir(pathlib.Path(__file__).resolve().parent.parent)
@@ -69,41 +59,38 @@ def main():
     work = pathlib.Path(args.work)
     if work.exists():
         shutil.rmtree(work)
-    work.mkdir(parents=True)
-    sby_file = work / "equiv.sby"
-    sby_file.write_text(sby_text(names))
+    work.parent.mkdir(parents=True, exist_ok=True)
 
     # RUN
     start = time.monotonic()
-    with open(work / "sby.log", "w") as log:
+    log_path = work.with_name(work.name + ".log")
+    with open(log_path, "w") as log:
+        run = subprocess.Popen(["sby", "-f", "-d", str(work), str(TEMPLATE)], env=env,
+                               stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            result = subprocess.run(["sby", "-f", "-j", str(args.jobs), str(sby_file)], env=env,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout,
-                                    start_new_session=True)
+            returncode = run.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            fail(f"time-out after {args.timeout} s, see {work / 'sby.log'}")
+            os.killpg(run.pid, signal.SIGTERM)
+            run.wait()
+            fail(f"time-out after {args.timeout} s, see {log_path}")
     elapsed = time.monotonic() - start
 
     # RESULTS
-    failed = []
-    for name in names:
-        task = work / f"equiv_{name}"
-        model = task / "model" / "design_smt2.smt2"
-        checked = re.findall(r"^; yosys-smt2-assert \d+ (\S+)$", model.read_text(), re.MULTILINE) \
-            if model.is_file() else []
-        if checked != [name]:
-            failed.append(f"{name} (model checks {checked or 'nothing'})")
-            continue
-        status = (task / "status").read_text().split() if (task / "status").is_file() else ["MISSING"]
-        if status[0] != "PASS":
-            failed.append(f"{name} ({status[0]})")
-
-    print(f"check_equivalence: {len(names) - len(failed)} of {len(names)} properties proved "
-          f"in {elapsed:.0f} s, sby exit code {result.returncode}")
-    for item in failed:
-        print(f"  not proved: {item}")
-    if failed or result.returncode != 0:
-        fail(f"see {work / 'sby.log'}")
+    # A proof is only taken when the model checks exactly the miter's
+    # properties, so that an assertion lost on the way cannot pass unseen.
+    model = work / "model" / "design_smt2.smt2"
+    checked = re.findall(r"^; yosys-smt2-assert \d+ (\S+)$", model.read_text(), re.MULTILINE) \
+        if model.is_file() else []
+    status = (work / "status").read_text().split() if (work / "status").is_file() else ["MISSING"]
+    print(f"check_equivalence: sby {status[0]} in {elapsed:.0f} s with {len(checked)} of {len(names)} properties "
+          f"in the model, exit code {returncode}")
+    for line in log_path.read_text().splitlines():
+        if "failed assertion" in line or "counterexample trace" in line:
+            print("  " + line.split("summary: ", 1)[-1].strip())
+    if sorted(checked) != sorted(names):
+        fail(f"the model checks {len(checked)} assertions, the miter lists {len(names)}")
+    if status[0] != "PASS" or returncode != 0:
+        fail(f"see {log_path}")
     print("check_equivalence: PASS")
     return 0
 

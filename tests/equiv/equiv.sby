@@ -1,7 +1,7 @@
 [options]
 mode prove
-depth 1
-timeout 300
+depth 8
+timeout 1200
 
 [engines]
 smtbmc yices
@@ -11,6 +11,7 @@ read_slang --top equiv_miter acq_sync_r22.sv acq_sine_table_r22.sv acq_ring_smp_
 prep -top equiv_miter
 memory_map -rom-only
 techmap -map sync_reset.v
+select -assert-none t:$adff t:$adffe t:$aldff t:$aldffe t:$dffsr t:$dffsre t:$dlatch
 opt_clean
 
 [files]

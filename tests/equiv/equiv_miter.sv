@@ -179,10 +179,10 @@ module equiv_miter (
   end
 
   // PROPERTIES
-  // Every property is also held for a cycle and assumed there. The prover
-  // checks one property per task and removes the other assertions, so that
-  // each task proves its property in the next cycle from all of them in this
-  // one. The joint query of all properties did not finish in 20 minutes.
+  // Every property is also registered and assumed a cycle later. This hands
+  // the solver the last cycle's equalities as plain facts, which it can
+  // substitute. Without these assumptions the induction step did not finish
+  // within nine minutes.
 `define PROPERTY(name, condition) \
   logic name``_held; \
   always_ff @(posedge smp_clk) name``_held <= (condition); \
