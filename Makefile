@@ -116,6 +116,7 @@ include scripts/power_checks.mk
 include scripts/bench_rates.mk
 include scripts/fill.mk
 include scripts/antenna.mk
+include scripts/equiv.mk
 
 # Two builds of one commit compared stage by stage: make compare-builds OTHER_BUILD=folder
 .PHONY: compare-builds
