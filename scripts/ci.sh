@@ -36,6 +36,9 @@ step "lock" signoff lock
 step "acq_chip function" signoff_step build/ci/acq_chip_function signoff/acq_chip.toml --only lock,design,bench,coverage,mutants
 step "acq_channel function" signoff_step build/ci/acq_channel_function signoff/acq_channel.toml --only lock,design,bench,coverage,mutants
 
+# EQUIVALENCE OF THE TRACKER WITH RELEASE 2.2
+step "equivalence" make check-equivalence
+
 # OWN CHECK ON ITS BAD INPUT
 step "liberty view check fails its bad input" bash -c \
   '! python3 scripts/check_liberty_view.py tests/fixtures/handoff/self_timed_arc.lib'

@@ -232,7 +232,8 @@ module equiv_miter (
   `PROPERTY(tracker_amplitude, u_new_tracker.amplitude == u_ref_tracker.amplitude)
   `PROPERTY(tracker_filtered, u_new_tracker.filtered == u_ref_tracker.filtered)
   `PROPERTY(tracker_prop, u_new_tracker.prop == u_ref_tracker.prop)
-  `PROPERTY(tracker_integ, u_new_tracker.integ == u_ref_tracker.integ)
+  `PROPERTY(tracker_integ, {u_new_tracker.integ_high + 32'(u_new_tracker.integ_carry), u_new_tracker.integ_low}
+    == u_ref_tracker.integ)
   `PROPERTY(tracker_error_magnitude, u_new_tracker.error_magnitude == u_ref_tracker.error_magnitude)
   `PROPERTY(tracker_preset, u_new_tracker.preset == u_ref_tracker.preset)
   `PROPERTY(tracker_hold_count, u_new_tracker.hold_count == u_ref_tracker.hold_count)
