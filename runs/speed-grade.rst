@@ -391,6 +391,37 @@ inverter (about 1.8 ns) before it reaches the frequency stage's select logic,
 because one register drives the select of all 32 bits. The full path reports
 are in ``build/speed_grade/placement/paths_10.0.txt``.
 
+Power at 10 ns
+--------------
+
+The idle power check on R49's final netlists and typical parasitics, with the
+bench at ``+adc_period_ns=10 +mirror_hz=4000`` and the windows it reports,
+gives the figures below. ``runs/speed-grade-power.rst`` has the breakdown by
+unit and kind and the cells behind the photomultiplier data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample period
+     - idle (mW)
+     - full load (mW)
+     - idle against full load
+   * - 12.5 ns
+     - 8.980
+     - 62.116
+     - 14.46%
+   * - 10 ns
+     - 10.686
+     - 67.258
+     - 15.89% (over 15%)
+
+Idle rises by 1.706 mW, mostly in the sample-domain loads (tracker 0.472 mW,
+pad side 0.416, the sample clock tree 0.371, ``u_capture`` 0.256, the ring's
+sample side 0.136). The photomultiplier data, which the digitizer keeps driving
+with acquisition off, cost 2.550 mW at 10 ns (2.040 at 12.5 ns) in the hold
+cells on the pad nets, the pad and wire buffers, the capture hold cells and
+the gated registers' D pins.
+
 Excepted endpoints of release 2.2
 ---------------------------------
 
