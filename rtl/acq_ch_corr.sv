@@ -146,9 +146,12 @@ module acq_ch_corr #(
   logic [UNLOAD_BITS-1:0] unload_count;
   logic                   accumulator_clk;
 
+  // The gate stays open in reset, so that the accumulators see clock edges with
+  // the reset low. A simulator then clears them even where the reset is low from
+  // time zero and never falls.
   acq_clock_gate u_accumulator_gate (
     .clk(clk),
-    .enable(product_valid || unloading),
+    .enable(product_valid || unloading || !rst_n),
     .test_enable(scan_en),
     .gclk(accumulator_clk)
   );
