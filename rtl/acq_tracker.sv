@@ -53,8 +53,9 @@ module acq_tracker (
   logic [31:0]        integ_high;       // J = (integ_high + integ_carry) * 2^32 + integ_low
   logic [31:0]        integ_low;
   logic               integ_carry;
-  logic [32:0]        low_sum;
-  logic [32:0]        high_sum;
+  logic [31:0]        low_sum;
+  logic               low_carry;
+  logic [31:0]        high_sum;
   logic               integ_wrap;
   logic signed [21:0] prop;             // P
   logic [31:0]        preset;
@@ -182,8 +183,22 @@ module acq_tracker (
   assign error = filtered[31:10];
   assign integ_step = 64'(error) <<< cfg_ki_left;
   assign error_abs = error[21] ? -error : error;
-  assign low_sum = {1'b0, integ_low} + {1'b0, integ_step[31:0]};
-  assign high_sum = {integ_high, 1'b1} + {integ_step[63:32], integ_carry};
+
+  acq_prefix_add #(.WIDTH(32)) u_low_add (
+    .a(integ_low),
+    .b(integ_step[31:0]),
+    .carry_in(1'b0),
+    .sum(low_sum),
+    .carry_out(low_carry)
+  );
+
+  acq_prefix_add #(.WIDTH(32)) u_high_add (
+    .a(integ_high),
+    .b(integ_step[63:32]),
+    .carry_in(integ_carry),
+    .sum(high_sum),
+    .carry_out()
+  );
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -199,9 +214,9 @@ module acq_tracker (
         integ_low <= integ_step[31:0];
         integ_carry <= 1'b0;
       end else begin
-        integ_high <= high_sum[32:1];
-        integ_low <= low_sum[31:0];
-        integ_carry <= low_sum[32];
+        integ_high <= high_sum;
+        integ_low <= low_sum;
+        integ_carry <= low_carry;
       end
       error_magnitude <= (error_abs[21:17] != '0) ? '1 : error_abs[16:0];
     end
@@ -227,13 +242,34 @@ module acq_tracker (
   assign base_carry = integ_wide & prop_wide;
   assign above_carry = {(base_carry[32:0] | (base_sum[32:0] & ~limit[32:0])), integ_carry};
   assign below_carry = {(base_carry[32:0] | (base_sum[32:0] & limit[32:0])), integ_carry};
-  assign above_sum = (base_sum ^ ~limit) + above_carry;
-  assign below_sum = (base_sum ^ limit) + below_carry;
+
+  acq_prefix_add #(.WIDTH(34)) u_above_add (
+    .a(base_sum ^ ~limit),
+    .b(above_carry),
+    .carry_in(1'b0),
+    .sum(above_sum),
+    .carry_out()
+  );
+
+  acq_prefix_add #(.WIDTH(34)) u_below_add (
+    .a(base_sum ^ limit),
+    .b(below_carry),
+    .carry_in(1'b0),
+    .sum(below_sum),
+    .carry_out()
+  );
 
   assign free_sum = preset ^ integ_high ^ 32'(prop);
   assign free_carry = {((preset[30:0] & integ_high[30:0]) | (preset[30:0] & 31'(prop))
                         | (integ_high[30:0] & 31'(prop))), integ_carry};
-  assign freq_free = free_sum + free_carry;
+
+  acq_prefix_add #(.WIDTH(32)) u_free_add (
+    .a(free_sum),
+    .b(free_carry),
+    .carry_in(1'b0),
+    .sum(freq_free),
+    .carry_out()
+  );
 
   assign load_above_sum = prop_wide + ~load_limit;
   assign load_below_sum = prop_wide + load_limit;
