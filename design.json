@@ -20,7 +20,6 @@
     "rtl/acq_channel.sv",
     "rtl/acq_sine_table.sv",
     "rtl/acq_capture.sv",
-    "rtl/acq_prefix_add.sv",
     "rtl/acq_tracker.sv",
     "rtl/acq_bnd_divider.sv",
     "rtl/acq_bnd_fetch.sv",

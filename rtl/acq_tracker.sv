@@ -20,6 +20,39 @@ module acq_tracker (
   localparam logic [31:0] RESET_MAX = RESET_PRESET + {2'b00, RESET_PRESET[31:2]};
   localparam logic [31:0] RESET_MIN = RESET_PRESET - {2'b00, RESET_PRESET[31:2]};
   localparam int AMP_SHIFT = 21;
+  localparam int SUM_BITS = 34;
+
+  // PARALLEL-PREFIX ADD
+  // Kogge-Stone carries for the loop's sums, since synthesis makes a plain add
+  // a ripple chain of about 30 gates here. Narrower sums take the low bits, and
+  // the unused upper logic is removed.
+  function automatic logic [SUM_BITS:0] prefix_add(input logic [SUM_BITS-1:0] a,
+                                                   input logic [SUM_BITS-1:0] b,
+                                                   input logic carry_in);
+    logic [SUM_BITS-1:0] propagate;
+    logic [SUM_BITS-1:0] group_generate;
+    logic [SUM_BITS-1:0] group_propagate;
+    logic [SUM_BITS-1:0] next_generate;
+    logic [SUM_BITS-1:0] next_propagate;
+    logic [SUM_BITS:0]   carry;
+
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < SUM_BITS; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int i = span; i < SUM_BITS; i++) begin
+        next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        next_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry = {group_generate, carry_in};
+    return {carry[SUM_BITS], propagate ^ carry[SUM_BITS-1:0]};
+  endfunction
   localparam int LOCK_SAMPLES = 4096;
 
   logic signed [11:0] position;         // p_n
@@ -53,9 +86,8 @@ module acq_tracker (
   logic [31:0]        integ_high;       // J = (integ_high + integ_carry) * 2^32 + integ_low
   logic [31:0]        integ_low;
   logic               integ_carry;
-  logic [31:0]        low_sum;
-  logic               low_carry;
-  logic [31:0]        high_sum;
+  logic [SUM_BITS:0]  low_sum;
+  logic [SUM_BITS:0]  high_sum;
   logic               integ_wrap;
   logic signed [21:0] prop;             // P
   logic [31:0]        preset;
@@ -183,22 +215,8 @@ module acq_tracker (
   assign error = filtered[31:10];
   assign integ_step = 64'(error) <<< cfg_ki_left;
   assign error_abs = error[21] ? -error : error;
-
-  acq_prefix_add #(.WIDTH(32)) u_low_add (
-    .a(integ_low),
-    .b(integ_step[31:0]),
-    .carry_in(1'b0),
-    .sum(low_sum),
-    .carry_out(low_carry)
-  );
-
-  acq_prefix_add #(.WIDTH(32)) u_high_add (
-    .a(integ_high),
-    .b(integ_step[63:32]),
-    .carry_in(integ_carry),
-    .sum(high_sum),
-    .carry_out()
-  );
+  assign low_sum = prefix_add(SUM_BITS'(integ_low), SUM_BITS'(integ_step[31:0]), 1'b0);
+  assign high_sum = prefix_add(SUM_BITS'(integ_high), SUM_BITS'(integ_step[63:32]), integ_carry);
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -214,9 +232,9 @@ module acq_tracker (
         integ_low <= integ_step[31:0];
         integ_carry <= 1'b0;
       end else begin
-        integ_high <= high_sum;
-        integ_low <= low_sum;
-        integ_carry <= low_carry;
+        integ_high <= high_sum[31:0];
+        integ_low <= low_sum[31:0];
+        integ_carry <= low_sum[32];
       end
       error_magnitude <= (error_abs[21:17] != '0) ? '1 : error_abs[16:0];
     end
@@ -242,34 +260,13 @@ module acq_tracker (
   assign base_carry = integ_wide & prop_wide;
   assign above_carry = {(base_carry[32:0] | (base_sum[32:0] & ~limit[32:0])), integ_carry};
   assign below_carry = {(base_carry[32:0] | (base_sum[32:0] & limit[32:0])), integ_carry};
-
-  acq_prefix_add #(.WIDTH(34)) u_above_add (
-    .a(base_sum ^ ~limit),
-    .b(above_carry),
-    .carry_in(1'b0),
-    .sum(above_sum),
-    .carry_out()
-  );
-
-  acq_prefix_add #(.WIDTH(34)) u_below_add (
-    .a(base_sum ^ limit),
-    .b(below_carry),
-    .carry_in(1'b0),
-    .sum(below_sum),
-    .carry_out()
-  );
+  assign above_sum = 34'(prefix_add(base_sum ^ ~limit, above_carry, 1'b0));
+  assign below_sum = 34'(prefix_add(base_sum ^ limit, below_carry, 1'b0));
 
   assign free_sum = preset ^ integ_high ^ 32'(prop);
   assign free_carry = {((preset[30:0] & integ_high[30:0]) | (preset[30:0] & 31'(prop))
                         | (integ_high[30:0] & 31'(prop))), integ_carry};
-
-  acq_prefix_add #(.WIDTH(32)) u_free_add (
-    .a(free_sum),
-    .b(free_carry),
-    .carry_in(1'b0),
-    .sum(freq_free),
-    .carry_out()
-  );
+  assign freq_free = 32'(prefix_add(SUM_BITS'(free_sum), SUM_BITS'(free_carry), 1'b0));
 
   assign load_above_sum = prop_wide + ~load_limit;
   assign load_below_sum = prop_wide + load_limit;

@@ -7,7 +7,7 @@ timeout 1200
 smtbmc yices
 
 [script]
-read_slang --top equiv_miter acq_sync_r22.sv acq_sine_table_r22.sv acq_ring_smp_r22.sv acq_tracker_r22.sv acq_sync.sv acq_sine_table.sv acq_prefix_add.sv acq_ring_smp.sv acq_tracker.sv equiv_miter.sv
+read_slang --top equiv_miter acq_sync_r22.sv acq_sine_table_r22.sv acq_ring_smp_r22.sv acq_tracker_r22.sv acq_sync.sv acq_sine_table.sv acq_ring_smp.sv acq_tracker.sv equiv_miter.sv
 prep -top equiv_miter
 memory_map -rom-only
 techmap -map sync_reset.v
@@ -21,7 +21,6 @@ tests/equiv/reference/acq_ring_smp_r22.sv
 tests/equiv/reference/acq_tracker_r22.sv
 rtl/acq_sync.sv
 rtl/acq_sine_table.sv
-rtl/acq_prefix_add.sv
 acq_ring_smp.sv ${EQUIV_RING_SMP}
 acq_tracker.sv ${EQUIV_TRACKER}
 tests/equiv/equiv_miter.sv
