@@ -717,3 +717,25 @@ the run did not produce. Records of the runs are beside this file.
      - not reached
      - not reached
      - none
+   * - R53
+     - 64cef83
+     - both
+     - third build at 10 ns (split integrator, photomultiplier hold gates, the re-timing route ECO, the partition's slew repair and smp_rst_n entry, own checks at both rates): ``make signoff`` from a clean clone, 8 threads; the partition SIGNOFF PASS with ``--record`` and ``--release``; the chip failed only setup (the ripple adder of the integrator's high half), and passed gatesim and mutants at 10 ns
+     - chip mode_a slow -0.158 (``integ_high[31]``, 2 endpoints); partition +0.331
+     - 2 (chip)
+     - +0.090 (partition)
+     - 0
+     - 0 router; partition deck clean
+     - as R51
+     - speed-grade.rst
+   * - R54
+     - 056bbe8
+     - both
+     - fourth build (the correlator's gate open in reset), stopped during its partition's sign-off once the tracker's adders had changed in c4249e1
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - none

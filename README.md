@@ -152,8 +152,11 @@ The test command, which CI runs through `.ci/run`:
 | `make handoff` | both levels to GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, in `build/handoff/` |
 | `make acq_channel-views`, `make acq_chip-final` | one level through its stages; a stage is redone only when the content of its inputs changed |
 | `make compare-builds OTHER_BUILD=FOLDER` | compares `build/` with another build stage by stage (`runs/repeat.rst`) |
-| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict` | the own checks that `make signoff` runs on the final netlists and layouts |
-| `make speed-probe` | mode A of both levels at a 10.0 ns sample clock, figures only (`runs/speed-probe.rst`) |
+| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict`, `check-bench-80`, `check-equivalence` | the own checks that `make signoff` runs on the final netlists and layouts; the mux switch and idle power checks run at 12.5 and 10 ns |
+| `make check-equivalence` | sequential equivalence of the tracker and the ring's sample side with release 2.2's RTL, by induction (`tests/equiv/README.rst`) |
+| `make check-bench-80`, `make check-bench-rate BENCH_PERIOD=10` | every run of both benches at one sample rate, on the RTL and the final netlists (`runs/checks-both-rates.rst`) |
+| `make speed-probe` | mode A of both levels at a chosen sample period, figures only (`runs/speed-probe.rst`) |
+| `make -f scripts/speed_grade.mk speed-grade SPEED_GRADE_BUILD=FOLDER` | bench time, pulse widths and tracker placement of a build (`runs/speed-grade.rst`) |
 | `make pictures` | the release pictures in `runs/` |
 | `make acq_channel-check`, `make acq_chip-check` | the floorplan checks |
 
