@@ -731,7 +731,7 @@ the run did not produce. Records of the runs are beside this file.
    * - R54
      - 056bbe8
      - both
-     - fourth build (the correlator's gate open in reset), stopped during its partition's sign-off once the tracker's adders had changed in c4249e1
+     - fourth build (the correlator's gate open in reset), stopped before sign-off once the tracker's adders had changed in c4249e1
      - not reached
      - not reached
      - not reached
