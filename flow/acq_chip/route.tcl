@@ -167,6 +167,39 @@ foreach pin [get_pins u_capture/*/D] {
   utl::info FLW 90 [format "%s: hold %.3f ns at slow, %s" [get_full_name $pin] $slack $cells]
 }
 utl::info FLW 91 "$hold_cells capture hold cells inserted."
+
+# CAPTURE CHAIN DIODES
+# Behind the photomultiplier hold gates the chains of hold cells have no pad diffusion
+# on their nets, and the stricter reading of the kit's deck found gates there over the
+# ratio (R53, two hold cells in the west strip). Every input on those nets gets a diode
+# beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set capture_diodes 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match u_capture/gen_hold* [$gate getName]]} {
+    continue
+  }
+  set net [[$gate findITerm X] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] getMaster] eq $diode_master} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master capture_diode_[incr capture_diodes]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      if {[string match sg13g2_dlygate* [[[$load getInst] getMaster] getName]]} {
+        set next [[[$load getInst] findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+}
+utl::info FLW 92 "$capture_diodes diodes placed on the photomultiplier capture chains."
+global_connect
 legalize $legalize_reach
 global_route -end_incremental -congestion_report_file [build_path reports/congestion_repair.rpt]
 
