@@ -74,7 +74,7 @@ proc register_groups {instance is_sram} {
       lappend groups $partition
     }
   }
-  if {[string match u_capture/* $instance]} {
+  if {[string match u_capture/* $instance] && ![string match u_capture/pmt_open* $instance]} {
     lappend groups capture
   }
   return $groups

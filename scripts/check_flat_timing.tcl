@@ -49,8 +49,15 @@ proc mid_arrival {pin wanted} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
+# In shift the partitions' budget is the scan period's share, and the reset comes from
+# the rst_n pad through the test bypass under the top's own reset bound, so the check
+# covers the functional modes.
 set reset_rows {}
-if {$level eq "acq_chip"} {
+if {$level eq "acq_chip" && $mode eq "shift"} {
+  lappend reset_rows "smp_rst_n budget not checked in shift: the partitions take 60% of the scan period, and the top bounds rst_n by its own exception"
+  lappend figures "smp_rst_n budget not checked in shift"
+}
+if {$level eq "acq_chip" && $mode ne "shift"} {
   set sample_clock [expr {$mode eq "shift" ? "scan_clk" : "smp_clk"}]
   set clocks_file constraints/acq_channel/clocks_$mode.sdc
   set channel [open $clocks_file]

@@ -25,7 +25,7 @@ driver = "sg13g2_buf_8"
 # arrival to it.
 [[timing.port]]
 name = ["smp_rst_n"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 load_ff = 50
 

@@ -14,6 +14,7 @@ set smp_clock smp_clk
 
 # SAMPLE RESET BUDGET
 # The top's smp_rst_n reaches the partitions at most 2.61 ns after the mean
-# clock arrival at their registers (release 2.2, slow corner, flat timing
-# check), and about 0.9 ns is kept on top of that.
-set smp_reset_budget 3.5
+# clock arrival at their registers in release 2.2 and 3.35 ns in a first build
+# at 10 ns (slow corner, flat timing check). The budget keeps about 1.1 ns on
+# top of the later figure.
+set smp_reset_budget 4.5

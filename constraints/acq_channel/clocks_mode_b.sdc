@@ -14,4 +14,4 @@ set smp_clock smp_clk
 
 # SAMPLE RESET BUDGET
 # The reset tree is the one of mode A.
-set smp_reset_budget 3.5
+set smp_reset_budget 4.5
