@@ -149,7 +149,7 @@ before release 2.2 locked the benches.
        watched for time-outs.
      - sign-off bench, gatesim and mutants at 10 ns; the project's 80 MHz
        bench target
-     - open
+     - sign-off's chip bench at 10 ns passes 6 of 6 runs in 35.2 s of single-thread wall time against 32.4 s at 12.5 ns (R49's binaries, runs/speed-grade.rst); gatesim and mutants at 10 ns pass without time-outs in R53 and R55; the 80 MHz runs are the own step bench_80 of make signoff
    * - DR-12
      - minor
      - Useful skew offered for the tracker's frequency stage is capped by
@@ -159,7 +159,7 @@ before release 2.2 locked the benches.
      - The restructures alone close stages 3, 5 and 6. Useful skew only on
        measured paths, with the neighbouring stage's slack shown.
      - sign-off setup at 10 ns; the project's clock tree check
-     - open
+     - the restructures and parallel-prefix adds alone close stages 3, 5 and 6: R55's chip SIGNOFF PASS with mode A setup +0.142 ns at slow; no useful skew is used
    * - DR-13
      - minor
      - With ``smp_clk`` at 12.5 ns and no rate plusargs in the partition's
@@ -169,7 +169,7 @@ before release 2.2 locked the benches.
      - The partition's design file gives ``smp_clk`` 10.0 ns and
        ``+smp_period_ns=10 +mirror_hz=4000`` on every run.
      - partition sign-off bench at 10 ns
-     - partition bench 5 of 5 runs pass at 10 ns on the RTL (18efb28)
+     - partition bench 5 of 5 at 10 ns; the partition SIGNOFF PASS at 10 ns in R53 and R55
    * - DR-14
      - minor
      - Release 2.0's targets (79.2 and 9.66 mW, 12.2%) were quoted as the
@@ -188,7 +188,7 @@ before release 2.2 locked the benches.
        check against the source's half period (5.0 ns).
      - crossing check at 10 ns; switch simulation at both rates, zero delay
        and SDF
-     - open
+     - crossing bounds stay at one core period; the crossing check passes at 10 ns at both levels (R51, R53, R55); the switch check passes at both rates, zero delay and SDF, on release 2.2's netlists and in R53
    * - R2-1
      - serious
      - The correlator worked on raw sums, so pixel dwell time dominates: with
