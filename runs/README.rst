@@ -739,3 +739,25 @@ the run did not produce. Records of the runs are beside this file.
      - not reached
      - not reached
      - none
+   * - R55
+     - c4249e1
+     - both
+     - fifth build at 10 ns (parallel-prefix adds in the tracker): ``make signoff`` from a clean clone, 8 threads; both levels SIGNOFF PASS with ``--record``, the partition also with ``--release``; mutants partition 28 of 30, chip 28 of 30; gatesim 12 of 12
+     - +0.142 (chip, mode_a, slow); partition +0.186
+     - 0
+     - +0.082 (chip, fast)
+     - 0
+     - 0 router; 0 deck markers
+     - as R53
+     - release-3.0.rst
+   * - R56
+     - d01c685
+     - both
+     - release candidate for 3.0 (capture chain diodes, partition reset budget 4.5 ns, the checks' mends after R53): ``make signoff`` from a clean clone, 8 threads, under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0.rst
