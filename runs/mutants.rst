@@ -239,3 +239,22 @@ of ``signoff/pending``.
 R47's and R49's draws proved chip mutant 16 equivalent again, as release 2.1's had. R49's counts equal R47's, and its coverage is partition 457 of 457 lines and 133 of 134 branches, chip 1,483 of 1,493 and 600 of 606. The
 figures are R47's, whose benches and draw are release 2.2's; the check of
 89dc849 changes only the assertions' start.
+
+Release 3.0
+-----------
+
+Sign-off's draws at a 10 ns sample clock, with release 2.2's benches, in R55
+(c4249e1):
+
+.. code-block:: text
+
+   partition     28 of 30, control 20 of 20, survivors 3 and 25
+   chip          28 of 30, control 17 of 20, survivors 1, 19, 104, 105, 107
+
+Partition mutant 25 is release 2.2's mutant 24 (``!end_2`` stuck at 1 in the
+pixel count's reload, design review J-3): the correlator's gate enable
+(056bbe8) added a site ahead of it in the draw's order. Chip survivors 19,
+104, 105 and 107 keep their reasons (J-4 to J-7). Chip mutant 1, stage 2's
+``divisor`` bit 5 of channel 0's backward divider in the readout stuck at 0,
+survives for the first time. It has not been traced, and no assertion covers
+it yet.
