@@ -638,6 +638,16 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
+Release 3.0, under way, runs mode A at a 10 ns sample clock with release
+2.2's pins and function. Both levels were SIGNOFF PASS with ``--record`` at
+10 ns in R55 (``runs/release-3.0.rst``). An integrator sees three changes
+against release 2.2: the partition's ``smp_rst_n`` budget is 4.5 ns after
+the mean clock arrival in place of 60% of the sample period, the
+photomultiplier inputs are held low behind their pad buffers while the
+photomultiplier gate is closed, and a 100 MHz part needs the preset and the
+duty cycle given in the section on the digitizer clock. Until ``v3.0`` is
+tagged, release 2.2 is the signed-off release.
+
 Release 2.2 (tag ``v2.2``, run R49, ``runs/release-2.2.rst``) has release
 2.1.1's pins, budgets, logic and partition layout. The top leaves ``scan_en``
 free in shift (section Test), so its layout differs from release 2.1.1's
