@@ -645,7 +645,7 @@ against release 2.2: the partition's ``smp_rst_n`` budget is 4.5 ns after
 the mean clock arrival in place of 60% of the sample period, the
 photomultiplier inputs are held low behind their pad buffers while the
 photomultiplier gate is closed, and a 100 MHz part needs the preset and the
-duty cycle given in the section on the digitizer clock. Until ``v3.0`` is
+duty cycle given in sections Clocks and Duty-cycle distortion of the input pads. Until ``v3.0`` is
 tagged, release 2.2 is the signed-off release.
 
 Release 2.2 (tag ``v2.2``, run R49, ``runs/release-2.2.rst``) has release
