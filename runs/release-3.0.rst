@@ -79,7 +79,13 @@ Runs
   cells, and no clocked reset arrival in shift; each is mended in 13ed0bd or
   d01c685.
 * R55 (c4249e1): see below.
-* R56 (d01c685): the release candidate, running at the time of this record.
+* R56 (d01c685), the release candidate: the partition failed sign-off on one
+  SRAM data input's slew (``u_lines/g_buffer[1]`` ``A_DIN[27]``, 0.635 ns
+  against 0.60, behind a ``sg13g2_buf_2`` and its diode), as R51's did behind
+  a hold cell; the route stage's second limit repair with a 30% slew margin
+  (935ab0e) did not prevent it. The partition's other 27 checks passed, with
+  setup +0.234 ns and hold +0.087 ns. The chip's sign-off was still running
+  when this record was written, with 26 checks passed and none failed.
 
 R55
 ---
@@ -142,9 +148,22 @@ keep +0.09 ns or more in the local build of 13ed0bd. Other figures of R55:
 Open
 ----
 
-* The release run: R56, ``make signoff`` from a clean clone of d01c685,
-  must give SIGNOFF PASS at both levels with every own check, and a second
-  clean build must equal it, before ``v3.0`` is tagged.
+* The partition's SRAM inputs need a driver of their own strength. The
+  estimate at global routing reads less than 90% of the slew that detailed
+  routing gives on these nets, so a margin does not hold them. The next form
+  drives every SRAM input from an ``sg13g2_buf_4`` or stronger (a weaker
+  buffer resized, any other driver given a buffer beside the pin), before
+  and after the hold repair. A first version inserted the buffers one at a
+  time with ``insert_buffer``, which legalizes the whole partition for each
+  (about six a minute), and was stopped; it will create them in the database
+  and legalize once.
+* The release run: ``make signoff`` from a clean clone of the commit that
+  then gets ``v3.0``, SIGNOFF PASS at both levels with every own check, and
+  a second clean build equal to it. Idle power at both rates with the hold
+  gates comes from that run; no build of the grade has measured it yet.
+* Chip mutant 1 (R55) survives untraced, and the chip's timed and excepted
+  endpoints (27,710 and 7,304 in R55) are not yet traced against release
+  2.2's.
 * A random start can still leave the partitions' sample front end with its
   start values on the RTL bench, where the sample clock reaches them only
   after the sample reset's release (``runs/bench-random-start.rst``). The

@@ -31,15 +31,15 @@ below still gives release 2.2, the signed-off release.
 
 | target at 10 ns | limit | measured | source | state |
 |---|---|---|---|---|
-| sign-off at a 10 ns sample clock | SIGNOFF PASS at both levels | both levels SIGNOFF PASS with `--record` in R55 (c4249e1), the partition also with `--release` | sign-off | met on R55; the release run R56 (d01c685) is under way |
+| sign-off at a 10 ns sample clock | SIGNOFF PASS at both levels | both levels SIGNOFF PASS with `--record` in R55 (c4249e1), the partition also with `--release`; R56 (d01c685) failed at the partition on one SRAM input's slew (0.635 ns against 0.60) | sign-off | met on R55; open for the release (the SRAM input drivers, `runs/release-3.0.rst`) |
 | chip setup and hold, every mode and corner | slack at least 0 | mode A +0.142 ns setup (slow), +0.082 ns hold (fast); mode B +0.485; shift +0.607 | sign-off, R55 | met |
 | partition setup and hold | slack at least 0 | +0.186 ns setup, +0.086 ns hold | sign-off, R55 | met |
 | tracker equivalence with release 2.2 | proof by induction from reset | 50 of 50 properties in 11 s; fixtures fail | own (`make check-equivalence`, d01c685) | met |
 | both benches at 10 ns and 12.5 ns on the RTL | every run passes unchanged | chip 6 of 6 and partition 5 of 5 at each rate | sign-off bench; chip bench at 12.5 ns by hand (18efb28) | met |
 | mutants at 10 ns | 26 of 30, control 14 of 20 | partition 28 of 30 (20 of 20), chip 28 of 30 (17 of 20) | sign-off, R55 | met; chip survivor 1 is new and has no reason yet |
 | gate-level runs from random starts | pass | 12 of 12 at the chip (R55) after the correlator's gate was opened in reset | sign-off, R55 | met |
-| stricter antenna reading | 0 markers | 24 in R53; 0 on a local build of 13ed0bd | own | open until R56 |
-| idle against full load at 10 ns | at most 15% | 15.89% on release 2.2's netlists; with the hold gates pending (R55, R56) | own | open |
+| stricter antenna reading | 0 markers | 24 in R53; 0 on a local build of 13ed0bd (with the capture chain diodes) | own | open until a release run |
+| idle against full load at 10 ns and 12.5 ns | at most 15% at each rate | 15.89% at 10 ns and 14.48% at 12.5 ns on release 2.2's netlists; with the hold gates (estimated 12.7% at 10 ns) not yet measured on a build | own | open |
 | mux switch at 80 and 100 MHz | no phase under 6.25 and 5.0 ns; none shorter at the output with SDF | met on release 2.2's netlists at both rates (`runs/checks-both-rates.rst`) and in R53 | own | met on R53 |
 
 ## Release 2.2
