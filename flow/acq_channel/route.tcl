@@ -67,12 +67,69 @@ global_route -start_incremental
 # The SRAM outputs drive 64 fF at most, and the antenna diodes and detailed
 # wires added after this step took two of them to 77 fF from a 20% margin.
 repair_design -cap_margin 40 -slew_margin 10
+
+# SRAM INPUT DRIVERS
+# The SRAMs allow 0.60 ns of slew at an input, and the estimate here read less than
+# 90% of it where detailed routing then gave 0.70 ns behind a hold cell (R51) and
+# 0.63 ns behind a buf_2 (R56). Every SRAM input is therefore driven by a buf_4 or
+# stronger: a weaker buffer is resized, and any other driver gets a buf_4 beside the
+# pin, created in the database and legalized once (insert_buffer legalizes the block
+# for each). This runs before the hold repair, which times the new cells, and again
+# after it for the hold cells it puts ahead of the pins.
+proc drive_sram_inputs {round} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set strong [$db findMaster sg13g2_buf_4]
+  set resized 0
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^sg13g2_buf_(4|8|16)$} $master]} {
+        continue
+      }
+      if {[regexp {^sg13g2_buf_[12]$} $master]} {
+        $driver swapMaster $strong
+        incr resized
+        continue
+      }
+      set name sram_drive_${round}_[incr buffered]
+      set buffer [odb::dbInst_create $block $strong $name]
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      lassign [$iterm getAvgXY] - x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  legalize
+  utl::info FLW 65 "SRAM inputs, $round: $resized drivers resized to sg13g2_buf_4, $buffered buffers inserted."
+}
+
+drive_sram_inputs before_hold
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.15 -repair_tns 100 \
   -max_buffer_percent 10
-# A hold cell ahead of an SRAM input drives its diode and wire weakly, which took an
-# input to 0.70 ns of slew after detailed routing at 10 ns against the macro's 0.60,
-# where this estimate read less than 90% of it. The limits are repaired again behind
-# the hold cells, with room for the detailed wires.
+drive_sram_inputs after_hold
 repair_design -cap_margin 40 -slew_margin 30
 legalize
 global_route -end_incremental -congestion_report_file [build_path reports/congestion_repair.rpt]
