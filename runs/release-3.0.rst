@@ -48,9 +48,9 @@ Changes
        accumulators kept their start values where the core reset was low
        from time zero without an edge (``runs/bench-random-start.rst``)
    * - partition ``smp_rst_n`` budget from the top's measured arrival (4.5 ns
-       against 3.35 ns measured), held by the flat timing check; the
-       partition route's slew repair after hold repair
-     - 18efb28, beca6c5, 935ab0e, d01c685
+       against 3.35 ns measured), held by the flat timing check; SRAM inputs
+       driven by an ``sg13g2_buf_4`` or stronger
+     - 18efb28, beca6c5, 935ab0e, d01c685, 3ae82f6
      - R49's probe: 16 recovery misses at 60% of 10 ns; R51: SRAM data input
        slew 0.70 ns against 0.60
    * - the route ECO re-times its own insertions and protects their loads
@@ -148,15 +148,15 @@ keep +0.09 ns or more in the local build of 13ed0bd. Other figures of R55:
 Open
 ----
 
-* The partition's SRAM inputs need a driver of their own strength. The
-  estimate at global routing reads less than 90% of the slew that detailed
-  routing gives on these nets, so a margin does not hold them. The next form
-  drives every SRAM input from an ``sg13g2_buf_4`` or stronger (a weaker
-  buffer resized, any other driver given a buffer beside the pin), before
-  and after the hold repair. A first version inserted the buffers one at a
-  time with ``insert_buffer``, which legalizes the whole partition for each
-  (about six a minute), and was stopped; it will create them in the database
-  and legalize once.
+* The partition's SRAM inputs now have drivers of their own strength
+  (3ae82f6): every SRAM input is driven by an ``sg13g2_buf_4`` or stronger,
+  a weaker buffer resized and any other driver given a buffer beside the pin
+  (20 resized and 380 created in a local build), before and after the hold
+  repair. The estimate at global routing reads less than 90% of the slew
+  that detailed routing gives on these nets, so a margin did not hold them.
+  The local build of the partition passes sign-off's electrical, slack
+  (setup +0.244 ns, hold +0.089 ns), antenna and routing checks; the rest of
+  sign-off and the stricter antenna reading at the chip have not run on it.
 * The release run: ``make signoff`` from a clean clone of the commit that
   then gets ``v3.0``, SIGNOFF PASS at both levels with every own check, and
   a second clean build equal to it. Idle power at both rates with the hold

@@ -31,7 +31,7 @@ below still gives release 2.2, the signed-off release.
 
 | target at 10 ns | limit | measured | source | state |
 |---|---|---|---|---|
-| sign-off at a 10 ns sample clock | SIGNOFF PASS at both levels | both levels SIGNOFF PASS with `--record` in R55 (c4249e1), the partition also with `--release`; R56 (d01c685) failed at the partition on one SRAM input's slew (0.635 ns against 0.60) | sign-off | met on R55; open for the release (the SRAM input drivers, `runs/release-3.0.rst`) |
+| sign-off at a 10 ns sample clock | SIGNOFF PASS at both levels | both levels SIGNOFF PASS with `--record` in R55 (c4249e1), the partition also with `--release`; R56 (d01c685) failed at the partition on one SRAM input's slew (0.635 ns against 0.60) | sign-off | met on R55; open for the release run; the SRAM input drivers are mended in 3ae82f6 (`runs/release-3.0.rst`) |
 | chip setup and hold, every mode and corner | slack at least 0 | mode A +0.142 ns setup (slow), +0.082 ns hold (fast); mode B +0.485; shift +0.607 | sign-off, R55 | met |
 | partition setup and hold | slack at least 0 | +0.186 ns setup, +0.086 ns hold | sign-off, R55 | met |
 | tracker equivalence with release 2.2 | proof by induction from reset | 50 of 50 properties in 11 s; fixtures fail | own (`make check-equivalence`, d01c685) | met |
