@@ -753,10 +753,10 @@ the run did not produce. Records of the runs are beside this file.
    * - R56
      - d01c685
      - both
-     - release candidate for 3.0 (capture chain diodes, partition reset budget 4.5 ns, the checks' mends after R53): ``make signoff`` from a clean clone, 8 threads; the partition failed sign-off on one SRAM data input's slew (0.635 ns against 0.60); the chip's sign-off was running when the session's records were written
-     - partition +0.234; chip mode_a +0.104 at the ECO's reading
+     - release candidate for 3.0 (capture chain diodes, partition reset budget 4.5 ns, the checks' mends after R53): ``make signoff`` from a clean clone, 8 threads; the partition failed sign-off on one SRAM data input's slew (0.635 ns against 0.60); the chip failed only ``levels`` (the partition's verdict), its other 28 checks passing; own checks not read
+     - +0.109 (chip, mode_a, slow); partition +0.234
      - 0
-     - +0.087 (partition)
+     - +0.065 (chip)
      - 0
      - not read
      - not read

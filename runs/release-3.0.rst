@@ -84,8 +84,11 @@ Runs
   against 0.60, behind a ``sg13g2_buf_2`` and its diode), as R51's did behind
   a hold cell; the route stage's second limit repair with a 30% slew margin
   (935ab0e) did not prevent it. The partition's other 27 checks passed, with
-  setup +0.234 ns and hold +0.087 ns. The chip's sign-off was still running
-  when this record was written, with 26 checks passed and none failed.
+  setup +0.234 ns and hold +0.087 ns. The chip's sign-off failed only
+  ``levels``, which reads the partition's verdict: its other 28 checks
+  passed, with mode A setup +0.109 ns at the slow corner, hold +0.065 ns,
+  mutants 28 of 30 and control 17 of 20. Its own checks were still running
+  when this record was written.
 
 R55
 ---
