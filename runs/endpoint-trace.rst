@@ -56,45 +56,45 @@ under the ring-to-sample pair.
        (64 new flops)
      - +640
      - +128
-     - ``reset.sdc`` lines 7 and 8 (RESET_B in shift)
+     - the ``rst_n`` pair of the chip reset constraints (RESET_B in shift)
    * - 2. ``u_tracker``: ``integ[63:1]`` became ``integ_high[31:0]``,
        ``integ_low[31:0]`` and ``integ_carry`` (63 to 65 flops; v2.2's
        ``integ[0]`` was constant, since its shift was at least 1)
      - +20
      - +4
-     - ``reset.sdc`` lines 7 and 8
+     - the ``rst_n`` pair of the chip reset constraints
    * - 3. ``u_ring/u_smp``: ``cfg_freq_max[31:1]``, ``cfg_freq_min[31:0]``
        (63 new flops; bit 0 of both is one flop after synthesis)
      - +630
      - +378
-     - ``crossings.sdc`` lines 16 and 18, D pins in modes A and B (252);
-       ``reset.sdc`` lines 7 and 8 (126)
+     - the ring pair (ring to core and sample), D pins in modes A and B (252);
+       the ``rst_n`` pair of the chip reset constraints (126)
    * - 4. ``u_ring/u_smp``: ``cfg_ki_shift[4:0]`` became ``ki_shift[4:1]``
        and ``cfg_ki_left[5:0]`` (5 to 10 flops; ``ki_shift[0]`` equals
        ``cfg_ki_left[0]``)
      - +50
      - +30
-     - ``crossings.sdc`` lines 16 and 18 (20); ``reset.sdc`` lines 7 and 8 (10)
+     - the ring pair (ring to core and sample) (20); the ``rst_n`` pair of the chip reset constraints (10)
    * - 5. ``u_capture``: ``pmt_open`` (1 new flop; its D comes from the
        sample domain)
      - +10
      - +2
-     - ``reset.sdc`` lines 7 and 8
+     - the ``rst_n`` pair of the chip reset constraints
    * - 6. ``u_capture``: 48 ``sg13g2_and2_2`` hold gates
      - 0
      - 0
      - none. In shift the ``pmt_data`` D pins behind them stay under
-       ``scan.sdc`` lines 17 and 18, as before.
+       the functional-input pair of shift, as before.
    * - 7. partition pins ``u_channel0..3/scan_in``
      - 0
      - +16
-     - ``crossings.sdc`` lines 8 and 10, modes A and B. This depends on the
+     - the core-to-sample pair, modes A and B. This depends on the
        layout (see below).
    * - 8. SCD of scan chain neighbours that moved between exceptions
        (``u_boundary``, ``u_tracker``, ``u_ring``, ``u_resets``)
      - 0
      - 0 (net)
-     - ``crossings.sdc`` lines 16 to 19 and ``mode_*.sdc`` lines 13 and 14:
+     - the ring pairs and the functional modes' ``scan_in`` pair:
        as many in as out under each
    * - 9. ``u_control``: one register named ``queue_buffer[0]`` in main,
        auto-named in v2.2
@@ -115,7 +115,7 @@ under the ring-to-sample pair.
      - +530
      - recorded figures
 
-The functional modes' other exceptions and ``scan.sdc`` lines 17, 18 and 27
+The functional modes' other exceptions and the shift constraints on functional inputs and outputs
 cover the same numbers in both builds.
 
 Row 10 comes from these figures:
@@ -159,7 +159,7 @@ Each tree was run at 1 thread, the two side by side (2 threads in all).
 
 .. code-block:: text
 
-   git -C /var/cache/wt_endpoints worktree add --detach /var/cache/wt_v22 v2.2
+   git worktree add --detach ../v2.2 v2.2
    make acq_chip-synth THREADS=1 CHIP_PARTITION=abstract          # each tree
    openroad: typical view of build/acq_channel/place.odb, as the flow's
      timing view script does for slow and fast; the placed LEF and the three
@@ -199,35 +199,36 @@ Unexplained or open
   294 in a local build). Those diode pins are reached from ``adc_data`` in
   shift. A probe put the route stage's diode loop on main's global
   placement database (48 diodes, one per gate output with no hold cells
-  yet), and all 48 were timed in shift and matched ``scan.sdc`` line 17. So a
+  yet), and all 48 were timed in shift and matched the functional-input bound of shift. So a
   sign-off of main's HEAD should count more timed and excepted endpoints in
   shift than R55. That count was not measured.
 
 Remarks on the constraints
 --------------------------
 
-* ``scan.sdc`` lines 8 to 14 say a functional input "reaches no register" in
-  shift. Since release 2.2 leaves ``scan_en`` free, lines 17 and 18 cover 199
-  register D pins as well as the 62 bond pads: 48 ``pmt_data``, 12
-  ``pos_data`` and the ring's registers. The chip's sign-off configuration
-  gives the right reason in its static crossing for shift: with ``scan_en``
-  free these paths reach the capture registers' data pins in the capture
-  cycle. The comment is out of date.
-* ``crossings.sdc`` lines 12 to 15 give "all through synchronizers" as the
-  reason for the ring pair. Most of what lines 16 and 18 cover are the ring
-  command and response words, taken under a synchronized request; the
-  configuration's qualified crossing describes them. In the 3.0 candidate
-  those words reach ``cfg_freq_max`` and ``cfg_freq_min`` through a 32-bit
-  add and subtract, and ``cfg_ki_left`` through a subtract, inside the
-  10 ns bound.
+* The scan constraints' comment on the functional inputs says that a change
+  there "reaches no register" in shift. Since release 2.2 leaves ``scan_en``
+  free, the functional-input pair of shift covers 199 register D pins as
+  well as the 62 bond pads: 48 ``pmt_data``, 12 ``pos_data`` and the ring's
+  registers. The chip's sign-off configuration gives the right reason in its
+  static crossing for shift: with ``scan_en`` free these paths reach the
+  capture registers' data pins in the capture cycle. The comment is out of
+  date.
+* The crossing constraints' comment on the ring domain gives "all through
+  synchronizers" as the reason for the ring pair. Most of the pins that the
+  pair covers take the ring's command and response words under a
+  synchronized request, as the configuration's qualified crossing says. In
+  the 3.0 candidate those words reach ``cfg_freq_max`` and ``cfg_freq_min``
+  through a 32-bit add and subtract, and ``cfg_ki_left`` through a subtract,
+  inside the 10 ns bound.
 * The path from the ``scan_in`` pads to a partition's ``scan_in`` is bounded
-  by ``mode_a.sdc`` / ``mode_b.sdc`` line 13 (24 ns, checked on main's
-  database), yet it adds to the covers of ``crossings.sdc`` lines 8 and 10
-  whenever the partition's chain begins in the sample domain. The figure
-  therefore moves with the partition's placement (+16 here, and -16 in
-  release 2.0 for the same reason). The partition's own ``test.sdc`` says
-  the chain's ends are timed on the core clock. In main's local build its
-  first flop is on ``smp_clk``.
+  by the functional modes' ``scan_in`` bound (24 ns, checked on main's
+  database), yet it adds to the covers of the core-to-sample pair whenever
+  the partition's chain begins in the sample domain. The figure therefore
+  moves with the partition's placement (+16 here, and -16 in release 2.0
+  for the same reason). The partition's test constraints say that the
+  chain's ends are timed on the core clock. In main's local build its first
+  flop is on ``smp_clk``.
 * The run record still holds release 2.2's chip figures. ``record`` allows
   2% on timed endpoints and no change on excepted endpoints, so a run of
   main without ``--record`` fails it on both.
