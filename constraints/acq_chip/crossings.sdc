@@ -10,9 +10,11 @@ set_false_path -hold -from [get_clocks $sample_clocks] -to [get_clocks $core_clo
 set_false_path -hold -from [get_clocks $core_clocks] -to [get_clocks $sample_clocks]
 
 # RING DOMAIN
-# The ring reaches the other domains by request and acknowledge handshakes,
-# the CLK_SEL and RESET bits and the reset status, all through synchronizers.
-# The same one-core-period bound applies.
+# The ring's command and response words cross under request and acknowledge
+# handshakes and stay unchanged until the synchronized request has taken them, so
+# the sums formed on the way (the tracker's frequency limits) have the whole bound.
+# The CLK_SEL and RESET bits and the reset status pass through synchronizers. The
+# same one-core-period bound applies.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks [concat $core_clocks $sample_clocks]]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks [concat $core_clocks $sample_clocks]] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks [concat $core_clocks $sample_clocks]]

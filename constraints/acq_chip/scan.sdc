@@ -6,12 +6,11 @@ set_output_delay -clock scan_clk -max 16.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL INPUTS
-# Every register these inputs reach is a scan flop, which takes its scan input while
-# scan_en is high, so a change at these pins in shift reaches no register, and the
-# tester holds them through a capture cycle. They are static inputs here, bounded
-# to one scan period, with no hold check. The scan shift check drives them with
-# new random values on every shift cycle and the chains still deliver their
-# patterns unchanged.
+# With scan_en free, these inputs reach the capture registers' data pins in a capture
+# cycle, and the tester holds them from before that cycle until after it. They are
+# static inputs here, bounded to one scan period, with no hold check. The scan shift
+# check drives them with new random values on every shift cycle and the chains still
+# deliver their patterns unchanged.
 set_input_delay -clock scan_clk -max 16.0 [get_ports {adc_data* ring_frame ring_in}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {adc_data* ring_frame ring_in}]
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports {adc_data* ring_frame ring_in}]
