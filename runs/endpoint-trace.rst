@@ -212,15 +212,15 @@ Remarks on the constraints
   well as the 62 bond pads: 48 ``pmt_data``, 12 ``pos_data`` and the ring's
   registers. The chip's sign-off configuration gives the right reason in its
   static crossing for shift: with ``scan_en`` free these paths reach the
-  capture registers' data pins in the capture cycle. The comment is out of
-  date.
+  capture registers' data pins in the capture cycle. The comment was out of
+  date and now gives that reason (d048533).
 * The crossing constraints' comment on the ring domain gives "all through
   synchronizers" as the reason for the ring pair. Most of the pins that the
   pair covers take the ring's command and response words under a
   synchronized request, as the configuration's qualified crossing says. In
   the 3.0 candidate those words reach ``cfg_freq_max`` and ``cfg_freq_min``
   through a 32-bit add and subtract, and ``cfg_ki_left`` through a subtract,
-  inside the 10 ns bound.
+  inside the 10 ns bound. The comment now says so (d048533).
 * The path from the ``scan_in`` pads to a partition's ``scan_in`` is bounded
   by the functional modes' ``scan_in`` bound (24 ns, checked on main's
   database), yet it adds to the covers of the core-to-sample pair whenever

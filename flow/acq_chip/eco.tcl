@@ -24,6 +24,11 @@ source flow/acq_chip/settings.tcl
 #   that driver for all of the net's loads. In R38 u_tracker/_14006_, an o21ai_1, drove
 #   381 um to u_tracker/nco_freq[11] with a 1.31 ns slew, and mode A setup at slow missed by
 #   0.061 ns.
+# * a standard cell's output over its capacitance or slew limit at the slow corner gets an
+#   sg13g2_buf_4 beside it for all of the net's loads. In R57 the route stage's repair
+#   buffer on u_capture/pmt_data[34] was legalized 1.2 mm from the register, beyond the
+#   partition in its way, and the register's sg13g2_sdfrbpq_1 drove 326.9 fF against
+#   300 at sign-off, after the estimate had seen the buffer beside the path.
 # The new and the merged nets are then routed again, and nothing else moves. The result is
 # extracted and measured again in every mode and corner, and each change is compared with
 # the same paths before the ECO. A change that gains nothing or does harm is taken out, and
@@ -167,6 +172,32 @@ if {[info exists ::env(ECO_SESSION)]} {
     close $out
   }
 
+  # Each line: pin, capacitance or slew, value, limit. Pads are left out, since their
+  # board side is held to the load in the constraints and not to the cell's limit.
+  if {"electrical" in $measure && $corner eq "slow"} {
+    set out [open $round_dir/${mode}_${corner}_electrical.tsv w]
+    foreach check {capacitance slew} {
+      sta::redirect_string_begin
+      report_check_types -max_$check -violators
+      set text [sta::redirect_string_end]
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)} $line \
+                -> name limit value]} {
+          continue
+        }
+        set pin [named_pin $name]
+        if {[string first / $name] >= 0} {
+          set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+          if {[string match PAD* [$master getType]]} {
+            continue
+          }
+        }
+        puts $out [join [list $name $check $value $limit] \t]
+      }
+    }
+    close $out
+  }
+
   # Each line: endpoint short of setup, the driver of the longest net on its path, the
   # net's span in um (the half perimeter of its cells' origins)
   if {"long" in $measure} {
@@ -280,9 +311,27 @@ proc read_worst {round} {
   return $worst
 }
 
+# Pins over a limit at the slow corner as {pin check} with value, mode and limit, the
+# worst of the modes
+proc read_electrical {round} {
+  set pins {}
+  foreach mode $::modes {
+    set channel [open $::eco_dir/$round/${mode}_slow_electrical.tsv r]
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] pin check value limit
+      set key [list $pin $check]
+      if {![dict exists $pins $key] || $value > [lindex [dict get $pins $key] 0]} {
+        dict set pins $key [list $value $mode $limit]
+      }
+    }
+    close $channel
+  }
+  return $pins
+}
+
 # MEASUREMENT OF THE ROUTE
 file mkdir $eco_dir [build_path reports]
-measure_round route [build_path route.odb] {tables long}
+measure_round route [build_path route.odb] {tables long electrical}
 set slack [read_tables route]
 
 # The endpoints short of hold anywhere, with their worst hold slack. A port gets no cells.
@@ -346,6 +395,26 @@ foreach driver [lsort [dict keys $drivers]] {
   dict set buffer_drivers $driver [list $span $endpoint $mode $value [$master getName]]
 }
 
+# ELECTRICAL CANDIDATES
+# A standard cell's output over its limit. A driver that gets a setup buffer anyway, a
+# strong one, an input pin or a port is reported and left to sign-off.
+set electrical_drivers {}
+dict for {key record} [read_electrical route] {
+  lassign $key pin check
+  lassign $record value mode limit
+  set fixable 0
+  if {[string first / $pin] >= 0 && [get_property [named_pin $pin] direction] eq "output"} {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects [named_pin $pin]]] getMaster]
+    set fixable [expr {![$master isBlock] && [$master getName] ni $strong_drivers
+      && ![dict exists $buffer_drivers $pin]}]
+  }
+  if {!$fixable} {
+    utl::warn FLW 117 "$pin: $check $value over $limit in $mode at slow, not buffered here."
+    continue
+  }
+  dict set electrical_drivers $pin [list $check $value $limit $mode [$master getName]]
+}
+
 # WATCHED PINS
 # Each endpoint that a change is for, and the driver of the net that the change splits.
 # Their setup and hold are measured before and after the change.
@@ -359,6 +428,9 @@ foreach pin [dict keys $hold_pins] {
 }
 dict for {driver record} $buffer_drivers {
   dict set watched [list to [lindex $record 1]] 1
+  dict set watched [list through $driver] 1
+}
+foreach driver [dict keys $electrical_drivers] {
   dict set watched [list through $driver] 1
 }
 dict for {key value} $slack {
@@ -574,6 +646,24 @@ dict for {driver record} $buffer_drivers {
 }
 utl::info FLW 103 "$buffered setup buffers in."
 
+# DRIVE BUFFERS
+set driven 0
+dict for {driver record} $electrical_drivers {
+  lassign $record check value limit mode master
+  set sta_pin [named_pin $driver]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+  set loads [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction==input"]
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_drive]
+  lappend changes [dict create kind electrical endpoint "" driver $driver \
+    cells [list [get_full_name $buffer]] masters {} diodes {}]
+  incr driven
+  utl::info FLW 119 [format "%s (%s): %s %s over %s in %s at slow, buffered" $driver $master \
+    $check $value $limit $mode]
+}
+utl::info FLW 120 "$driven drive buffers in."
+
 # ANTENNA DIODES
 # A new cell's input takes the driver's wire, which can be long: in R21 the cell ahead of
 # u_ring/ring_out reached an antenna ratio of 733 on Metal2 against 200. Each new cell gets
@@ -745,7 +835,7 @@ protect_antennas [dict keys $touched]
 
 # TIMING OF THE EDITS
 write_db $eco_dir/edit.odb
-measure_round edit $eco_dir/edit.odb {tables pins}
+measure_round edit $eco_dir/edit.odb {tables pins electrical}
 set after [read_watched edit]
 
 # Slack of a watched pin, over the given modes and corners, before or after
@@ -769,8 +859,9 @@ proc watched_slack {values how pin side modes corners} {
 # worst through it from -2.149 to -1.784 ns and its own endpoint nco_freq[28] from -1.398
 # to -1.473. A hold chain is judged by the worst hold at its endpoint. Any other watched
 # path that is more than 0.005 ns worse and short of the target, or that misses and did
-# not, counts as harm. Returns keep, undo or trim with a reason, and for trim the setup
-# that is missing.
+# not, counts as harm. A drive buffer is kept unless a path through its driver misses
+# that did not, since it mends a limit and not a path. Returns keep, undo or trim with a
+# reason, and for trim the setup that is missing.
 proc judge {change} {
   set endpoint [dict get $change endpoint]
   set driver [dict get $change driver]
@@ -788,6 +879,10 @@ proc judge {change} {
       set gain_item [list to $endpoint max]
       set gain_corners slow
     }
+    electrical {
+      set gain_item [list through $driver max]
+      set gain_corners slow
+    }
   }
   lassign $gain_item how pin side
   set was [watched_slack $::before $how $pin $side $::modes $gain_corners]
@@ -796,11 +891,14 @@ proc judge {change} {
     utl::error FLW 109 "$pin has no $side path before or after the ECO."
   }
   set gain [format "%s %s %s %.3f ns before, %.3f after" $how $pin $side $was $now]
-  if {$kind ne "capture" && $now < $was + $::worse_by} {
+  if {$kind ni {capture electrical} && $now < $was + $::worse_by} {
     return [list undo $gain 0]
   }
 
-  set items [list [list to $endpoint]]
+  set items {}
+  if {$endpoint ne ""} {
+    lappend items [list to $endpoint]
+  }
   if {$driver ne ""} {
     lappend items [list through $driver]
   }
@@ -817,7 +915,8 @@ proc judge {change} {
             continue
           }
           set new_miss [expr {$now < 0 && $was >= 0}]
-          set judged [expr {!($kind eq "setup" && $side eq "max" && $corner in $gain_corners)}]
+          set judged [expr {$kind ne "electrical"
+            && !($kind eq "setup" && $side eq "max" && $corner in $gain_corners)}]
           if {!$new_miss && !($judged && $now < $was - $::worse_by && $now < $target)} {
             continue
           }
@@ -845,6 +944,9 @@ foreach change $changes {
   lassign [judge $change] verdict reason missing
   set kind [dict get $change kind]
   set endpoint [dict get $change endpoint]
+  if {$endpoint eq ""} {
+    set endpoint [dict get $change driver]
+  }
   set cells [dict get $change cells]
   if {$verdict eq "keep"} {
     incr kept
@@ -911,7 +1013,7 @@ if {[llength $undone] > 0 || [dict size $put_back] > 0} {
   }
   protect_antennas [dict keys $checked]
   write_db $eco_dir/final.odb
-  measure_round final $eco_dir/final.odb tables
+  measure_round final $eco_dir/final.odb {tables electrical}
   set final_round final
 }
 utl::info FLW 113 "[llength $changes] ECO changes, $kept kept, [expr {[llength $changes] - $kept}]\
@@ -950,6 +1052,15 @@ if {[llength $new_misses] > 0} {
   utl::warn FLW 106 "[llength $new_misses] endpoints miss after the ECO and did not before:\
     [join [lsort $new_misses] {, }]"
 }
+
+# LIMITS AFTER THE ECO
+set left [read_electrical $final_round]
+dict for {key record} $left {
+  lassign $key pin check
+  lassign $record value mode limit
+  utl::warn FLW 118 "$pin: $check $value over $limit in $mode at slow after the ECO."
+}
+utl::info FLW 121 "[dict size $left] pins over a capacitance or slew limit after the ECO."
 
 global_connect
 check_power_nets
