@@ -254,7 +254,85 @@ Sign-off's draws at a 10 ns sample clock, with release 2.2's benches, in R55
 Partition mutant 25 is release 2.2's mutant 24 (``!end_2`` stuck at 1 in the
 pixel count's reload, design review J-3): the correlator's gate enable
 (056bbe8) added a site ahead of it in the draw's order. Chip survivors 19,
-104, 105 and 107 keep their reasons (J-4 to J-7). Chip mutant 1, stage 2's
-``divisor`` bit 5 of channel 0's backward divider in the readout stuck at 0,
-survives for the first time. It has not been traced, and no assertion covers
-it yet.
+104, 105 and 107 keep their reasons (J-4 to J-7). Chip mutant 1, bit 5 of
+``divisor[3]`` of channel 0's backward divider in the readout stuck at 0,
+survived for the first time.
+
+Chip mutant 1
+~~~~~~~~~~~~~
+
+Sign-off names the site ``u_channel0.u_readout.u_backward_divider.divisor[29]``
+(``rtl/acq_ch_divider.sv`` line 118, bit 5 of a 12-bit register). Yosys
+flattens the unpacked array with element 0 in the top bits, so bit 29 is bit 5
+of ``divisor[3]``, not of stage 2 as this section first said:
+``divisor[4]`` is bits 12 to 23 and ``divisor[5]``, which nothing reads, is
+gone. ``divisor[3]`` is the copy of the count N that the fifth and sixth
+stages divide by, and they resolve bits 3:0 of the integer mean
+m = floor(16 S / N) (interface note, section Channel front end). Without the
+bit they divide by N - 32, so m comes out 1 to 4 too large wherever N has
+bit 5 set and the division leaves a remainder. The backward means reach only
+the correlator, so only ``LAG`` and the aligned backward line can show the
+fault, and the bench compares both with its model exactly. Whether they change
+depends on the counts at the probes, which all sit at the centre of the line:
+
+* At 12.5 ns the centre pixels count 96 to 102, bit 5 is set in 86% of the
+  backward reads of the ``workload`` run, and channel 0's flat probe finds
+  lag 30 where the model gives 25, so the run fails (on a copy of the RTL with
+  the mutant applied by hand).
+* At 10 ns a pixel holds 25% more samples. The centre pixels count 127 to
+  137, and bit 5 is set in 15% of the backward reads (32,558 of 211,172),
+  nearly all in pixels near the ends of the line. No mean inside a probe's
+  window changes. The 17,917 reads that come out 1 to 4 too large lie nearly
+  all near the ends of the line, where only the block and textured scenes
+  are lit, and there the best lag leads the next by 0.5% to 0.9% of the
+  correlation sum. Every run passes.
+
+The ``workload`` run now has a fine step probe for each channel after the
+step probes: forward pixel 920 at 3000, backward pixels 880 to 960 at 2413 but
+pixel 944 at 2415, on a zero dark level. The means are 2412 or 2413 against
+2414 or 2415 (0x96C to 0x96F), so the lag, +24, rests on the two quotient bits
+of the last stage. Near the end of the line the counts change fastest: over
+the lag window they run from 151 to 173 at 10 ns and from 121 to 140 at
+12.5 ns, where the centre's stay within a few counts. With the mutant the
+stretch reaches 2415 and an earlier pixel takes the lag. The model's lag of
+either kind of step probe must now equal the probe's offset, a check on the
+scene itself. The run has four pairs more (``PAIRS_DONE`` 22, 44 lines) and
+11 ms of simulated time instead of 10 ms.
+
+A copy of the RTL with the mutant applied by hand, and sign-off's own
+mutated netlist with ``+signoff_mutant=1``, fail alike at 10 ns: in the ``workload`` run, pair 7 (channel 0's fine step probe) reads
+``LAG`` 2 against the model's 24, and its aligned backward line differs from
+the model in 90 words. At 12.5 ns the hand-made copy fails there too, and at
+the flat probes of channels 0 and 2. Without the mutant all six runs pass at
+both rates, on the RTL and on the mutated netlist with no mutant chosen.
+Sign-off's default draw before and after the change
+(``signoff run signoff/acq_chip.toml --only design,bench,mutants -j 2``,
+``--out build/mut_chip`` and ``build/mut_chip_after``):
+
+.. code-block:: text
+
+   chip, before   28 of 30, control 17 of 20, survivors 1, 19, 104, 105, 107
+   chip, after    29 of 30, control 17 of 20, survivors 19, 104, 105, 107
+
+No other verdict changed, and the draw is the same mutant for mutant.
+
+Wall time of the six runs, built as sign-off's bench check builds them and
+run one after another at the plusargs of the design file (10 ns) and without
+the sample period and mirror plusargs (12.5 ns), the old and the new bench
+side by side on a machine shared with flow runs:
+
+.. code-block:: text
+
+   10 ns, three rounds   before 75.7, 73.0, 75.5 s   workload 29.2, 28.1, 28.0 s
+                         after  79.1, 76.7, 77.7 s   workload 32.7, 31.6, 32.1 s
+   12.5 ns, one round    before 67.4 s               after 76.8 s
+   sign-off's bench      before 100 s                after 90 s
+
+The fine step probes add about 3.5 s to the ``workload`` run here, 4% of the
+total. The 12.5 ns round and sign-off's own figures vary by more than that:
+``interrupts``, which did not change, took 14.6 s and 19.7 s in the 12.5 ns
+round. This machine ran the old bench about 2.1 times slower than the
+35.2 s of the speed grade measurements on release 2.2, so the 40 s limit
+could not be checked here; scaled by the same ratio, the new bench takes
+about 36.7 s. Not run: coverage, gatesim, other seeds of the draw, the
+partition's bench and draw, and a release run.

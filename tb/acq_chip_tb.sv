@@ -201,15 +201,21 @@ module acq_chip_tb;
   // stretch or against its odd pixels, so that the lag rests on that
   // channel's backward means alone. A step probe lights the backward stretch
   // at two close levels on a zero dark level, with one brighter pixel, so
-  // that the lag rests on the low quotient bits of the backward means. A
-  // textured turn adds a ramp inside every pixel, so that the weights of
-  // partial samples show in every pixel value.
+  // that the lag rests on the low quotient bits of the backward means. A fine
+  // step probe does the same at levels 2413 and 2415, whose means (0x96C to
+  // 0x96F) differ only in the two quotient bits of the last stage, and sits
+  // near the end of the line, where the counts change fastest: over its lag
+  // window they run from about 150 to 175 at 100 MHz and from about 120 to
+  // 140 at 80 MHz, where the centre's stay within a few counts (about 130 and
+  // 100). A textured turn adds a ramp inside every pixel, so that the weights
+  // of partial samples show in every pixel value.
   typedef enum int {
     SCENE_BLOCKS,
     SCENE_TEXTURE,
     SCENE_PROBE_FLAT,
     SCENE_PROBE_ODD,
-    SCENE_PROBE_STEP
+    SCENE_PROBE_STEP,
+    SCENE_PROBE_FINE
   } scene_kind_e;
 
   typedef struct {
@@ -221,6 +227,8 @@ module acq_chip_tb;
   localparam int PROBE_PIXEL = 512;
   localparam int PROBE_REACH = 40;
   localparam int PROBE_STEP_LAG = 9;
+  localparam int PROBE_FINE_PIXEL = 920;
+  localparam int PROBE_FINE_LAG = 24;
 
   scene_spec_t scene_plan [$];
   scene_spec_t scene_now = '{SCENE_BLOCKS, 0, 0};
@@ -293,9 +301,11 @@ module acq_chip_tb;
     sample_set_t values;
     real q;
     bit probe;
+    int centre;
     q = lit ? phase_to_pixel(phase) : -1.0;
     probe = (scene_now.kind == SCENE_PROBE_FLAT || scene_now.kind == SCENE_PROBE_ODD
-             || scene_now.kind == SCENE_PROBE_STEP);
+             || scene_now.kind == SCENE_PROBE_STEP || scene_now.kind == SCENE_PROBE_FINE);
+    centre = (scene_now.kind == SCENE_PROBE_FINE) ? PROBE_FINE_PIXEL : PROBE_PIXEL;
     for (int c = 0; c < 4; c++) begin
       int level;
       level = 0;
@@ -305,10 +315,12 @@ module acq_chip_tb;
         if (c != scene_now.channel) begin
           level = 0;
         end else if (!phase[31]) begin
-          level = (pixel == PROBE_PIXEL) ? 3000 : 0;
-        end else if (pixel >= PROBE_PIXEL - PROBE_REACH && pixel <= PROBE_PIXEL + PROBE_REACH) begin
+          level = (pixel == centre) ? 3000 : 0;
+        end else if (pixel >= centre - PROBE_REACH && pixel <= centre + PROBE_REACH) begin
           // means of 2404 or 2405 against 2402 or 2403, a step in quotient bits 3:2
           if (scene_now.kind == SCENE_PROBE_STEP) level = (pixel == PROBE_PIXEL + PROBE_STEP_LAG) ? 2405 : 2403;
+          // means of 2414 or 2415 against 2412 or 2413, a step in quotient bits 1:0
+          else if (scene_now.kind == SCENE_PROBE_FINE) level = (pixel == centre + PROBE_FINE_LAG) ? 2415 : 2413;
           else level = (scene_now.kind == SCENE_PROBE_FLAT || pixel % 2 == 1) ? 2400 : 0;
         end
       end else if (q >= 0.0) begin
@@ -319,7 +331,8 @@ module acq_chip_tb;
         if (scene_marker && c == 3) level = (phase[31] && q >= scene_low && q < scene_high) ? 1500 : 0;
         if (scene_now.kind == SCENE_TEXTURE) level += int'(1000.0 * (q - $floor(q)));
       end
-      values[c] = 12'((scene_now.kind == SCENE_PROBE_STEP ? 0 : scene_dark) + level);
+      values[c] = 12'((scene_now.kind == SCENE_PROBE_STEP || scene_now.kind == SCENE_PROBE_FINE ? 0 : scene_dark)
+                      + level);
     end
     return values;
   endfunction
@@ -341,6 +354,11 @@ module acq_chip_tb;
     scene_now = spec;
     settings.scene_lag = (spec.kind == SCENE_BLOCKS || spec.kind == SCENE_TEXTURE) ? spec.shift : NO_LAG;
     settings.scene_plain = (spec.kind == SCENE_BLOCKS);
+    // A step probe's brighter pixel is its lag exactly, since the dark level
+    // is zero and the brighter pixel's mean lies above every other one.
+    settings.scene_probe = (spec.kind == SCENE_PROBE_STEP || spec.kind == SCENE_PROBE_FINE);
+    if (spec.kind == SCENE_PROBE_STEP) settings.scene_lag = PROBE_STEP_LAG;
+    if (spec.kind == SCENE_PROBE_FINE) settings.scene_lag = PROBE_FINE_LAG;
   endfunction
 
   function automatic void plan_scenes(scene_spec_t plan [$]);
@@ -922,7 +940,10 @@ module acq_chip_tb;
       if (next_pair >= lag_check_from && pair.expected_lag != NO_LAG) begin
         int distance;
         distance = pair.lag - pair.expected_lag;
-        if (distance > 1 || distance < -1) begin
+        if (pair.probe && distance != 0) begin
+          fail($sformatf("pair %0d: model lag %0d is not the probe's offset %0d", pair.index, pair.lag,
+                         pair.expected_lag));
+        end else if (distance > 1 || distance < -1) begin
           fail($sformatf("pair %0d: model lag %0d is not within one pixel of the scene offset %0d", pair.index,
                          pair.lag, pair.expected_lag));
         end
@@ -1284,24 +1305,26 @@ module acq_chip_tb;
     if (host_lines_done != 6) fail($sformatf("%0d lines on the host link, expected 6", host_lines_done));
 
     // one channel alone decides the lag
-    // The step probes come first and the last turn has the usual dark level.
+    // The step probes of both kinds come first and the last turn has the usual dark level.
     // The model leaves out the stale samples that the delay line gives the
     // baseline when the gates open, which is exact only while the dark level
     // stays the same or falls to zero.
     plan_scenes('{'{SCENE_PROBE_STEP, 0, 0}, '{SCENE_PROBE_STEP, 0, 1}, '{SCENE_PROBE_STEP, 0, 2},
-                  '{SCENE_PROBE_STEP, 0, 3}, '{SCENE_PROBE_FLAT, 0, 0}, '{SCENE_PROBE_FLAT, 0, 1},
-                  '{SCENE_PROBE_FLAT, 0, 2}, '{SCENE_PROBE_FLAT, 0, 3}, '{SCENE_PROBE_ODD, 0, 0},
-                  '{SCENE_PROBE_ODD, 0, 1}, '{SCENE_PROBE_ODD, 0, 2}, '{SCENE_PROBE_ODD, 0, 3}});
+                  '{SCENE_PROBE_STEP, 0, 3}, '{SCENE_PROBE_FINE, 0, 0}, '{SCENE_PROBE_FINE, 0, 1},
+                  '{SCENE_PROBE_FINE, 0, 2}, '{SCENE_PROBE_FINE, 0, 3}, '{SCENE_PROBE_FLAT, 0, 0},
+                  '{SCENE_PROBE_FLAT, 0, 1}, '{SCENE_PROBE_FLAT, 0, 2}, '{SCENE_PROBE_FLAT, 0, 3},
+                  '{SCENE_PROBE_ODD, 0, 0}, '{SCENE_PROBE_ODD, 0, 1}, '{SCENE_PROBE_ODD, 0, 2},
+                  '{SCENE_PROBE_ODD, 0, 3}});
     arm_acquisition();
-    wait_pairs_checked(14);
-    wait_pair_in_progress(14);
+    wait_pairs_checked(18);
+    wait_pair_in_progress(18);
     stop_acquisition();
-    wait_pairs_checked(15);
+    wait_pairs_checked(19);
     wait_idle("probe scenes");
     run_half_ends();
     ring_expect(REG_PAIRS_DROPPED, 16'd0, 16'hFFFF, "no pair dropped at 4 kHz");
-    ring_expect(REG_PAIRS_DONE, 16'd18, 16'hFFFF, "pairs done");
-    if (host_lines_done != 36) fail($sformatf("%0d lines on the host link, expected 36", host_lines_done));
+    ring_expect(REG_PAIRS_DONE, 16'd22, 16'hFFFF, "pairs done");
+    if (host_lines_done != 44) fail($sformatf("%0d lines on the host link, expected 44", host_lines_done));
     if ($test$plusargs("test_mode_reset")) run_test_mode_reset();
   endtask
 
@@ -1341,10 +1364,10 @@ module acq_chip_tb;
     settings.set_edges(edge_table);
     plan_scenes('{'{SCENE_TEXTURE, 5, 0}, '{SCENE_TEXTURE, -9, 0}, '{SCENE_TEXTURE, 14, 0}});
     arm_acquisition();
-    wait_pairs_checked(17);
-    wait_pair_in_progress(17);
+    wait_pairs_checked(21);
+    wait_pair_in_progress(21);
     stop_acquisition();
-    wait_pairs_checked(18);
+    wait_pairs_checked(22);
     wait_idle("half-end lines");
     unreached = lead.unreached_closes - unreached;
     adjacent = lead.adjacent_starts - adjacent;

@@ -62,6 +62,7 @@ package acq_tb_pkg;
     // scene of the turn being sampled, noted in each pair
     int scene_lag;
     bit scene_plain;
+    bit scene_probe;                   // scene_lag is the lag exactly
 
     function new();
       preset = 32'h0003_46DC;
@@ -79,6 +80,7 @@ package acq_tb_pkg;
       end
       scene_lag = NO_LAG;
       scene_plain = 1'b0;
+      scene_probe = 1'b0;
     endfunction
 
     function void set_edges(input bit [15:0] edges [PIXELS + 1]);
@@ -94,6 +96,7 @@ package acq_tb_pkg;
     int index;
     int expected_lag;
     bit plain;
+    bit probe;
     longint fwd_start_edge;
     longint fwd_end_edge;
     longint bwd_start_edge;
@@ -113,6 +116,7 @@ package acq_tb_pkg;
       index = pair_index;
       expected_lag = NO_LAG;
       plain = 0;
+      probe = 0;
       fwd_ready = 0;
       bwd_ready = 0;
       dropped = 0;
@@ -373,6 +377,7 @@ package acq_tb_pkg;
             current.fwd_start_edge = at_edge;
             current.expected_lag = cfg.scene_lag;
             current.plain = cfg.scene_plain;
+            current.probe = cfg.scene_probe;
             pairs.push_back(current);
           end else if (line_active && !line_backward && (x >= cfg.edge_x[pixel + 1] || last_of_half)) begin
             close = 1;
