@@ -57,6 +57,13 @@ Changes
        from antenna violations
      - 1389a56
      - open since R46
+   * - the route ECO buffers a standard cell's output that is over its
+       capacitance or slew limit at the slow corner, extracted as sign-off
+       extracts
+     - c98bf1a
+     - R57: ``u_capture/pmt_data[34]`` drove 326.9 fF against 300 at
+       sign-off, because the route stage's repair buffer had been legalized
+       1.2 mm away, beyond the partition in its way
    * - own checks at both rates: mux switch, idle power, the 80 MHz bench
        runs, the equivalence proof
      - b80d939, f4e0bed, dc6425b
@@ -89,6 +96,32 @@ Runs
   passed, with mode A setup +0.109 ns at the slow corner, hold +0.065 ns,
   mutants 28 of 30 and control 17 of 20. Its own checks were still running
   when this record was written.
+* R57 (245ea38), the next candidate with the SRAM input drivers: the
+  partition SIGNOFF PASS with ``--record`` and ``--release`` (setup
+  +0.244 ns, hold +0.089 ns). The chip failed only ``electrical``, on one
+  pin at the slow corner in every mode:
+
+  .. code-block:: text
+
+     fail capacitance/mode_a/slow_1p08V_125C: 1 pins over;
+          worst u_capture/pmt_data[34]$_DFF_PN0_/Q 326.9 fF (at most 300)
+
+  The capture register sits at the north pads and its net runs to the
+  boundary unit's pipeline register 1.3 mm south, across a partition. The
+  route stage's repair put a buffer on the net, and legalization placed it
+  at the partition's west edge, 615 um west and 552 um south of the
+  register, so the register's ``sg13g2_sdfrbpq_1`` drove 282 fF of wire at
+  the typical extraction, 316 fF at the slow corner's 1.12. The flow's final
+  report listed the pin too, but stops on nothing there. The route ECO now
+  reads every pin's capacitance and slew limits on the extracted layout and
+  buffers a standard cell's output that is over one (c98bf1a). On R57's
+  routed database it buffered exactly that driver and left no pin over a
+  limit, with the worst slack of every mode and corner unchanged. The
+  chip's other 28 checks passed, with mode A setup +0.041 ns at the slow corner and hold +0.078 ns at the
+  fast one. R57's own checks were started by hand on its build after the
+  run was stopped in the chip's release step.
+* R58: a second clean build of 245ea38 (``make handoff``, 8 threads), side
+  by side with R57, equal to it in all 57 stage outputs and hand-off files.
 
 R55
 ---
