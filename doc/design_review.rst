@@ -136,7 +136,7 @@ before release 2.2 locked the benches.
        is off, with the capture hold chain after the hold point.
      - idle power check at 10 ns behind a 4 kHz mirror and at 12.5 ns, on
        the release's final netlists
-     - open
+     - R59 (release 3.0): idle against full load 13.70% at 10 ns (9.405 against 68.651 mW) and 12.53% at 12.5 ns, against 15.89% at 10 ns on release 2.2's netlists; met
    * - DR-11
      - serious
      - The chip bench's runs took 41 s at 12.5 ns against sign-off's 40 s
@@ -159,7 +159,7 @@ before release 2.2 locked the benches.
      - The restructures alone close stages 3, 5 and 6. Useful skew only on
        measured paths, with the neighbouring stage's slack shown.
      - sign-off setup at 10 ns; the project's clock tree check
-     - the restructures and parallel-prefix adds alone close stages 3, 5 and 6: R55's chip SIGNOFF PASS with mode A setup +0.142 ns at slow; no useful skew is used
+     - the restructures and parallel-prefix adds alone close stages 3, 5 and 6: R55's chip SIGNOFF PASS with mode A setup +0.142 ns at slow; in R59 (release 3.0) the chip's worst mode A path at slow (+0.041 ns) lies in the boundary unit's divider, not the tracker; no useful skew is used
    * - DR-13
      - minor
      - With ``smp_clk`` at 12.5 ns and no rate plusargs in the partition's
@@ -169,7 +169,7 @@ before release 2.2 locked the benches.
      - The partition's design file gives ``smp_clk`` 10.0 ns and
        ``+smp_period_ns=10 +mirror_hz=4000`` on every run.
      - partition sign-off bench at 10 ns
-     - partition bench 5 of 5 at 10 ns; the partition SIGNOFF PASS at 10 ns in R53 and R55
+     - partition bench 5 of 5 at 10 ns; the partition SIGNOFF PASS at 10 ns in R53, R55, R57 and R59 (release 3.0)
    * - DR-14
      - minor
      - Release 2.0's targets (79.2 and 9.66 mW, 12.2%) were quoted as the
@@ -177,7 +177,7 @@ before release 2.2 locked the benches.
      - Release 2.2's figures are the baseline; release 2.0's targets stay as
        bounds at 80 MHz.
      - idle power check at 80 MHz
-     - open
+     - R59 (release 3.0) at 80 MHz: 63.281 mW at full load and 7.929 mW idle, within release 2.0's 79.2 and 9.66 mW; met
    * - DR-15
      - minor
      - Tying every crossing bound to the sample period would make them 20 ns
@@ -188,7 +188,7 @@ before release 2.2 locked the benches.
        check against the source's half period (5.0 ns).
      - crossing check at 10 ns; switch simulation at both rates, zero delay
        and SDF
-     - crossing bounds stay at one core period; the crossing check passes at 10 ns at both levels (R51, R53, R55); the switch check passes at both rates, zero delay and SDF, on release 2.2's netlists and in R53
+     - crossing bounds stay at one core period; the crossing check passes at 10 ns at both levels (R51, R53, R55, R59); the switch check passes at both rates, zero delay and SDF, on release 2.2's netlists, in R53 and on R59's netlists (release 3.0)
    * - R2-1
      - serious
      - The correlator worked on raw sums, so pixel dwell time dominates: with

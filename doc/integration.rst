@@ -638,15 +638,15 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 3.0, under way, runs mode A at a 10 ns sample clock with release
-2.2's pins and function. Both levels were SIGNOFF PASS with ``--record`` at
-10 ns in R55 (``runs/release-3.0.rst``). An integrator sees three changes
-against release 2.2: the partition's ``smp_rst_n`` budget is 4.5 ns after
-the mean clock arrival in place of 60% of the sample period, the
-photomultiplier inputs are held low behind their pad buffers while the
-photomultiplier gate is closed, and a 100 MHz part needs the preset and the
-duty cycle given in sections Clocks and Duty-cycle distortion of the input pads. Until ``v3.0`` is
-tagged, release 2.2 is the signed-off release.
+Release 3.0 (tag ``v3.0``, run R59, ``runs/release-3.0.rst``) runs mode A
+at a 10 ns sample clock with release 2.2's pins and function. It is SIGNOFF
+PASS at both levels with ``--record`` and then with ``--release``, and its
+own checks pass. An integrator sees three changes against release 2.2: the
+partition's ``smp_rst_n`` budget is 4.5 ns after the mean clock arrival in
+place of 60% of the sample period, the photomultiplier inputs are held low
+behind their pad buffers while the photomultiplier gate is closed, and a
+100 MHz part needs the preset and the duty cycle given in sections Clocks
+and Duty-cycle distortion of the input pads. ``signoff/pending`` is empty.
 
 Release 2.2 (tag ``v2.2``, run R49, ``runs/release-2.2.rst``) has release
 2.1.1's pins, budgets, logic and partition layout. The top leaves ``scan_en``
@@ -656,7 +656,6 @@ It is SIGNOFF PASS at both levels with ``--record`` and then with
 ``--release``, with every own check passing. Both testbenches run a 100 MHz digitizer behind a 4 kHz mirror
 from plusargs, and mode A at a 10 ns sample clock is not met yet: the tracker
 misses setup by up to 2.148 ns at the slow corner (``runs/speed-probe.rst``).
-``signoff/pending`` is empty.
 
 Release 2.1.1 (tag ``v2.1.1``, run R43, ``runs/release-2.1.1.rst``) is SIGNOFF
 PASS at both levels with ``--record`` and then with ``--release``, with every

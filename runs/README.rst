@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R48 (release 2.2, whose layout equals R47's):
+level's final database and unfilled GDS, here from R58 (release 3.0, whose layout equals R59's):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -760,4 +760,37 @@ the run did not produce. Records of the runs are beside this file.
      - 0
      - not read
      - not read
+     - release-3.0.rst
+   * - R57
+     - 245ea38
+     - both
+     - release candidate for 3.0 with every SRAM input driven by an ``sg13g2_buf_4`` or stronger: ``make signoff`` from a clean clone, 8 threads; the partition SIGNOFF PASS with ``--record`` and ``--release``; the chip failed only ``electrical`` (``u_capture/pmt_data[34]``, 326.9 fF against 300, mended in c98bf1a); stopped in the chip's release step, own checks partly run by hand (equivalence, four-state reset, SDF, stricter antenna reading: pass)
+     - +0.041 (chip, mode_a, slow); partition +0.244
+     - 0
+     - +0.078 (chip, fast); partition +0.089
+     - 0
+     - 0 router; 0 deck markers
+     - 416,287 (chip, 26,963 placed cells); partition 289,589
+     - release-3.0.rst
+   * - R58
+     - 245ea38, then c98bf1a's route ECO
+     - both
+     - second clean build of 245ea38 (``make handoff``, 8 threads), equal to R57 in all 57 outputs; its chip's ECO, final and hand-off stages were then redone with c98bf1a's ECO script, which buffered the one driver over its limit
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - as R57
+     - release-3.0.rst
+   * - R59
+     - c98bf1a (tag ``v3.0``)
+     - both
+     - release 3.0: ``make signoff`` from a clean clone, 8 threads; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); own checks on its build beside the chip's sign-off: 13 of 13 pass; equal to R58 in all 57 outputs
+     - +0.041 (chip, mode_a, slow); partition +0.244
+     - 0
+     - +0.078 (chip, fast); partition +0.089
+     - 0
+     - 0 router; 0 deck markers; 0 markers of the stricter antenna reading
+     - 416,307 (chip, 26,965 placed cells); partition 289,589
      - release-3.0.rst

@@ -4,8 +4,23 @@ Release 3.0: mode A at 100 MHz
 Release 3.0 runs mode A's sample clock (``adc_dclk``, ``smp_clk``) at 10.0 ns
 behind the same 4 kHz mirror, with setup uncertainty 0.30 ns and the function
 and cycle behaviour of release 2.2. The benches are release 2.2's, unchanged.
-This record holds the runs of the grade so far. The release is not tagged
-yet: the candidate build is listed under Open.
+
+Tag ``v3.0`` is commit c98bf1a. Run R59, ``make signoff`` from a clean clone
+of it with ``THREADS=8``, ``SIGNOFF_JOBS=8`` and an empty HOME on a machine of
+15 cores and 47 GB, gave SIGNOFF PASS at both levels with ``--record``
+(partition 28 passed, chip 29) and with ``--release`` (partition 29, chip
+30). The own checks ran on R59's build in a second shell
+while the chip's sign-off was under way: all 13 passed (SDF at both corners, tracker equivalence, four-state reset, the stricter antenna reading, mux switch at both rates, scan shift and capture, insertion and skew, flat timing, idle power at both rates, both benches at 80 MHz, the partition's outline and density after fill). Once both levels had
+passed ``--release``, the run's own pass over the same checks was stopped,
+since it repeats that shell's. Its stricter antenna reading, started beside
+the second shell's, was stopped with it and wrote over that check's step
+log; the second shell's reading had already finished with 0 markers. R59's 57 stage outputs and
+hand-off files equal R58's (``repeat-R58-R59.txt``): R58 is a clean build of
+245ea38, equal to R57 in all 57 (``repeat-R57-R58.txt``), whose chip ECO,
+final and hand-off stages were then redone with c98bf1a's ECO script. The
+two commits differ elsewhere only in comments of two chip constraint files
+and in documents. ``release-3.0-base.sha256`` holds the base digests; the
+partition's equal R57's.
 
 Changes
 -------
@@ -85,7 +100,9 @@ Runs
   capture register), 24 markers of the stricter antenna reading on two hold
   cells, and no clocked reset arrival in shift; each is mended in 13ed0bd or
   d01c685.
-* R55 (c4249e1): see below.
+* R55 (c4249e1): both levels SIGNOFF PASS with ``--record``, the partition
+  also with ``--release``; chip mode A setup +0.142 ns (slow), hold +0.082 ns
+  (fast); partition +0.186 and +0.086 ns.
 * R56 (d01c685), the release candidate: the partition failed sign-off on one
   SRAM data input's slew (``u_lines/g_buffer[1]`` ``A_DIN[27]``, 0.635 ns
   against 0.60, behind a ``sg13g2_buf_2`` and its diode), as R51's did behind
@@ -123,16 +140,10 @@ Runs
 * R58: a second clean build of 245ea38 (``make handoff``, 8 threads), side
   by side with R57, equal to it in all 57 stage outputs and hand-off files.
 
-R55
+R59
 ---
 
-R55 is ``make signoff`` from a clean clone of c4249e1 at 8 threads. Both
-levels SIGNOFF PASS with ``--record`` at a 10 ns sample clock, and the
-partition also with ``--release``. The design of c4249e1 differs from R56's
-only in the capture chain diodes (13ed0bd) and the partition's reset budget
-(d01c685).
-
-.. list-table:: Sign-off slack (ns), R55 at 10 ns against R49 (release 2.2) at 12.5 ns
+.. list-table:: Sign-off slack (ns), R59 at 10 ns against R49 (release 2.2) at 12.5 ns
    :header-rows: 1
 
    * - level, mode
@@ -142,67 +153,133 @@ only in the capture chain diodes (13ed0bd) and the partition's reset budget
      - hold fast
      - R49 setup slow
    * - chip, mode_a
+     - +0.041
+     - +0.463
      - +0.142
-     - +0.465
-     - +0.137
-     - +0.082
+     - +0.078
      - +0.283
    * - chip, mode_b
-     - +0.485
-     - +0.465
-     - +0.293
-     - +0.082
+     - +0.469
+     - +0.463
+     - +0.279
+     - +0.078
      - +0.589
    * - chip, shift
-     - +0.607
-     - +1.946
-     - +0.293
-     - +0.082
+     - +0.816
+     - +2.006
+     - +0.279
+     - +0.078
      - +0.094
    * - partition, mode_a and mode_b
-     - +0.186
-     - +2.351
-     - +0.366
-     - +0.088
+     - +0.244
+     - +2.338
+     - +0.319
+     - +0.109
      - +0.257
+   * - partition, shift
+     - +9.103
+     - +12.665
+     - +0.359
+     - +0.089
+     - -
 
-The chip's worst mode A path at the slow corner is no longer in the tracker
-(``u_boundary/u_divider/rem1[0]`` at the ECO's reading); the tracker's stages
-keep +0.09 ns or more in the local build of 13ed0bd. Other figures of R55:
+The chip's worst mode A path at the slow corner runs from
+``u_boundary/triple_reg[0]`` to ``u_boundary/u_divider/rem1[0]``, inside the
+boundary unit's divider, and is 0.042 ns short of R49's worst mode B path at
+the slow corner in the same unit. The tracker's paths are not among the worst
+of mode A. The partition's worst setup path at the slow corner is the
+recovery from ``core_rst_n`` to the correlator's sums (``u_corr/sum[22]``),
+and its worst hold is ``core_rst_n`` to ``u_corr/product[2]`` in shift at the
+fast corner. Minimum pulse width is met at every ``smp_clk`` sink with
+3.667 ns to spare at the chip (slow) and 4.615 ns in the partition.
 
-* mutants: partition 28 of 30 (control 20 of 20), chip 28 of 30 (control 17
-  of 20); the chip's survivors are 1 (a backward divider's ``divisor[29]``
-  stuck at 0, new, not yet given a reason), 19, 104, 105 and 107 (design
-  review J-4 to J-7);
-* gatesim 12 of 12 at the chip, from sign-off's start and three random
-  starts, synthesized and final netlists;
-* chip timed endpoints 27,710 and excepted 7,304 against 26,374 and 6,774
-  in release 2.2, not yet traced;
-* chip IR drop 0.676%, sign-off power 86.348 mW at the typical corner
-  (pads and macros included).
+Other figures of R59:
+
+* mutants: partition 28 of 30 (control 20 of 20, survivors 3 and 25), chip
+  28 of 30 (control 17 of 20, survivors 1, 19, 104, 105 and 107); chip
+  mutant 1 is traced and caught by a bench change made after the tag
+  (``mutants.rst``, section Chip mutant 1);
+* coverage: partition 100% of lines and 99.3% of branches, chip 99.4% and
+  99.0%;
+* gatesim 12 of 12 at the chip and 10 of 10 at the partition;
+* chip: 26,965 placed cells, 416,307 um2 of cells (389,846 in R49), 53.3%
+  utilization, IR drop 0.677%, sign-off power 86.410 mW at the typical corner
+  (pads and macros included; 80.549 mW in R49);
+* partition: 289,589 um2 of cells (284,781 in R49), IR drop 0.035%, 13.152 mW;
+* clock slew 117.8 ps at the chip and 73.8 ps in the partition, against
+  150; port skew at the chip 0.299 ns in mode A (``smp_clk``, slow, at most
+  0.5), 0.297 ns in mode B (at most 0.6) and 0.550 ns in shift (at most
+  1.2); in the partition 0.288 ns (``core_clk``, mode A) and 0.417 ns in
+  shift;
+* chip timed endpoints 28,012 and excepted 7,908 (R55: 27,710 and 7,304).
+  ``endpoint-trace.rst`` traces release 2.2 to R55; the further +302 and
+  +604 match the diodes that 13ed0bd puts on the capture chains (about 300
+  in a local build), each timed in shift and matched by the functional-input
+  pair there, which counts it twice.
+
+Own checks on R59's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R59 (10 ns)
+     - R49 (release 2.2, 12.5 ns)
+   * - insertion delay, slow
+     - core_clk 4.946 ns, smp_clk 4.584 ns (mode A), 5.884 ns (mode B)
+     - 4.642, 4.343 and 5.636 ns
+   * - skew across partitions and top, slow
+     - core_clk 0.609 ns, smp_clk 0.428 ns
+     - 0.432 and 0.416 ns
+   * - skew across the capture registers
+     - 0.200 ns (slow), 0.085 ns (fast)
+     - 0.091 and 0.027 ns
+   * - flat timing, worst setup and hold
+     - +0.036 ns (mode A, slow), hold +0.077 ns (fast); ``smp_rst_n``
+       at the partitions 3.834 ns against 4.5
+     - +0.094 ns (shift), hold +0.074 ns
+   * - idle against full load
+     - 13.70% (9.405 against 68.651 mW); release 2.2's netlists gave 15.89%
+     - 14.46% (8.980 against 62.116 mW)
+   * - the same at 12.5 ns on R59's netlists
+     - 12.53% (7.929 against 63.281 mW, within release 2.0's 9.66 and 79.2 mW)
+     - -
+   * - mux switch, zero delay and SDF
+     - pass at 12.5 and 10 ns; shortest phase 6.250 and 5.000 ns
+     - pass at 12.5 ns
+   * - scan shift and capture
+     - chains 1,783 x 4, 1,329 and 1,329; 12 clock gates, 752 registers
+     - 1,783 x 4, 1,261 and 1,262
+   * - stricter antenna reading
+     - 0 markers
+     - 0 markers
+   * - benches at 80 MHz, RTL and final netlists
+     - 55 of 55 runs pass at 12.5 ns
+     - -
+
+The insertion delay of ``smp_clk`` in mode B, 5.884 ns, is the nearest of
+these figures to its limit (6.0 ns). The skews grew with the tracker's
+registers and the hold gates' branch, and stay within their limits.
+
 
 Open
 ----
 
-* The partition's SRAM inputs now have drivers of their own strength
-  (3ae82f6): every SRAM input is driven by an ``sg13g2_buf_4`` or stronger,
-  a weaker buffer resized and any other driver given a buffer beside the pin
-  (20 resized and 380 created in a local build), before and after the hold
-  repair. The estimate at global routing reads less than 90% of the slew
-  that detailed routing gives on these nets, so a margin did not hold them.
-  The local build of the partition passes sign-off's electrical, slack
-  (setup +0.244 ns, hold +0.089 ns), antenna and routing checks; the rest of
-  sign-off and the stricter antenna reading at the chip have not run on it.
-* The release run: ``make signoff`` from a clean clone of the commit that
-  then gets ``v3.0``, SIGNOFF PASS at both levels with every own check, and
-  a second clean build equal to it. Idle power at both rates with the hold
-  gates comes from that run; no build of the grade has measured it yet.
-* Chip mutant 1 (R55) survives untraced, and the chip's timed and excepted
-  endpoints (27,710 and 7,304 in R55) are not yet traced against release
-  2.2's.
+* Mode A setup at the chip has 0.041 ns left at the slow corner, in the
+  boundary unit's divider (``rem1[0]``). It is met, and no change was made
+  for it in this release.
+* Chip mutant 1 survives in R59's draw. The bench change that catches it
+  (``mutants.rst``, section Chip mutant 1) came after the tag, so it has run
+  only in sign-off's function checks (``--only design,bench,mutants``) and
+  CI, not in gatesim or a release run.
+* The chip's timed and excepted endpoints after global placement are traced
+  only from the totals (``endpoint-trace.rst``, row 10 and the diode
+  estimate above).
 * A random start can still leave the partitions' sample front end with its
   start values on the RTL bench, where the sample clock reaches them only
   after the sample reset's release (``runs/bench-random-start.rst``). The
   netlist runs are not affected. No RTL change was made for it.
 * The assertion in ``acq_ctl_join`` is not held off until a first reset, as
-  the others are.
+  the others are. Moving it into a simulation-only block would change the
+  synthesized netlist, as the assertions of release 2.2 did.
+* No limit misstates the requirements.

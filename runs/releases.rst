@@ -5,6 +5,37 @@ Each release is a tag on the commit that its release run built from a clean
 clone. The README carries the current release; this record keeps every
 release before it, newest first, as the README gave it at the time.
 
+Release 2.2
+-----------
+
+Release 2.2 is tag ``v2.2``, commit 89dc849. Run R49, ``make signoff`` from a
+clean clone of that commit at 8 threads, gave SIGNOFF PASS at both levels
+with ``--record`` (partition 28 passed, chip 29) and then with ``--release`` (29
+and 30), and all 11 own checks passed. R48, a clean build of 697f6bc, which
+differs from 89dc849 only in simulation code, equals R49 in all 57 stage
+outputs and hand-off files, and so does R47, the first run of 697f6bc, whose
+chip failed its gate-level simulation on a test assertion that 89dc849 mends. ``runs/release-2.2.rst`` is the record, and
+``runs/releases.rst`` keeps every earlier release.
+
+Its design is release 2.1.1's. It adds:
+
+- Both benches run the next grade, a 100 MHz digitizer behind the same 4 kHz
+  mirror, from plusargs (``+adc_period_ns=10 +mirror_hz=4000`` in the chip
+  bench, ``+smp_period_ns=10 +mirror_hz=4000`` in the partition's), and every
+  run of both passes there on the RTL (``runs/bench-rate.rst``). Sign-off's
+  bench stays at 12.5 ns. The chip bench reports its own power windows.
+- A chip run that stops ``core_clk`` in mid-line and pulls ``rst_n`` in
+  mid-traffic (``+test=interrupts``), which catches the FIFO-full mutant, a
+  partition run with a pixel as long as the half line, and assertions for the
+  survivors that no port can show (design review J-2 to J-7,
+  ``runs/mutants.rst``).
+- ``scan_en`` free in the chip's shift mode, so sign-off times it and the
+  capture cycle there, with the shift crossings listed by cause.
+- A timing probe of mode A at a 10 ns sample clock (``make speed-probe``,
+  ``runs/speed-probe.rst``): the chip fails setup at the slow corner on 52
+  tracker endpoints, worst -2.148 ns, and the partition on 16 recovery checks
+  from ``smp_rst_n``. No design change follows from it in this release.
+
 Release 2.1.1
 -------------
 
