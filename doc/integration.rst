@@ -153,9 +153,9 @@ the data change that it samples, which is the host's 4.5 ns setup and the
 10 ns word time less its 1.5 ns hold. With the constraints' uncertainty
 (0.6 ns setup, 0.05 ns hold) the timed window is 5.1 ns to 8.45 ns. The board
 must match ``host_clk`` with the 18 data traces, since any skew between them
-comes out of the host's setup or hold. Note that ``host_clk`` runs only while
-acquisition is on and stops, high or low, while it is off, so the host must
-not need a free-running clock. While ``host_valid`` is low, ``host_data`` and
+comes out of the host's setup or hold. Note that ``host_clk`` runs while
+acquisition is on and while the core domain is in reset, and is stopped, high
+or low, otherwise, so the host must not need a free-running clock. While ``host_valid`` is low, ``host_data`` and
 ``host_line_start`` are 0, and the first word of a line always comes on a
 rising edge.
 
@@ -232,7 +232,8 @@ Clocks
      - mode A
      - 0.375 ns (80 MHz) or 0.30 ns (100 MHz), 0.05 ns
      - asynchronous to the others, must run before a switch into or out
-       of mode A
+       of mode A; must run or be held low at all times, ``rst_n`` and
+       power-up included
    * - ``ring_clk``
      - 10 MHz
      - mode A, mode B
@@ -253,8 +254,12 @@ A duty-cycle error of ``core_clk`` at its pin moves the edges of
 ``host_clk`` against the host data, so it comes out of the host link's setup
 margin at the fast corner (see the specification, section Derived budgets).
 
-The mode B constraints take ``adc_dclk`` as held low. If it runs in mode B,
-it clocks only the multiplexer's mode A side, whose paths mode A times.
+``adc_dclk`` must run or be held low at all times, ``rst_n`` and power-up
+included. Stopped high after mode A, it keeps ``smp_clk`` high until it
+toggles again, so no source can be brought up, even after ``rst_n``. In mode
+B the board must hold ``adc_dclk`` low where it does not run, because the
+mode B constraints take it as held low. If it runs in mode B, it clocks only
+the multiplexer's mode A side, whose paths mode A times.
 During shift the tester must hold ``core_clk``, ``adc_dclk`` and ``ring_clk``
 low, and in the functional modes ``scan_clk`` must stay low.
 

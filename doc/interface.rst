@@ -100,7 +100,9 @@ glitch-free multiplexer. After ``rst_n`` no source is selected and
 ``smp_clk`` is stopped. A switch needs both sources running: the multiplexer
 waits for the old source to stop its output low before it enables the new
 one, so no ``smp_clk`` phase is shorter than the shorter phase of the two
-sources.
+sources. ``adc_dclk`` must run or be held low at all times, ``rst_n`` and
+power-up included. Stopped high after mode A, it keeps ``smp_clk`` high until
+it toggles again, so no source can be brought up, even after ``rst_n``.
 
 In mode A the digitizer launches ``adc_data`` on the rising edge of
 ``adc_dclk``, valid from 5.5 ns after one edge to 1.0 ns after the next, and
@@ -109,8 +111,10 @@ digitizer launches on the rising edge of ``adc_clk_out``, valid from 10.0 ns
 after one edge to 2.0 ns after the next, and the chip captures on the next
 rising edge of ``div2``. The board load on ``adc_clk_out`` is 1 pF to 15 pF.
 
-Sample numbering. Sample n is the value that the capture registers take at
-the n-th rising edge of ``smp_clk`` after the sample domain leaves reset.
+Sample numbering. Sample 0 is the capture registers' reset value (mid-scale,
+p = 0), held in the first cycle after the sample domain leaves reset. Sample
+n (n >= 1) is the value that they take at the n-th rising edge of ``smp_clk``
+after it.
 
 Resets
 ------
@@ -137,7 +141,8 @@ the core or sample domain from the ring never disturbs ``div2``,
      - core sequencer, peak unit, host link, the partitions' line, search and
        readout logic, the core half of each pixel FIFO and (through the sample
        side's own synchronizer) its sample half
-     - ``host_valid`` falls at once and stays low; lines and jobs in flight
+     - ``host_valid`` falls at the ``ring_clk`` edge at which the ``RESET``
+       write is executed, the first after its 32nd bit, and stays low; lines and jobs in flight
        are lost; registers of the core domain return to their reset values;
        the partitions discard pixels until the next forward line start. If
        acquisition is running in the sample domain, the core side rejoins at
@@ -148,7 +153,9 @@ the core or sample domain from the ring never disturbs ``div2``,
        partitions' front ends, the sample half of each pixel FIFO and
        (through the core side's own synchronizer) its core half
      - acquisition stops; the pair being written is dropped; jobs already
-       queued in the core domain complete, then the core gates close. The
+       queued in the core domain complete, then the core gates close. If the
+       pair's backward line start has reached the core side, its forward line
+       still leaves whole; its backward line never does. The
        tracker restarts from phase 0 with the reset frequency preset.
    * - ring domain
      - only by ``rst_n``
@@ -192,10 +199,9 @@ when the target clock runs. Frames must be separated by at least 12 cycles
 with ``ring_frame`` low.
 
 Response. During the next frame ``ring_out`` carries the 32-bit response to
-the previous command, most significant bit first: response bit 31-j is
-sampled by the host at the rising edge that follows the edge at which the
-chip samples command bit j of the next frame (so bit 0 is sampled at the
-first edge after that frame). Outside a frame ``ring_out`` is 0.
+the previous command, most significant bit first: response bit j is sampled
+by the host at the rising edge that follows the edge at which the chip
+samples command bit j of the next frame. Outside a frame ``ring_out`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +211,13 @@ first edge after that frame). Outside a frame ``ring_out`` is 0.
    * - 31
      - ``done``: the previous command was executed
    * - 30
-     - ``refused``: the previous command was refused and had no effect
+     - ``refused``: the previous command was refused; it had no effect,
+       except that a timed-out access can still act when its domain's clock
+       resumes
    * - 29
      - ``busy``: the previous command had not completed when this frame
-       started; this frame's own command is discarded
+       started; this frame's own command is discarded. Done and refused are
+       0, bits 28:16 describe the open command, and bits 15:0 are 0
    * - 28
      - 1 for a write
    * - 27:16
@@ -281,7 +290,7 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on write.
      - ``RING_STATUS``
      - ring
      - RO
-     - 0
+     - 0x0018
      - [1:0] source selected by the multiplexer now (encoded as ``CLK_SEL``),
        [2] core domain in reset, [3] sample domain in reset, [4] acquisition
        idle (synchronized from the sample domain)
@@ -376,7 +385,7 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on write.
      - RO
      - 0
      - [1:0] core state: 0 ``IDLE``, 1 ``RUNNING``, 2 ``DRAINING``; [2] search
-       busy; [3] core gates open; [6:4] job queue depth
+       busy; [3] core gates open; [6:4] jobs queued and not yet started, 0 to 4
    * - 0x201
      - ``LAG``
      - core
@@ -424,7 +433,8 @@ delay line from the previous acquisition; they reach only the baseline. Acquisit
 
 Writing ``run`` = 0 while ``ARMED`` or ``RUNNING`` moves to ``STOPPING``. The
 sample side finishes the pair in progress (it stops only after a backward line
-end, or at once if no pair has started), closes the sample gates, and the core
+end or a drop marker, or at once if no pair has started), closes the sample
+gates, and the core
 side drains: the pixel FIFOs empty, every queued search and readout completes,
 and ``host_valid`` is low. The core gates then close, and the state returns to
 ``IDLE``. The core side returns to ``IDLE`` only once no pair is open (every
@@ -432,8 +442,11 @@ forward line seen by the partitions has had its backward line end or a drop),
 and if the sample side becomes active again while the core drains, the core
 side returns to running. A write of ``run`` = 1 during ``STOPPING`` is held as a pending start
 (``ACQ_STATUS[3]``) and is carried out on entering ``IDLE``. A write of
-``run`` = 0 during ``STOPPING`` clears a pending start. The edge table and
-``CLK_SEL`` can be written only in ``IDLE``.
+``run`` = 0 during ``STOPPING`` clears a pending start. A forward line that
+starts up to the cycle after the one in which the ``run`` = 0 write acts
+belongs to the pair in progress. With the core domain in reset, a stop returns
+to ``IDLE`` once the sample side has stopped. The edge table and ``CLK_SEL``
+can be written only in ``IDLE``.
 
 Mirror phase and lines
 ----------------------
@@ -519,8 +532,9 @@ Timing reference. Cycle n is the sample cycle in which the capture registers
 hold sample n. θ_n is the value of the NCO phase register in cycle n, and it
 is the phase that belongs to sample n. The NCO register advances every cycle,
 θ_n+1 = θ_n + f_n, where f_n is the frequency register's value in cycle n.
-Sample 0 is the first sample after the sample domain leaves reset, with
-θ_0 = 0 and f_0 = preset.
+Sample 0 is the capture registers' reset value (mid-scale, p = 0), held in
+the first cycle after the sample domain leaves reset, with θ_0 = 0 and
+f_0 = preset. The first captured value is sample 1, with θ_1 = preset.
 
 The phase detector is the quadrature product Q = p * s(a) with its component
 at twice the mirror frequency removed. For a locked mirror, p * s(a) carries
@@ -560,10 +574,13 @@ the preset). X[m] is the value of register X in cycle m.
 
 Q_f and I_f are 40 bits wide with 10 fractional bits. ``AMP_SHIFT`` is a
 constant of the design, 21. The preset is an unsigned number, so
-L = preset >> 2. A preset load acts in its own cycle: that cycle uses the new
-preset and J = 0 plus that cycle's step. f_n+6 is the first frequency that sample n affects,
+L = preset >> 2. The load cycle is the cycle after the one in which the
+``FREQ_HI`` write acts. In it the frequency stage takes J as 0 (f = preset + P,
+limited by the new L), and J restarts from that cycle's step. f_n+6 is the first frequency that sample n affects,
 so the loop latency from the capture register output to the NCO increment is
-6 sample cycles (the limit is 9). ``ki_shift`` ranges from 0 to 31.
+6 sample cycles (the limit is 9). ``ki_shift`` ranges from 0 to 31. A
+``LOOP_CFG`` or ``LOCK_THRESH`` write that acts in cycle m is used from cycle
+m + 1.
 
 Lock. ``ACQ_STATUS[2]`` is set after 4,096 consecutive samples with
 |e| < ``LOCK_THRESH`` and cleared by one sample with |e| >= 2 * ``LOCK_THRESH``
@@ -683,8 +700,8 @@ j outside 0 to 1023.
 Each partition computes ``LAGS`` lags per pass (``LAGS`` = 6, so 11 passes
 cover -32 to +33, and the lag above +32 is discarded). The top adds the four
 channels' sums lag by lag, and the lag is the l with the largest total; on a
-tie the most negative such l wins. The search of a pair finishes within 12,500
-``core_clk`` cycles (``SEARCH_CYCLES``).
+tie the most negative such l wins. A search takes 11,542 ``core_clk`` cycles
+(``SEARCH_CYCLES``), against the limit of 12,500.
 
 Host link
 ---------
@@ -711,7 +728,8 @@ word is carried per ``host_clk`` edge: the host samples ``host_data``,
    * - ``host_clk`` duty cycle at the pin
      - 50% within about 0.5 ns (output pads' rise against fall)
    * - ``host_clk`` while ``host_valid`` is low
-     - runs while acquisition is on, stopped low or high while it is off
+     - runs while acquisition is on and while the core domain is in reset;
+       stopped low or high otherwise
 
 A line is 4,096 consecutive valid words: pixel 0 of channels 0, 1, 2, 3, then
 pixel 1 of channels 0 to 3, and so on to pixel 1023. ``host_line_start`` is

@@ -812,7 +812,7 @@ the form of three stages, so that each fits a 10 ns sample period:
 
 * The frequency stage (6) holds the preset's limits (preset plus and minus its
   quarter) in registers written with the preset. The ring's sample side forms
-  them at the ``NCO_FREQ`` write. A load cycle's candidates are formed beside
+  them at the ``FREQ_HI`` write. A load cycle's candidates are formed beside
   the loop's, and the load strobe drives only the last select. The limit tests
   and the free sum are carry-save sums with one carry chain each.
 * The PI stage (5) takes the integrator's shift as 32 - ``ki_shift``, decoded
