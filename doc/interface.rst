@@ -114,7 +114,10 @@ rising edge of ``div2``. The board load on ``adc_clk_out`` is 1 pF to 15 pF.
 Sample numbering. Sample 0 is the capture registers' reset value (mid-scale,
 p = 0), held in the first cycle after the sample domain leaves reset. Sample
 n (n >= 1) is the value that they take at the n-th rising edge of ``smp_clk``
-after it.
+after it. The domain leaves reset at the fourth rising edge of the selected
+source after the ``ring_clk`` edge that loads ``CLK_SEL`` (the third is the
+first ``smp_clk`` edge), or at the second ``smp_clk`` edge after ``RESET[1]``
+is released.
 
 Resets
 ------
@@ -146,7 +149,11 @@ the core or sample domain from the ring never disturbs ``div2``,
        are lost; registers of the core domain return to their reset values;
        the partitions discard pixels until the next forward line start. If
        acquisition is running in the sample domain, the core side rejoins at
-       the next forward line start of an accepted pair.
+       the first forward line start that the partitions report after the
+       release. Their pixel FIFOs' sample halves leave reset at the second
+       ``smp_clk`` edge after the core domain does, and a forward line that
+       starts at sample n is joined if they are out of reset in cycle n + 9,
+       so a start up to 9 sample cycles before that release is still joined.
    * - sample domain alone (``RESET[1]``)
      - tracker, boundary generator, acquisition state, sample-domain
        registers (``ACQ_CTRL.run`` included), the PMT capture registers, the
@@ -422,7 +429,9 @@ Acquisition
 -----------
 
 Acquisition is a request. Writing ``ACQ_CTRL.run`` = 1 in ``IDLE`` moves the
-sample side to ``ARMED``: the sample clock gates open, the buffer rotation is
+sample side to ``ARMED``: the sample clock gates open from cycle m + 3, where
+m is the cycle in which the write acts (the first gated edge ends that
+cycle), the buffer rotation is
 reset, and the core gates open once the core side sees the request. The sample
 side waits for the next start of a forward half-period of the NCO (phase bit
 31 falling from 1 to 0) that comes at least 4 cycles after the gates opened
@@ -434,8 +443,11 @@ delay line from the previous acquisition; they reach only the baseline. Acquisit
 Writing ``run`` = 0 while ``ARMED`` or ``RUNNING`` moves to ``STOPPING``. The
 sample side finishes the pair in progress (it stops only after a backward line
 end or a drop marker, or at once if no pair has started), closes the sample
-gates, and the core
-side drains: the pixel FIFOs empty, every queued search and readout completes,
+gates, and the core side drains. The gates are closed from cycle k + 28,
+where k is the sample whose close ends the backward line, or the cycle in
+which the write acts if no pair has started. The baseline takes samples up
+to then (the last is sample k + 20). In the drain the pixel FIFOs empty,
+every queued search and readout completes,
 and ``host_valid`` is low. The core gates then close, and the state returns to
 ``IDLE``. The core side returns to ``IDLE`` only once no pair is open (every
 forward line seen by the partitions has had its backward line end or a drop),
@@ -664,7 +676,8 @@ number 0 to 4095) first has the baseline removed:
 
 * b is a 20-bit unsigned baseline with 8 fractional bits. For every sample
   outside a line, b += ((s * 256) - b) >>> ``k_b`` (computed in 21-bit signed).
-  Inside a line b holds. Its reset value is 0.
+  Inside a line b holds. Its reset value is 0. A ``BASELINE_CFG`` write that
+  acts in cycle m is first used in the update with sample m - 5.
 * v = max(0, s - (b >> 8)), 12-bit unsigned.
 
 Accumulation per pixel (sum 20 bits unsigned, count 12 bits unsigned with 4
