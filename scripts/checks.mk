@@ -82,3 +82,15 @@ LIBERTY_VIEWS ?= $(sort $(wildcard build/handoff/*/*.lib))
 check-liberty-views:
 	@test -n "$(LIBERTY_VIEWS)" || (echo "check-liberty-views: no view in build/handoff; run make handoff"; exit 1)
 	python3 scripts/check_liberty_view.py $(LIBERTY_VIEWS)
+
+# CHIP BENCH RUNS WITH THE TABLE MONITOR
+# Short line times and resets against the edge table, on the RTL and, with
+# TOP_RUNS_NETLIST, on the chip's netlist as well.
+TOP_RUNS_NETLIST ?=
+TOP_RUNS_JOBS ?= 3
+
+.PHONY: check-top-runs
+
+check-top-runs:
+	scripts/check_top_runs.sh --work $(CHECK_WORK)/top_runs --jobs $(TOP_RUNS_JOBS) \
+	  $(if $(TOP_RUNS_NETLIST),--chip-netlist $(TOP_RUNS_NETLIST))

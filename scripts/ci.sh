@@ -36,6 +36,9 @@ step "lock" signoff lock
 step "acq_chip function" signoff_step build/ci/acq_chip_function signoff/acq_chip.toml --only lock,design,bench,coverage,mutants
 step "acq_channel function" signoff_step build/ci/acq_channel_function signoff/acq_channel.toml --only lock,design,bench,coverage,mutants
 
+# SHORT LINES AND TABLE RESETS
+step "chip top runs" make check-top-runs TOP_RUNS_JOBS=3
+
 # EQUIVALENCE OF THE TRACKER WITH RELEASE 2.2
 step "equivalence" make check-equivalence
 

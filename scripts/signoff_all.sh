@@ -85,6 +85,7 @@ step "clock_tree" make -j4 check-clock-tree
 step "flat_timing" make -j4 check-flat-timing
 step "idle_power" make check-idle-power POWER_BREAKDOWN=1
 step "bench_80" make check-bench-80 JOBS=4
+step "top_runs" make check-top-runs TOP_RUNS_NETLIST=build/acq_chip/final.v
 step "outline" make check-outline
 step "density" make check-density
 wait $antenna_strict || failed=$((failed + 1))

@@ -149,10 +149,20 @@ module acq_chip_tb;
   end
 
   // The digitizer clock is offset so that its edges never meet a core_clk edge.
+  // A stretch lengthens the next low phase once, which moves the digitizer's
+  // phase against the other clocks.
+  real adc_stretch_ns = 0.0;
+
   initial begin
     $display("info: adc_dclk period %0.3f ns", adc_period_ns);
     #3.1;
-    forever #(adc_period_ns / 2.0) adc_dclk = ~adc_dclk;
+    forever begin
+      #(adc_period_ns / 2.0) adc_dclk = ~adc_dclk;
+      if (!adc_dclk && adc_stretch_ns > 0.0) begin
+        #(adc_stretch_ns);
+        adc_stretch_ns = 0.0;
+      end
+    end
   end
 
   // core_clk cycles that span a number of digitizer edges
@@ -2253,6 +2263,469 @@ module acq_chip_tb;
     if (host_edges == 0) fail("host_clk never ran");
   endtask
 
+  // CHAINED ACCESSES
+  // Each frame carries the response to the one before it, so a chain takes
+  // one frame an access, and an ID read collects the last response.
+  bit chain_open = 1'b0;
+  bit chain_last_write;
+  bit [11:0] chain_last_addr;
+  bit chain_last_compare;
+  bit [15:0] chain_last_value;
+  bit [15:0] chain_last_mask;
+  string chain_last_what;
+
+  function automatic void chain_judge(bit [31:0] response);
+    check_response(response, chain_last_write, chain_last_addr, EXPECT_DONE, chain_last_what);
+    if (chain_last_compare && (response[15:0] & chain_last_mask) != (chain_last_value & chain_last_mask)) begin
+      fail($sformatf("%s: register 0x%03h reads %04h, expected %04h (mask %04h)", chain_last_what, chain_last_addr,
+                     response[15:0], chain_last_value, chain_last_mask));
+    end
+  endfunction
+
+  task automatic chain_step(input bit write, input bit [11:0] addr, input bit [15:0] data, input bit compare,
+                            input bit [15:0] mask, input string what);
+    bit [31:0] response;
+    ring_exchange(write, addr, data, response);
+    if (chain_open) chain_judge(response);
+    chain_open = 1'b1;
+    chain_last_write = write;
+    chain_last_addr = addr;
+    chain_last_compare = compare;
+    chain_last_value = data;
+    chain_last_mask = mask;
+    chain_last_what = what;
+  endtask
+
+  task automatic chain_write(input bit [11:0] addr, input bit [15:0] data, input string what);
+    chain_step(1'b1, addr, data, 1'b0, 16'hFFFF, what);
+  endtask
+
+  task automatic chain_expect(input bit [11:0] addr, input bit [15:0] value, input string what,
+                              input bit [15:0] mask = 16'hFFFF);
+    chain_step(1'b0, addr, value, 1'b1, mask, what);
+  endtask
+
+  task automatic chain_close();
+    bit [31:0] response;
+    if (!chain_open) return;
+    ring_exchange(1'b0, REG_ID, 16'd0, response);
+    chain_judge(response);
+    chain_open = 1'b0;
+  endtask
+
+  // SHORT LINE TIMES
+  // A preset of 2^29 turns the NCO every 8 samples, so a line lasts a few
+  // samples and most pairs find a buffer busy. After these short lines the
+  // chip must give whole pairs again at the mirror's rate. The position
+  // channel rests, so the NCO runs at each preset exactly. The lanes do not
+  // follow the short lines and take up the NCO's phase again after them.
+  // With BASELINE_CFG 0 the baseline is the last sample outside a line, so
+  // no pixel after the short lines depends on the samples taken during them.
+  localparam bit [31:0] SHORT_PRESET = 32'h2000_0000;
+  localparam real SHORT_RUN_NS = 200000.0;
+  localparam int SHORT_PAIRS = 5;      // whole pairs required afterwards
+
+  longint load_cmd_edges [$];          // FREQ_HI command edges since the sample reset
+  bit [31:0] load_presets [$];
+
+  // NCO phase at a sample for a lane's reset release, with the position
+  // channel at mid-scale throughout: the reset preset up to the first load,
+  // then each loaded preset in turn.
+  function automatic bit [31:0] resting_phase(longint first_edge, longint at_edge);
+    bit [31:0] phase;
+    bit [31:0] step;
+    longint from;
+    phase = 32'd0;
+    step = RESET_PRESET;
+    from = first_edge;
+    foreach (load_cmd_edges[i]) begin
+      longint load;
+      load = first_edge + (load_cmd_edges[i] - window_edge) + LOAD_FROM_RELEASE + 1;
+      phase += 32'(longint'(step) * (load - from));
+      step = load_presets[i];
+      from = load;
+    end
+    return phase + 32'(longint'(step) * (at_edge - from));
+  endfunction
+
+  task automatic resume_lanes();
+    longint at_edge;
+    @(posedge adc_dclk);
+    #1;
+    at_edge = edge_count + 1;
+    foreach (step_lanes[i]) begin
+      step_lanes[i].resume_at(resting_phase(step_lanes[i].first_edge, at_edge), settings.preset);
+    end
+    lanes_start_edge = edge_count;
+  endtask
+
+  task automatic load_noted_preset(bit [31:0] preset, string what);
+    ring_write(REG_FREQ_LO, preset[15:0], EXPECT_DONE, what);
+    ring_write(REG_FREQ_HI, preset[31:16], EXPECT_DONE, what);
+    load_cmd_edges.push_back(ring_cmd_edge);
+    load_presets.push_back(preset);
+    ring_expect(REG_NCO_FREQ, preset[31:16], 16'hFFFF, what);
+  endtask
+
+  task automatic run_checking_pairs(real span_ns);
+    realtime deadline;
+    int seen;
+    deadline = $realtime + span_ns;
+    seen = pairs_checked;
+    while ($realtime < deadline) begin
+      @(posedge core_clk);
+      if (pairs_checked > seen) begin
+        seen = pairs_checked;
+        check_pair_registers();
+      end
+    end
+  endtask
+
+  task automatic run_short_lines();
+    bit [31:0] scan_preset;
+    bit [15:0] value;
+    bit [15:0] dropped_before;
+    bit [15:0] dropped_after;
+    bit [15:0] done_before;
+    bit [15:0] done_after;
+    real turn_ns;
+    int first_pair;
+    int checked_before;
+    int lines_before;
+    int expected;
+    int lines;
+
+    turn_ns = 1.0e9 / mirror_hz;
+    mirror_moves = 1'b0;
+    scene_dark = 0;
+    plan_scenes('{'{SCENE_BLOCKS, 6, 0}, '{SCENE_BLOCKS, -9, 0}});
+    build_scene(32'h51A7_0C11, 6, 30, 2400);
+    check_mode = 1;
+    exact_setup(1, 0.9, 1'b0);
+    scan_preset = settings.preset;
+    load_cmd_edges.delete();
+    load_presets.delete();
+    if (preset_cmd_edge >= 0) begin
+      load_cmd_edges.push_back(preset_cmd_edge);
+      load_presets.push_back(scan_preset);
+    end
+    ring_write(REG_BASELINE_CFG, 16'd0, EXPECT_DONE, "baseline from the last sample");
+    settings.baseline_shift = 0;
+
+    // lines at the mirror's rate
+    arm_acquisition();
+    ring_expect(REG_ACQ_STATUS, 16'h0001, 16'h000B, "armed");
+    run_checking_pairs(1.6 * turn_ns);
+    stop_acquisition();
+    poll_register(REG_RING_STATUS, 16'h0010, 16'h0010, 40, "acquisition idle before the short lines");
+    wait_pairs_checked(lead.pairs.size());
+    wait_idle("before the short lines");
+    ring_expect(REG_PAIRS_DROPPED, 16'd0, 16'hFFFF, "no pair dropped before the short lines");
+    ring_expect(REG_PAIRS_DONE, 16'(pairs_checked), 16'hFFFF, "pairs done before the short lines");
+    if (pairs_checked < 1) fail("no pair on the host link before the short lines");
+
+    // short lines
+    check_mode = 0;
+    shutter = 0;
+    lanes_start_edge = -1;
+    load_noted_preset(SHORT_PRESET, "short line preset");
+    ring_write(REG_ACQ_CTRL, 16'd1, EXPECT_DONE, "start at short line times");
+    #(SHORT_RUN_NS);
+    ring_write(REG_ACQ_CTRL, 16'd0, EXPECT_DONE, "stop at short line times");
+    poll_register(REG_RING_STATUS, 16'h0010, 16'h0010, 120,
+                  "short lines: acquisition idle (RING_STATUS[4]) after the stop");
+    ring_read(REG_PAIRS_DROPPED, value, EXPECT_DONE, "pairs dropped at short line times");
+    $display("info: %0d pairs dropped at short line times", value);
+    if (value == 0) fail("no pair dropped at short line times, so the short lines never reached the buffers");
+    poll_register(REG_CORE_STATUS, 16'h0000, 16'h007B, 120, "short lines: core idle, gates closed, no job queued");
+    wait_host_quiet(100);
+
+    // whole pairs again
+    load_noted_preset(scan_preset, "mirror preset after the short lines");
+    ring_read(REG_PAIRS_DROPPED, dropped_before, EXPECT_DONE, "pairs dropped after the short lines");
+    ring_read(REG_PAIRS_DONE, done_before, EXPECT_DONE, "pairs done after the short lines");
+    resume_lanes();
+    first_pair = lead.pairs.size();
+    checked_before = pairs_checked;
+    lines_before = host_lines_done;
+    next_pair = first_pair;
+    next_backward = 1'b0;
+    check_mode = 1;
+    plan_scenes('{'{SCENE_BLOCKS, 4, 0}, '{SCENE_BLOCKS, -7, 0}, '{SCENE_BLOCKS, 11, 0}});
+    build_scene(32'h0C0F_FEE5, 6, 30, 2400);
+    arm_acquisition();
+    ring_expect(REG_ACQ_STATUS, 16'h0001, 16'h000B, "armed after the short lines");
+    run_checking_pairs(6.0 * turn_ns);
+    ring_expect(REG_ACQ_STATUS, 16'h0002, 16'h000B, "running after the short lines");
+    stop_acquisition();
+    poll_register(REG_RING_STATUS, 16'h0010, 16'h0010, 40, "acquisition idle after six turns");
+    expected = lead.pairs.size() - first_pair;
+    run_checking_pairs(2.0 * turn_ns);
+    wait_host_quiet(100);
+    lines = host_lines_done - lines_before;
+    ring_read(REG_PAIRS_DROPPED, dropped_after, EXPECT_DONE, "pairs dropped after six turns");
+    ring_read(REG_PAIRS_DONE, done_after, EXPECT_DONE, "pairs done after six turns");
+    $display("info: after the short lines: %0d host lines, %0d pairs checked, %0d pairs in the model, PAIRS_DROPPED %0d to %0d, PAIRS_DONE %0d to %0d",
+             lines, pairs_checked - checked_before, expected, dropped_before, dropped_after, done_before, done_after);
+    if (expected < SHORT_PAIRS) fail($sformatf("the model started %0d pairs in six turns, expected at least %0d", expected,
+                                               SHORT_PAIRS));
+    if (lines != 2 * expected) begin
+      fail($sformatf("after the short lines: %0d lines on the host link in six turns, expected %0d (%0d whole pairs)",
+                     lines, 2 * expected, expected));
+    end
+    if (pairs_checked - checked_before != expected) begin
+      fail($sformatf("after the short lines: %0d whole pairs checked, expected %0d", pairs_checked - checked_before,
+                     expected));
+    end
+    if (dropped_after != dropped_before) begin
+      fail($sformatf("after the short lines: PAIRS_DROPPED went from %0d to %0d in six turns", dropped_before,
+                     dropped_after));
+    end
+    if (16'(done_after - done_before) != 16'(expected)) begin
+      fail($sformatf("after the short lines: PAIRS_DONE went from %0d to %0d, expected %0d more", done_before, done_after,
+                     expected));
+    end
+  endtask
+
+  // EDGE TABLE THROUGH RESETS
+  // The edge table keeps its contents through every reset, and its macro's
+  // inputs may change only at a rising edge of A_CLK, also when a reset
+  // asserts. Resets come at random points of acquisition and of table loads,
+  // and the table monitor, bound to the macro by the check that compiles it,
+  // counts the changes away from an edge. RESET[1] asserts at a ring_clk edge,
+  // which keeps one phase against adc_dclk, so a random stretch of one low
+  // phase of adc_dclk moves the digitizer's phase before each such trial. The
+  // NCO runs at 2.5 times the mirror's rate to keep the trials short.
+  localparam int TRIALS_RUN_SAMPLE = 24;
+  localparam int TRIALS_RUN_PIN = 20;
+  localparam int TRIALS_LOAD_PIN = 10;
+  localparam int TRIALS_LOAD_SAMPLE = 10;
+  localparam int CLEARANCE_PS = 100;   // from every core_clk and ring_clk edge
+  localparam int LOAD_WINDOW_PS = 1200000; // frame end to the next frame start
+
+  int unsigned trial_random = 32'h7AB1_E5E7;
+  int adc_offset_ps = 3100;            // rising edges of adc_dclk from time 0, modulo its period
+  bit [31:0] trial_preset;
+  real trial_turn_ns;
+  int trials_run_sample = 0;
+  int trials_run_pin = 0;
+  int trials_load_pin = 0;
+  int trials_load_sample = 0;
+
+  function automatic int trial_draw(int range);
+    trial_random ^= trial_random << 13;
+    trial_random ^= trial_random >> 17;
+    trial_random ^= trial_random << 5;
+    return int'(trial_random % range);
+  endfunction
+
+  task automatic shift_digitizer();
+    int period_ps;
+    int half_ps;
+    int core_ps;
+    int ring_ps;
+    int stretch;
+    int offset;
+    bit clear;
+    period_ps = round_real(adc_period_ns * 1000.0);
+    half_ps = round_real(adc_period_ns * 500.0);
+    core_ps = round_real(core_half_ns * 1000.0);
+    ring_ps = round_real(RING_PERIOD * 500.0);
+    do begin
+      stretch = trial_draw(period_ps);
+      offset = (adc_offset_ps + stretch) % period_ps;
+      clear = 1'b1;
+      for (int n = 0; n < 40; n++) begin
+        longint edge_ps;
+        longint distance;
+        edge_ps = longint'(offset) + longint'(n) * half_ps;
+        distance = edge_ps % core_ps;
+        if (distance < CLEARANCE_PS || distance > core_ps - CLEARANCE_PS) clear = 1'b0;
+        distance = (edge_ps + 100 * ring_ps - 17300) % ring_ps;
+        if (distance < CLEARANCE_PS || distance > ring_ps - CLEARANCE_PS) clear = 1'b0;
+      end
+    end while (!clear);
+    adc_offset_ps = offset;
+    adc_stretch_ns = real'(stretch) / 1000.0;
+    while (adc_stretch_ns > 0.0) @(posedge adc_dclk);
+  endtask
+
+  // A start reaches RUNNING within about a turn, so the reset falls at a
+  // random point of the turn after it, where 71% of the time lies inside a
+  // line and the prefetch reads the table.
+  task automatic wait_into_running();
+    #(trial_turn_ns + real'(trial_draw(round_real(trial_turn_ns * 1000.0))) / 1000.0);
+  endtask
+
+  // The table port's registers hold a pointer and a word other than their
+  // reset values, so a reset that clears them shows at the macro's inputs.
+  task automatic start_with_table_word();
+    int address;
+    address = trial_draw(PIXELS);
+    chain_write(REG_TABLE_ADDR, 16'(address), "table pointer before a start");
+    chain_write(REG_TABLE_DATA, edge_table[address], "table word rewritten before a start");
+    chain_write(REG_ACQ_CTRL, 16'd1, "start before a reset");
+    chain_close();
+  endtask
+
+  task automatic restore_sample_settings(string what);
+    chain_expect(REG_ACQ_CTRL, 16'h0000, {what, ": run cleared"});
+    chain_expect(REG_TABLE_ADDR, 16'h0000, {what, ": TABLE_ADDR cleared"});
+    chain_expect(REG_EDGE_LAST, 16'hFFFF, {what, ": EDGE_LAST cleared"});
+    chain_write(REG_FREQ_LO, trial_preset[15:0], {what, ": preset"});
+    chain_write(REG_FREQ_HI, trial_preset[31:16], {what, ": preset"});
+    chain_write(REG_EDGE_LAST, edge_table[PIXELS], {what, ": EDGE_LAST"});
+    chain_close();
+  endtask
+
+  // RESET = 2 written and released, the sample-domain registers written again
+  task automatic sample_reset_now(string what);
+    chain_write(REG_RESET, 16'h0002, what);
+    chain_expect(REG_RING_STATUS, 16'h0008, {what, ": sample domain in reset"}, 16'h000C);
+    chain_write(REG_RESET, 16'h0000, {what, ": released"});
+    restore_sample_settings(what);
+  endtask
+
+  // After rst_n every register is written again, the clock select first.
+  task automatic restore_after_pin_reset(string what);
+    chain_open = 1'b0;
+    first_frame_after_reset();
+    ring_write(REG_CLK_SEL, 16'd1, EXPECT_DONE, {what, ": clock select"});
+    poll_register(REG_RING_STATUS, 16'h0001, 16'h0003, 20, {what, ": multiplexer follows CLK_SEL"});
+    restore_sample_settings(what);
+  endtask
+
+  task automatic trial_run_sample();
+    shift_digitizer();
+    start_with_table_word();
+    wait_into_running();
+    sample_reset_now("sample reset in acquisition");
+    trials_run_sample++;
+  endtask
+
+  task automatic trial_run_pin();
+    start_with_table_word();
+    wait_into_running();
+    pin_reset_now();
+    restore_after_pin_reset("rst_n in acquisition");
+    trials_run_pin++;
+  endtask
+
+  task automatic load_segment(int address, int count);
+    chain_write(REG_TABLE_ADDR, 16'(address), "table reload");
+    for (int i = 0; i < count; i++) begin
+      chain_write(REG_TABLE_DATA, edge_table[(address + i) % PIXELS], "table reload");
+    end
+    chain_close();
+  endtask
+
+  // rst_n falls while the last write of the stream crosses into the sample
+  // domain, at a random point between its frame's end and the next frame.
+  task automatic trial_load_pin();
+    bit [31:0] response;
+    int address;
+    int count;
+    int cut;
+    address = trial_draw(PIXELS);
+    count = 4 + trial_draw(13);
+    cut = 1 + trial_draw(count - 1);
+    chain_write(REG_TABLE_ADDR, 16'(address), "table load before rst_n");
+    for (int i = 0; i < cut; i++) begin
+      chain_write(REG_TABLE_DATA, edge_table[(address + i) % PIXELS], "table load before rst_n");
+    end
+    ring_exchange(1'b1, REG_TABLE_DATA, edge_table[(address + cut) % PIXELS], response, 32, 1);
+    chain_judge(response);
+    chain_open = 1'b0;
+    #(real'(trial_draw(LOAD_WINDOW_PS)) / 1000.0);
+    pin_reset_now();
+    restore_after_pin_reset("rst_n in a table load");
+    load_segment(address, count);
+    trials_load_pin++;
+  endtask
+
+  task automatic trial_load_sample();
+    int address;
+    int count;
+    int cut;
+    shift_digitizer();
+    address = trial_draw(PIXELS);
+    count = 4 + trial_draw(13);
+    cut = 1 + trial_draw(count - 1);
+    chain_write(REG_TABLE_ADDR, 16'(address), "table load before a sample reset");
+    for (int i = 0; i < cut; i++) begin
+      chain_write(REG_TABLE_DATA, edge_table[(address + i) % PIXELS], "table load before a sample reset");
+    end
+    sample_reset_now("sample reset in a table load");
+    load_segment(address, count);
+    trials_load_sample++;
+  endtask
+
+  task automatic run_table_reset();
+    bit [31:0] response;
+    int rounds;
+    int bad;
+    exact_scene = 1'b0;
+    mirror_moves = 1'b0;
+    check_mode = 0;
+    trial_preset = mirror_given ? preset_for(2.5 * mirror_hz_given) : 32'h0008_3127;
+    trial_turn_ns = TURN / real'(trial_preset) * adc_period_ns;
+    chip_reset();
+    table_monitor_armed = 1'b1;
+    first_frame_after_reset();
+    digitizer_mode = 1;
+    select_clock(1);
+    make_edge_table(0.9);
+    load_edges(-1);
+    load_preset(trial_preset, "fast preset for the trials");
+
+    // trials
+    rounds = TRIALS_RUN_SAMPLE;
+    if (TRIALS_RUN_PIN > rounds) rounds = TRIALS_RUN_PIN;
+    for (int i = 0; i < rounds; i++) begin
+      if (i < TRIALS_RUN_SAMPLE) trial_run_sample();
+      if (i < TRIALS_RUN_PIN) trial_run_pin();
+      if (i < TRIALS_LOAD_PIN) trial_load_pin();
+      if (i < TRIALS_LOAD_SAMPLE) trial_load_sample();
+    end
+
+    // whole table read back
+    ring_write(REG_TABLE_ADDR, 16'd0, EXPECT_DONE, "table readback");
+    bad = 0;
+    for (int i = 0; i <= PIXELS + 1; i++) begin
+      bit [11:0] addr;
+      addr = (i < PIXELS) ? REG_TABLE_DATA : (i == PIXELS) ? REG_EDGE_LAST : REG_ID;
+      ring_exchange(1'b0, addr, 16'd0, response);
+      if (i == 0) continue;
+      check_response(response, 1'b0, (i - 1 < PIXELS) ? REG_TABLE_DATA : REG_EDGE_LAST, EXPECT_DONE, "table readback");
+      if (response[15:0] != edge_table[i - 1]) begin
+        bad++;
+        if (bad <= 5) begin
+          fail($sformatf("table readback: %s reads %04h, loaded %04h", (i - 1 < PIXELS) ?
+                         $sformatf("e[%0d]", i - 1) : "EDGE_LAST", response[15:0], edge_table[i - 1]));
+        end
+      end
+    end
+    if (bad > 0) fail($sformatf("table readback: %0d of %0d words differ from the loaded table", bad, PIXELS + 1));
+    ring_expect(REG_TABLE_ADDR, 16'd0, 16'hFFFF, "TABLE_ADDR wrapped after the readback");
+
+    // monitor results
+    $display("info: trials: %0d sample resets and %0d rst_n in acquisition, %0d rst_n and %0d sample resets in table loads",
+             trials_run_sample, trials_run_pin, trials_load_pin, trials_load_sample);
+    $display("info: table monitor: %0d monitors, %0d input changes checked, %0d time steps with a change away from a rising A_CLK edge",
+             table_monitor_count, table_changes, table_violations);
+    if (table_monitor_count == 0) begin
+      fail("no monitor is bound to the edge-table macro, so its inputs went unchecked");
+    end else if (table_monitor_count != 1) begin
+      fail($sformatf("%0d table monitors bound, expected one on the only 1024x16 macro", table_monitor_count));
+    end else if (table_changes == 0) begin
+      fail("the table monitor saw no change of the table inputs");
+    end
+    if (table_violations > 0) begin
+      fail($sformatf("the edge table's inputs changed away from a rising edge of A_CLK in %0d time steps",
+                     table_violations));
+    end
+  endtask
+
   // END OF RUN
   // A pair stays open on the core side until all four partitions have reported
   // its end or drop, so a report that the core side never joined shows here
@@ -2273,6 +2746,8 @@ module acq_chip_tb;
       "ring": watchdog_ms = 3.0;
       "lock_lost": watchdog_ms = 3.0;
       "interrupts": watchdog_ms = 12.0;
+      "short_lines": watchdog_ms = 16.0;
+      "table_reset": watchdog_ms = 30.0;
       default: watchdog_ms = 0.1;
     endcase
     if (adc_scale > 1.0 || turn_scale > 1.0) watchdog_ms *= (adc_scale > turn_scale) ? adc_scale : turn_scale;
@@ -2290,6 +2765,8 @@ module acq_chip_tb;
       "ring": run_ring();
       "lock_lost": run_lock_lost();
       "interrupts": run_interrupts();
+      "short_lines": run_short_lines();
+      "table_reset": run_table_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_core_drained();

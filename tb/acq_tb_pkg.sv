@@ -21,6 +21,15 @@ package acq_tb_pkg;
 
   typedef bit [11:0] sample_set_t [4];
 
+  // EDGE TABLE MONITOR
+  // The monitor is bound to the table macro by the check that compiles it,
+  // and the bench reads its results here, since the bench never looks inside
+  // the chip.
+  bit table_monitor_armed = 1'b0;
+  int table_monitor_count = 0;         // monitors bound
+  int table_changes = 0;               // input changes checked while armed
+  int table_violations = 0;            // changes away from a rising A_CLK edge
+
   function automatic int round_real(real value);
     return (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
   endfunction
@@ -262,6 +271,36 @@ package acq_tb_pkg;
         lock_count = (held > LOCK_HOLD + LOCK_SAMPLES) ? LOCK_SAMPLES
                      : (held > LOCK_HOLD) ? int'(held - LOCK_HOLD) : 0;
         locked = (lock_count >= LOCK_SAMPLES) || (load_edge - first_edge > LOCK_HOLD + LOCK_SAMPLES);
+      end
+      started = 1;
+    endfunction
+
+    // With the position channel at mid-scale the loop state stays zero, so
+    // the lane can take up the NCO again at any sample from its phase alone.
+    // The acquisition and the front ends restart from IDLE.
+    function void resume_at(bit [31:0] phase, bit [31:0] freq);
+      theta = phase;
+      half_last = 1'(32'(phase - freq) >> 31);
+      freq_last = freq;
+      for (int i = 0; i < FREQ_STAGES; i++) freq_pipe[i] = freq;
+      filt_q = 0;
+      amp_now = 0;
+      amp_before = 0;
+      integral = 0;
+      state = ACQ_IDLE;
+      gates_open = 0;
+      armed_seen_start = 0;
+      line_active = 0;
+      pair_open = 0;
+      fwd_done = 0;
+      fault_count = 0;
+      fault_text = "";
+      truncated_lines = 0;
+      dropped_pairs = 0;
+      for (int c = 0; c < 4; c++) begin
+        base[c] = 0;
+        acc_sum[c] = 0;
+        acc_count[c] = 0;
       end
       started = 1;
     endfunction
