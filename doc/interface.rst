@@ -530,7 +530,9 @@ its buffer busy, the pair is dropped whole: a refused forward line is not sent
 to the partitions at all, and a refused backward line sends a drop marker that
 discards the pair's forward line, whose buffer is then used again by the next
 forward line. ``PAIRS_DROPPED`` counts both cases. With a line time of at least
-12,500 ``core_clk`` cycles no pair is dropped.
+12,500 ``core_clk`` cycles no pair is dropped. Shorter lines, down to mirror
+turns of a few samples, drop pairs but leave nothing behind, so no pair is
+dropped once the line time is back at 12,500 cycles.
 
 Tracker
 -------

@@ -183,6 +183,21 @@ Crossings use the synchronizer wrapper ``acq_sync`` (two flops) in the
 receiving domain. ``buf_busy`` bits are synchronized one by one, since each is
 a separate flag that changes only between line starts.
 
+Buffer claims (``acq_boundary``). ``buf_busy`` shows a line start's hold only
+after the start has passed the event registers, a front end, a FIFO, the
+report join, the bookkeeping registers and the synchronizer. This took at
+most 16 sample cycles in the claim latency probe of the release 3.1 run
+record, and a FIFO that holds words adds up to 8 ``core_clk`` cycles. The boundary generator therefore
+claims each buffer that it hands out, and a claimed buffer counts as busy
+until ``buf_busy`` shows its hold. A hold shorter than a sample period can
+pass unseen, and a line start that the core side never takes (around a core
+reset) brings no hold at all, so a claim also ends 255 gated sample cycles
+after its start. Claims survive a restart and clear with the sample reset.
+Line starts that come faster than this loop, as at mirror turns of a few
+samples, drop pairs and never give one buffer to two lines. Only a
+``core_clk`` stopped for longer than the claim could break the rule, and
+that does not happen in operation (see Pixel FIFO).
+
 Line bookkeeping (``acq_control``). Each partition reports line starts, line
 ends and drops as pulses; the core side acts on a report once all four
 partitions have given it. On a forward line start it marks the buffer busy
@@ -192,6 +207,14 @@ it queues the search of the pair, which, when done, frees the forward buffer
 and is followed by the aligned readout of the backward line, which frees the
 backward buffer. A drop frees the pair's buffers. Jobs run one at a time in
 queue order.
+
+A pair queues three jobs into the four-entry queue, one at its backward start
+and two at its backward end, and only one pair is open at a time. A backward
+start is therefore taken only while at most one job waits. Otherwise the pair
+ends as if dropped and queues nothing, so the queue cannot overrun. With the
+buffer claims this does not occur, because a backward line's buffer is free
+only once the previous pair's search is done, which leaves at most that
+pair's backward readout waiting.
 
 The four partitions receive the same events, commands, resets and gated
 clocks, and their reports depend only on the marker, last and index bits of
@@ -398,6 +421,32 @@ no macro is enabled while the partition is idle (no word in the FIFO or its
 read register, and no pass or readout). An enabled macro draws its read
 energy whether or not its data is taken, and the idle power target counts
 every such cycle.
+
+Edge table
+----------
+
+The edge table is a 1024x16 SRAM on the ungated ``smp_clk``. The prefetch
+reads it while acquisition runs, and the ring writes and reads it in
+``IDLE``. Its contents must survive every reset, so no register that reaches
+the macro's ``A_MEN``, ``A_WEN``, ``A_ADDR`` or ``A_DIN`` is cleared by the
+asynchronous assertion of ``smp_rst_n``. Such a clear would move these pins
+at any time within the cycle, inside the macro's setup and hold windows
+(about 0.3 to 0.85 ns at the slow corner).
+
+* The ring's table registers (``tbl_we``, ``tbl_re``, ``tbl_addr``,
+  ``tbl_wdata``) reset synchronously, from a copy of ``smp_rst_n`` passed
+  through two ``smp_clk`` flops. They clear at the second edge after the
+  reset asserts and leave reset two edges after it ends, long before the ring
+  lets an access through.
+* The prefetch's stream pointer, read return and queue have no reset. A
+  restart sets them up before the first read, and they hold otherwise.
+* The boundary generator's ``gate_on`` and ``restart``, which enable the
+  prefetch reads, have no reset either. They follow ``gate_en``, which is low
+  in reset, so both clear at the first edge.
+
+A reset that asserts in mid-cycle thus reaches the macro's pins only at the
+next ``smp_clk`` edge, like any access. The line buffers need no such rule,
+since every line is written whole again after a reset.
 
 Derived budgets
 ---------------

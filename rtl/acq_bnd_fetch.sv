@@ -89,13 +89,11 @@ module acq_bnd_fetch (
   assign issue_table = issue && pointer != 11'd1024;
   assign issue_kind = first_pending ? KIND_FIRST : (pointer == 11'd1024 ? KIND_LAST : KIND_TABLE);
 
-  always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      pointer <= '0;
-      backward <= 1'b0;
-      streaming <= 1'b0;
-      first_pending <= 1'b0;
-    end else if (restart) begin
+  // The stream, the read return and the queue set the table's enable and
+  // address, so they have no asynchronous reset. A restart sets them up before
+  // the first read, and they hold while the gated clock is stopped.
+  always_ff @(posedge smp_bnd_gclk) begin
+    if (restart) begin
       pointer <= '0;
       backward <= 1'b0;
       streaming <= 1'b1;
@@ -121,13 +119,8 @@ module acq_bnd_fetch (
   // READ RETURN
   // The table answers in the cycle after the read, and read_data holds the
   // edge one cycle later, together with fetch_valid2.
-  always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      fetch_valid1 <= 1'b0;
-      fetch_kind1 <= KIND_TABLE;
-      fetch_valid2 <= 1'b0;
-      fetch_kind2 <= KIND_TABLE;
-    end else if (restart || flush) begin
+  always_ff @(posedge smp_bnd_gclk) begin
+    if (restart || flush) begin
       fetch_valid1 <= 1'b0;
       fetch_valid2 <= 1'b0;
     end else begin
@@ -161,11 +154,8 @@ module acq_bnd_fetch (
   assign take_return = pop && count == 2'd0;
   assign push = return_valid && !take_return;
 
-  always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      queue <= '0;
-      count <= '0;
-    end else if (restart || flush) begin
+  always_ff @(posedge smp_bnd_gclk) begin
+    if (restart || flush) begin
       count <= '0;
     end else begin
       if (pop && count != 2'd0) begin

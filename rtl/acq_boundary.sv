@@ -93,6 +93,8 @@ module acq_boundary (
   logic [1:0]  buffer;
   logic        pair_silent;           // the pair is not sent to the partitions
   logic [15:0] drop_count;
+  logic [2:0]  claimed;               // handed out, core side's hold not yet seen
+  logic [2:0][7:0] claim_count;
 
   // Edge stream
   logic [15:0] head_edge;
@@ -223,8 +225,6 @@ module acq_boundary (
       stop_phase <= STOP_PAIR;
       stop_count <= '0;
       gate_en <= 1'b0;
-      gate_on <= 1'b0;
-      restart <= 1'b0;
       smp_active <= 1'b0;
       start_pending <= 1'b0;
     end else begin
@@ -232,11 +232,17 @@ module acq_boundary (
       stop_phase <= next_stop_phase;
       stop_count <= next_stop_count;
       gate_en <= next_gate_en;
-      gate_on <= gate_en;
-      restart <= gate_en && !gate_on;
       smp_active <= next_gate_en || gate_en;
       start_pending <= cfg_run && next_state == STOPPING;
     end
+  end
+
+  // gate_on and restart enable the edge table's prefetch reads, so they have
+  // no asynchronous reset, which would move the table's enable between clock
+  // edges. gate_en is low in reset, so both clear at the next edge.
+  always_ff @(posedge smp_clk) begin
+    gate_on <= gate_en;
+    restart <= gate_en && !gate_on;
   end
 
   assign bnd_run = gate_on && !restart;
@@ -317,7 +323,7 @@ module acq_boundary (
   assign line_end = close && (last_sample || pixel == (line_state == LINE_BWD ? 10'd0 : 10'd1023));
 
   // BUFFERS AND DROPS
-  assign buffer_free = !buf_busy_sync[buffer];
+  assign buffer_free = !buf_busy_sync[buffer] && !claimed[buffer];
   assign accept = (start_fwd || (start_bwd && !pair_silent)) && buffer_free;
   assign refuse_fwd = start_fwd && !buffer_free;
   assign drop_marker = (start_bwd || expire) && !pair_silent && !(start_bwd && buffer_free);
@@ -391,6 +397,29 @@ module acq_boundary (
         pair_silent <= !buffer_free;
       end else if (drop_marker) begin
         pair_silent <= 1'b1;
+      end
+    end
+  end
+
+  // BUFFER CLAIMS
+  // The core side's hold on a buffer shows in buf_busy_sync some 20 to 40
+  // cycles after the line start, so a buffer handed out stays claimed here
+  // until its hold has been seen. A hold too short to be sampled, or a start
+  // that the core side never joins, ends the claim after 255 cycles instead.
+  // Claims survive a restart, since the core side's holds do.
+  always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      claimed <= '0;
+      claim_count <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (accept && !restart && buffer == 2'(i)) begin
+          claimed[i] <= 1'b1;
+          claim_count[i] <= 8'd255;
+        end else if (claimed[i]) begin
+          claimed[i] <= !buf_busy_sync[i] && claim_count[i] != 8'd0;
+          claim_count[i] <= claim_count[i] - 8'd1;
+        end
       end
     end
   end

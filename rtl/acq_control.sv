@@ -56,7 +56,10 @@ module acq_control (
   logic [1:0]  event_buf;
 
   logic        forward_start;
+  logic        backward_report;
+  logic        queue_room;
   logic        backward_start;
+  logic        backward_refused;
   logic        backward_end;
   logic        pair_forward;
   logic        pair_backward;
@@ -160,8 +163,15 @@ module acq_control (
   // is joined in the same cycle. A backward report without its forward line
   // is ignored, so the bookkeeping rejoins at a forward line after a core
   // reset.
+  // A pair queues three jobs, one at the backward start and two at its end,
+  // so a backward start is taken only with at most one job waiting. Otherwise
+  // the pair ends as if dropped, to avoid overrunning the queue. The sample
+  // side's buffer claims keep this from happening in operation.
   assign forward_start = start_ready & ~event_dir;
-  assign backward_start = start_ready & event_dir & pair_forward & ~pair_backward;
+  assign backward_report = start_ready & event_dir & pair_forward & ~pair_backward;
+  assign queue_room = queue_count <= 3'd1;
+  assign backward_start = backward_report & queue_room;
+  assign backward_refused = backward_report & ~queue_room;
   assign backward_end = done_ready & pair_backward;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,7 +187,7 @@ module acq_control (
     end else if (backward_start) begin
       pair_backward <= 1'b1;
       pair_bbuf <= event_buf;
-    end else if (backward_end | drop_ready) begin
+    end else if (backward_end | drop_ready | backward_refused) begin
       pair_forward <= 1'b0;
       pair_backward <= 1'b0;
     end

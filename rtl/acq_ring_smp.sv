@@ -146,19 +146,38 @@ module acq_ring_smp (
     end
   end
 
+  // EDGE TABLE RESET
+  // The table's enable, address and data must change only at clock edges, or
+  // a reset asserted near an edge could corrupt an entry. Their registers
+  // therefore take a synchronized copy of the sample reset, synchronously.
+  logic [1:0] table_reset_sync;
+  logic       table_rst_n;
+
+  always_ff @(posedge smp_clk) begin
+    table_reset_sync <= {table_reset_sync[0], smp_rst_n};
+  end
+
+  assign table_rst_n = table_reset_sync[1];
+
   // EDGE TABLE ACCESS
   // The pointer holds until the read data is taken, then steps past the word.
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
+      read_delay <= '0;
+    end else begin
+      read_delay <= {read_delay[0], tbl_re};
+    end
+  end
+
+  always_ff @(posedge smp_clk) begin
+    if (!table_rst_n) begin
       tbl_we <= 1'b0;
       tbl_re <= 1'b0;
       tbl_addr <= '0;
       tbl_wdata <= '0;
-      read_delay <= '0;
     end else begin
       tbl_we <= write_enable & table_data;
       tbl_re <= access & ~write & ~deny & table_data;
-      read_delay <= {read_delay[0], tbl_re};
       if (write_enable & table_data) begin
         tbl_wdata <= wdata;
       end
