@@ -15,7 +15,8 @@ buffers, made from the requirements, the changed part of the specification
 and the changed RTL and tree scripts while the release was first built. J-1
 comes from our own reading of the RTL while the chip bench was strengthened
 for release 2.1, and J-2 to J-7 from the reading of each surviving mutant
-before release 2.2 locked the benches.
+before release 2.2 locked the benches. K-1 and K-2 are two defects of
+release 3.0's top, each with its failing case, mended in release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +550,35 @@ before release 2.2 locked the benches.
        assertion and at the pins; sign-off's draw, run on release 2.2's
        benches before the release, left 104 a survivor
      - mutant 104 stays a survivor with this reason
+   * - K-1
+     - serious
+     - Line starts closer than about 16 sample cycles (an NCO turn of 4 to
+       10.75 samples). The boundary generator took a buffer as free from
+       ``buf_busy_sync`` alone, which shows a start's hold only after the
+       partitions and the synchronizer, so one buffer went to two lines, the
+       four-entry job queue overran, holds whose jobs were lost never
+       cleared, and every later pair was dropped until ``RESET[0]``.
+     - Each buffer handed out is claimed on the sample side until its hold
+       shows, or for 255 gated cycles. A backward start is taken only with
+       at most one job waiting, and otherwise ends its pair as if dropped.
+     - chip bench run ``short_lines`` at 10 and 12.5 ns (``make
+       check-top-runs``), RTL and final netlist
+     - fails on release 3.0's RTL (no line and one pair dropped a turn after
+       the short lines) and passes on the mended RTL; final netlist in R60
+   * - K-2
+     - serious
+     - ``RESET[1]`` or ``rst_n`` asserted while the prefetch reads the edge
+       table or a ``TABLE_DATA`` write is on its way. Registers cleared by the
+       sample reset's asynchronous assertion drive the macro's ``A_MEN``,
+       ``A_WEN``, ``A_ADDR`` and ``A_DIN`` through logic, so these pins move
+       at any time within the cycle, inside the macro's setup and hold
+       windows, and an entry can be corrupted although the table must
+       survive every reset.
+     - The ring's table registers reset synchronously from a two-flop copy
+       of the sample reset. The prefetch's stream, read return and queue and
+       the boundary's ``gate_on`` and ``restart`` have no reset.
+     - chip bench run ``table_reset`` with a monitor bound to the table
+       macro (``make check-top-runs``), RTL and final netlist
+     - fails on release 3.0's RTL (table inputs change 2.6 to 7.2 ns after
+       an edge, in 64 time steps) and passes on the mended RTL; final netlist
+       in R60

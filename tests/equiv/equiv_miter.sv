@@ -178,6 +178,29 @@ module equiv_miter (
     end
   end
 
+  // TABLE RESET
+  // The new ring's table registers reset from their own two-flop copy of the
+  // reset, so they are compared once the reset has been high at two edges.
+  // Until then release 2.2's hold their reset values and the new ones either
+  // follow their inputs or take the late reset.
+  logic       started_again = 1'b0;
+  logic [1:0] reset_history = 2'b00;
+  logic       table_compared;
+
+  always_ff @(posedge smp_clk) begin
+    started_again <= started;
+    reset_history <= {reset_history[0], smp_rst_n};
+  end
+
+  assign table_compared = reset_history == 2'b11;
+
+  // A domain reset from acq_reset_sync lasts at least two edges.
+  always_comb begin
+    if (started && (!started_again || (reset_history[1] && !reset_history[0]))) begin
+      assume_reset_length: assume (!smp_rst_n);
+    end
+  end
+
   // PROPERTIES
   // Every property is also registered and assumed a cycle later. This hands
   // the solver the last cycle's equalities as plain facts, which it can
@@ -203,16 +226,17 @@ module equiv_miter (
   `PROPERTY(out_cfg_lock_thresh, new_cfg_lock_thresh == ref_cfg_lock_thresh)
   `PROPERTY(out_cfg_baseline_shift, new_cfg_baseline_shift == ref_cfg_baseline_shift)
   `PROPERTY(out_cfg_edge_last, new_cfg_edge_last == ref_cfg_edge_last)
-  `PROPERTY(out_tbl_we, new_tbl_we == ref_tbl_we)
-  `PROPERTY(out_tbl_re, new_tbl_re == ref_tbl_re)
-  `PROPERTY(out_tbl_addr, new_tbl_addr == ref_tbl_addr)
-  `PROPERTY(out_tbl_wdata, new_tbl_wdata == ref_tbl_wdata)
+  `PROPERTY(out_tbl_we, !table_compared || new_tbl_we == ref_tbl_we)
+  `PROPERTY(out_tbl_re, !table_compared || new_tbl_re == ref_tbl_re)
+  `PROPERTY(out_tbl_addr, !table_compared || new_tbl_addr == ref_tbl_addr)
+  `PROPERTY(out_tbl_wdata, !table_compared || new_tbl_wdata == ref_tbl_wdata)
   `PROPERTY(out_acq_idle, new_acq_idle == ref_acq_idle)
   `PROPERTY(out_nco_phase, new_nco_phase == ref_nco_phase)
   `PROPERTY(out_nco_freq, new_nco_freq == ref_nco_freq)
   `PROPERTY(out_locked, new_locked == ref_locked)
 
   // RING REGISTERS
+  `PROPERTY(smp_table_reset, !started_again || u_new_smp.table_reset_sync == reset_history)
   `PROPERTY(smp_request_stage1, u_new_smp.u_request_sync.stage1 == u_ref_smp.u_request_sync.stage1)
   `PROPERTY(smp_request_stage2, u_new_smp.u_request_sync.stage2 == u_ref_smp.u_request_sync.stage2)
   `PROPERTY(smp_read_delay, u_new_smp.read_delay == u_ref_smp.read_delay)
