@@ -402,11 +402,12 @@ module acq_boundary (
   end
 
   // BUFFER CLAIMS
-  // The core side's hold on a buffer shows in buf_busy_sync some 20 to 40
-  // cycles after the line start, so a buffer handed out stays claimed here
-  // until its hold has been seen. A hold too short to be sampled, or a start
-  // that the core side never joins, ends the claim after 255 cycles instead.
-  // Claims survive a restart, since the core side's holds do.
+  // The core side's hold on a buffer reaches buf_busy_sync only after the
+  // line start has passed the partitions, so a buffer handed out stays
+  // claimed here until its hold has been seen. A hold too short to be
+  // sampled, or a start that the core side never joins, ends the claim after
+  // 255 cycles instead. Claims survive a restart, since the core side's holds
+  // do.
   always_ff @(posedge smp_bnd_gclk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       claimed <= '0;
