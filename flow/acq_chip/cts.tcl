@@ -275,11 +275,13 @@ if {![info exists ::env(REPAIR_CORNER)]} {
 
   # REPAIR
   # The hold margin covers the later clocks of the routed tree, which took 0.6 ns of hold
-  # from the capture registers between this stage and extraction.
+  # from the capture registers between this stage and extraction. The setup margin covers
+  # the routed wires of the tracker's integrator: in R60 its paths met the 0.1 ns margin
+  # here, read +0.03 ns at global route and -0.242 ns extracted.
   if {[string match shift_* $session]} {
     repair_timing -hold -setup_margin 0.5 -hold_margin 0.25 -max_buffer_percent 20
   } else {
-    repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.25 -repair_tns 100 \
+    repair_timing -setup -hold -setup_margin 0.45 -hold_margin 0.25 -repair_tns 100 \
       -max_buffer_percent 20 -skip_buffer_removal
   }
   legalize $legalize_reach
