@@ -564,7 +564,7 @@ release 3.0's top, each with its failing case, mended in release 3.1.
      - chip bench run ``short_lines`` at 10 and 12.5 ns (``make
        check-top-runs``), RTL and final netlist
      - fails on release 3.0's RTL (no line and one pair dropped a turn after
-       the short lines) and passes on the mended RTL; final netlist in R60
+       the short lines) and passes on the mended RTL and on R62's final netlist
    * - K-2
      - serious
      - ``RESET[1]`` or ``rst_n`` asserted while the prefetch reads the edge
@@ -580,5 +580,5 @@ release 3.0's top, each with its failing case, mended in release 3.1.
      - chip bench run ``table_reset`` with a monitor bound to the table
        macro (``make check-top-runs``), RTL and final netlist
      - fails on release 3.0's RTL (table inputs change 2.6 to 7.2 ns after
-       an edge, in 64 time steps) and passes on the mended RTL; final netlist
-       in R60
+       an edge, in 64 time steps) and passes on the mended RTL and on R62's
+       final netlist

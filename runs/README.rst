@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R58 (release 3.0, whose layout equals R59's):
+level's final database and unfilled GDS, here from R62 (release 3.1; the partition's layout equals release 3.0's):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -794,3 +794,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers; 0 markers of the stricter antenna reading
      - 416,307 (chip, 26,965 placed cells); partition 289,589
      - release-3.0.rst
+   * - R60
+     - 5e7beaf
+     - both
+     - ``make signoff`` from a clean clone, 8 threads, with the buffer claims and the edge table's reset; partition SIGNOFF PASS with ``--record`` and equal to R59 in all 20 outputs; chip failed ``slack`` alone (28 other checks pass); stopped in the chip's ``--release`` step
+     - -0.238 (chip, mode_a, slow, the tracker's integrator); partition +0.244
+     - -0.870
+     - +0.097 (chip); partition +0.089
+     - 0
+     - 0 router; 0 deck markers
+     - 417,408 (chip); partition 289,589
+     - release-3.1.rst
+   * - R61
+     - afe876d
+     - both
+     - second build, stopped in the chip's route stage; its synthesis equals R60's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-3.1.rst
+   * - R62
+     - a834c12
+     - both
+     - release 3.1: ``make signoff`` from a clean clone, 8 threads, with the clock tree stage's 0.45 ns setup margin; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29); own checks on its build: the stricter antenna reading finds 10 markers on one hold cell's input; the others that ran pass
+     - +0.109 (chip, mode_a, slow); partition +0.244
+     - 0
+     - +0.070 (chip, fast, shift); partition +0.089
+     - 0
+     - 0 router; 0 deck markers; 10 markers of the stricter antenna reading on one hold cell's input
+     - 417,532 (chip, 27,009 placed cells); partition 289,589
+     - release-3.1.rst

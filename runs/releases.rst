@@ -5,6 +5,42 @@ Each release is a tag on the commit that its release run built from a clean
 clone. The README carries the current release; this record keeps every
 release before it, newest first, as the README gave it at the time.
 
+Release 3.0
+-----------
+
+Release 3.0 is tag ``v3.0``, commit c98bf1a. It runs mode A's sample clock at
+10.0 ns (a 100 MHz digitizer) behind the same 4 kHz mirror, with release
+2.2's function and cycle behaviour, and the locked limits and sign-off's
+bench runs are at 10 ns. Run R59, ``make signoff`` from a clean clone of
+c98bf1a at 8 threads, gave SIGNOFF PASS at both levels with ``--record``
+(partition 28 passed, chip 29) and with ``--release`` (partition 29, chip
+30). The own checks ran on R59's build beside the chip's sign-off:
+all 13 passed (SDF at both corners, tracker equivalence, four-state reset, stricter antenna reading, mux switch at both rates, scan shift and capture, insertion and skew, flat timing, idle power at both rates, both benches at 80 MHz, the partition's outline and density after fill). R59 equals R58 in all 57 stage outputs and hand-off files.
+``runs/release-3.0.rst`` is the record.
+
+Against release 2.2 it changes:
+
+- The tracker's stages 3, 5 and 6: the preset's frequency limits in
+  registers written with the preset, the integrator as two 32-bit halves with
+  a pending carry, carry-save steps, and parallel-prefix adds. A k-induction
+  proof (``make check-equivalence``) shows the tracker and the ring's sample
+  side equal to release 2.2's from reset.
+- An AND gate beside each photomultiplier input's pad buffer, which holds the
+  bit low while the photomultiplier gate is closed, so that the capture
+  chains behind it stop toggling in idle, and a diode at every input on those
+  chains.
+- The partition's ``smp_rst_n`` budget at 4.5 ns, from the top's measured
+  arrival, and every SRAM input driven by an ``sg13g2_buf_4`` or stronger.
+- A route ECO that re-times its own insertions, protects their loads from
+  antenna violations and buffers any standard-cell output over its
+  capacitance or slew limit on the extracted layout.
+- Own checks at both rates (mux switch, idle power, the 80 MHz bench runs).
+
+Since the tag, the chip bench has fine step probes that catch chip mutant 1
+(``runs/mutants.rst``, section Chip mutant 1); sign-off's draw then gives 29
+of 30 at the chip. That bench has run in sign-off's function checks and CI
+only, not in a release run.
+
 Release 2.2
 -----------
 

@@ -11,7 +11,7 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 3.0 (run R59, whose layout equals R58's), drawn from its unfilled GDS without
+The routed chip of release 3.1 (run R62), drawn from its unfilled GDS without
 text: the pad ring and bond pads (grey), the four partitions in two rows
 (blue) with their three SRAMs each (green), the edge table between them
 (orange), the capture registers along the west and north core edges
@@ -21,46 +21,50 @@ text: the pad ring and bond pads (grey), the four partitions in two rows
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is tag `v3.0`, commit c98bf1a. It runs mode A's sample clock at
-10.0 ns (a 100 MHz digitizer) behind the same 4 kHz mirror, with release
-2.2's function and cycle behaviour, and the locked limits and sign-off's
-bench runs are at 10 ns. Run R59, `make signoff` from a clean clone of
-c98bf1a at 8 threads, gave SIGNOFF PASS at both levels with `--record`
-(partition 28 passed, chip 29) and with `--release` (partition 29, chip
-30). The own checks ran on R59's build beside the chip's sign-off:
-all 13 passed (SDF at both corners, tracker equivalence, four-state reset, stricter antenna reading, mux switch at both rates, scan shift and capture, insertion and skew, flat timing, idle power at both rates, both benches at 80 MHz, the partition's outline and density after fill). R59 equals R58 in all 57 stage outputs and hand-off files.
-`runs/release-3.0.rst` is the record.
+Release 3.1 is commit a834c12. It mends two defects of release
+3.0's top and keeps its partition, which R62 rebuilt equal to release 3.0's
+in all 20 stage outputs. Run R62, `make signoff` from a clean clone of
+a834c12 at 8 threads, gave SIGNOFF PASS at both levels with `--record`
+(partition 28 passed, chip 29); the chip's `--release` step was still
+running when this was written. Of the own checks, all but one that have run
+pass; the stricter antenna reading finds 10 markers on one hold cell's input
+and is open (`signoff/pending`). `runs/release-3.1.rst` is the record.
 
-Against release 2.2 it changes:
+Against release 3.0 it changes:
 
-- The tracker's stages 3, 5 and 6: the preset's frequency limits in
-  registers written with the preset, the integrator as two 32-bit halves with
-  a pending carry, carry-save steps, and parallel-prefix adds. A k-induction
-  proof (`make check-equivalence`) shows the tracker and the ring's sample
-  side equal to release 2.2's from reset.
-- An AND gate beside each photomultiplier input's pad buffer, which holds the
-  bit low while the photomultiplier gate is closed, so that the capture
-  chains behind it stop toggling in idle, and a diode at every input on those
-  chains.
-- The partition's `smp_rst_n` budget at 4.5 ns, from the top's measured
-  arrival, and every SRAM input driven by an `sg13g2_buf_4` or stronger.
-- A route ECO that re-times its own insertions, protects their loads from
-  antenna violations and buffers any standard-cell output over its
-  capacitance or slew limit on the extracted layout.
-- Own checks at both rates (mux switch, idle power, the 80 MHz bench runs).
+- Buffer claims. The boundary generator claims each line buffer that it
+  hands out until the core side's hold on it shows, or for 255 cycles, and
+  the core side takes a backward start only while at most one job waits. At
+  line starts closer than the core side's view can follow (mirror turns of a
+  few samples), pairs are dropped and no buffer goes to two lines, so no pair
+  is dropped once the line time is back at 12,500 cycles. Release 3.0 handed
+  a buffer out twice there, overran its job queue and then dropped every
+  pair until `RESET[0]`.
+- Edge table inputs. The ring's table registers reset synchronously from a
+  two-flop copy of the sample reset, and the prefetch and the registers that
+  enable it have no reset, so a reset asserted in mid-cycle reaches the
+  macro's `A_MEN`, `A_WEN`, `A_ADDR` and `A_DIN` only at a clock edge.
+- The chip's clock tree stage repairs functional setup to a 0.45 ns margin,
+  which covers the tracker integrator's loss between that stage and the
+  extracted layout (R60 missed by 0.238 ns there with the 0.1 ns margin).
+- Chip bench runs `short_lines` and `table_reset`, with a monitor bound to
+  the edge table (`make check-top-runs`, on the RTL in CI and on the RTL and
+  final netlist in `make signoff`). Both fail on release 3.0's RTL.
+- The equivalence proof with release 2.2 compares the ring's table outputs
+  once the reset has been high at two edges (`tests/equiv/README.rst`).
 
-Since the tag, the chip bench has fine step probes that catch chip mutant 1
-(`runs/mutants.rst`, section Chip mutant 1); sign-off's draw then gives 29
-of 30 at the chip. That bench has run in sign-off's function checks and CI
-only, not in a release run.
+`flow/acq_chip/eco_metal.tcl`, the metal-only change script of release 1.3,
+stays in the tree outside the build and CI. It runs with its patch, targets
+and sign-off configuration at tag `v1.3` (commit 41dbb3c), by `make
+signoff-eco` there.
 
 ## Targets and measured results
 
-Figures come from run R59 (release 3.0: `make signoff` from a clean clone of
-commit c98bf1a, `runs/release-3.0.rst`): `signoff run` on both levels at a
-10 ns sample clock, and "own" figures from the project's own checks on R59's
+Figures come from run R62 (release 3.1: `make signoff` from a clean clone of
+commit a834c12, `runs/release-3.1.rst`): `signoff run` on both levels at a
+10 ns sample clock, and "own" figures from the project's own checks on R62's
 final netlists and parasitics, unless a row names another run. Earlier
 releases' figures are in their records.
 
@@ -69,40 +73,41 @@ releases' figures are in their records.
 | search cycles of a line pair | at most 12,500 | 11,542 at a 10 ns sample clock | chip bench workload (sign-off goals) | met |
 | tracker loop latency | at most 9 sample cycles | 6; the bench checks the model bit-exact, and the tracker is proved equal to release 2.2's | bench, `make check-equivalence` | met |
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz behind a 10 ns sample clock (chip bench workload) | sign-off bench | met |
-| tracker and ring sample side against release 2.2 | equal from reset | 50 of 50 properties proved by k-induction; two committed faulty copies fail | own (`make check-equivalence`) | met |
+| tracker and ring sample side against release 2.2 | equal from reset, the ring's table outputs once the reset has been high at two edges | 51 of 51 properties proved by k-induction; two committed faulty copies fail | own (`make check-equivalence`) | met |
 | both benches at 80 MHz | every run passes at a 12.5 ns sample clock | 55 of 55 runs pass at 12.5 ns behind a 4 kHz mirror: both benches on the RTL and on the final netlists from several starts | own (`make check-bench-80`) | met |
-| coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.4% lines (1,535 of 1,545), 99.0% branches (609 of 615) | sign-off | met |
-| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20; chip 28 of 30 (93.3%), control 17 of 20 (85%); survivors 19, 104, 105 and 107 have their reasons and assertions (design review J-4 to J-7), and survivor 1 is caught by the bench after the tag (29 of 30) | sign-off | met |
-| full-load standard-cell power | at most 79.2 mW (release 2.0's target) at 80 MHz | 63.281 mW at 12.5 ns (62.116 in release 2.2); 68.651 mW at 10 ns | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
-| idle standard-cell power | at most 9.66 mW (release 2.0's target) at 80 MHz | 7.929 mW at 12.5 ns (8.980 in release 2.2); 9.405 mW at 10 ns | own, as above | met |
-| idle standard-cell power against full load | at most 15% at each rate | 13.70% at 10 ns (9.405 against 68.651 mW) and 12.53% at 12.5 ns, mode A; release 2.2's netlists gave 15.89% at 10 ns and 14.46% at 12.5 ns | own | met |
+| coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.4% lines, 99.0% branches | sign-off | met |
+| mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20; chip 28 of 30 (93.3%), control 17 of 20 (85%); chip survivors 16, 19, 104, 105 and 107 have their reasons and assertions (design review J-1 and J-4 to J-7) | sign-off | met |
+| full-load standard-cell power | at most 79.2 mW (release 2.0's target) at 80 MHz | 63.272 mW at 12.5 ns (63.281 in release 3.0); 68.611 mW at 10 ns | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
+| idle standard-cell power | at most 9.66 mW (release 2.0's target) at 80 MHz | 7.921 mW at 12.5 ns (7.929 in release 3.0); 9.376 mW at 10 ns | own, as above | met |
+| idle standard-cell power against full load | at most 15% at each rate | 13.67% at 10 ns (9.376 against 68.611 mW) and 12.52% at 12.5 ns, mode A; release 2.2's netlists gave 15.89% at 10 ns and 14.46% at 12.5 ns | own | met |
 | partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.244 ns (slow, recovery of the correlator's sums from `core_rst_n`) | sign-off | met |
 | partition hold, every mode | slack at least 0 | +0.089 ns (fast, removal in shift); +0.109 ns in the functional modes | sign-off | met |
 | partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um; 52.3% with the spares, 51.7% without | own (`make check-outline`) and sign-off goals | met |
 | partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.035%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.041 ns (mode_a, slow, inside the boundary unit's divider), +0.469 ns (mode_b, slow), +0.816 ns (shift, slow), +0.463 ns (fast, `host_valid` output) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.078 ns (fast, a capture register to the boundary unit), +0.142 ns (slow, a capture register in mode A) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.463 ns (fast, host_valid), +1.351 ns (slow); hold +0.303 ns (slow, host_data[10]), +1.634 ns (fast) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 0.5 ns (0.6 in mode B, 1.2 in shift) | 117.8 ps (chip), 73.8 ps (partition); port skew chip 0.299 ns (capture registers, mode A, slow), 0.550 ns in shift; partition 0.288 ns, 0.417 ns in shift | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.946 ns (core_clk), 4.584 ns (smp_clk, mode A), 5.884 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
-| skew across partitions and top | 0.8 ns | 0.609 ns (core_clk), 0.428 ns (smp_clk), slow; inside each partition 0.393 and 0.133 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | 0.200 ns (smp_clk, slow, modes A and B), 0.085 ns (fast); the hold gates' enable register is left out of the group | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.036 ns (mode_a, slow), +0.452 ns (mode_b, slow), +0.821 ns (shift, slow), +0.465 ns (fast), hold +0.077 ns (fast); `smp_rst_n` at the partitions 3.834 ns against the 4.5 ns budget | own | met |
-| chip static IR drop | 1.5% | 0.677% (VDD), 0.609% (VSS) | sign-off | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.109 ns (mode_a, slow, `cfg_ki_left` to the tracker's integrator), +0.659 ns (mode_b, slow), +0.790 ns (shift, slow), +0.458 ns (fast, `host_valid` output) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.070 ns (fast, shift, `scan_in[1]` to a partition), +0.096 ns (fast, functional, a capture register to the boundary unit), +0.183 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.458 ns (fast, host_valid); hold +0.313 ns (slow, host_data[11]) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 0.5 ns (0.6 in mode B, 1.2 in shift) | 114.7 ps (chip), 73.8 ps (partition); port skew chip 0.340 ns (capture registers, mode A, slow), 0.604 ns in shift; partition 0.288 ns, 0.417 ns in shift | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.878 ns (core_clk), 4.391 ns (smp_clk, mode A), 5.748 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
+| skew across partitions and top | 0.8 ns | 0.577 ns (core_clk), 0.579 ns (smp_clk), slow; inside each partition 0.393 and 0.133 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.186 ns (smp_clk, slow, modes A and B), 0.072 ns (fast); the hold gates' enable register is left out of the group | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.104 ns (mode_a, slow), +0.647 ns (mode_b, slow), +0.795 ns (shift, slow), +0.461 ns (fast), hold +0.071 ns (fast, shift); `smp_rst_n` at the partitions 3.671 ns against the 4.5 ns budget | own | met |
+| chip static IR drop | 1.5% | 0.679% (VDD), 0.613% (VSS) | sign-off | met |
 | chip LVS, DRC with density, antennas, limits | clean | clean; 0 router violations, 0 deck markers (filled, with seal ring); no pin over a capacitance, slew or fanout limit | sign-off | met |
 | chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS | own (`make check-density`) | met |
-| antennas by a stricter reading of the kit's deck | no gate over the ratio of 200 where no diffusion is joined yet | 0 markers on the unfilled chip GDS, with 30 capture hold cells and the capture chain diodes in place | own (`make check-antenna-strict`, `runs/antenna-strict.rst`) | met |
+| antennas by a stricter reading of the kit's deck | no gate over the ratio of 200 where no diffusion is joined yet | 10 markers on the unfilled chip GDS, all on the input of one hold cell from the clock tree stage's repair (`u_ring/hold2564`); release 3.0 had 0 | own (`make check-antenna-strict`, `runs/antenna-strict.rst`) | open, in `signoff/pending` |
 | channels between partitions | at most 40 um | rows 40 um apart or less | floorplan check | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under half the sample period, no lost or repeated sample | 6.250 ns at 12.5 ns and 5.000 ns at 10 ns minimum phase, 17 switches each, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.441 ns at 12.5 ns, 4.191 ns at 10 ns, slow) | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
-| scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,329 and 1,329; 12 clock gates (752 registers) held with their enable low and loaded with it high | own (`make check-scan-shift`) | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R57 and R58 (245ea38) and R58 and R59 (c98bf1a's ECO): all 57 stage outputs and hand-off files equal (`runs/repeat-R57-R58.txt`, `runs/repeat-R58-R59.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met |
-| no dead cells | no cell output without a load | every stage of R59 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
-| capture hold estimate at global route | the routed ECO removes no capture hold cell | 30 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R59: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (partition 29, chip 30) | sign-off | met |
+| short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | `short_lines` at 10 and 12.5 ns and `table_reset` (64 resets, 361,623 input changes checked) pass on the RTL and the final netlist; all three fail on release 3.0's RTL | own (`make check-top-runs`) | met |
+| scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,343 and 1,344; 12 clock gates (752 registers) held with their enable low and loaded with it high | own (`make check-scan-shift`) | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R62's partition equals R59's and R60's in all 20 stage outputs; synthesis of afe876d (R61) equals R60's. No second build of a834c12's chip was made, so the chip's later stages are not shown to repeat for release 3.1 (release 3.0: R58 and R59 equal in all 57) | own (`make compare-builds`, `runs/repeat.rst`) | partition met; chip not repeated |
+| no dead cells | no cell output without a load | every stage of R62 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 25 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | R62: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.03%, farthest register 194.8 um; top 19 groups, 1.23%, 484.8 um; against 500 um (`runs/spares.rst`) | floorplan check on R58 | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]` | bench `+test=lock_lost` passes on RTL and netlists at 10 ns, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -110,6 +115,7 @@ releases' figures are in their records.
 
 | release | tag | commit | run | record |
 |---|---|---|---|---|
+| 3.1 | (none yet) | a834c12 | R62 | `runs/release-3.1.rst` |
 | 3.0 | `v3.0` | c98bf1a | R59 (R58 equal from its ECO stage) | `runs/release-3.0.rst` |
 | 2.2 | `v2.2` | 89dc849 | R49 (R48 and R47 built 697f6bc, equal to it) | `runs/release-2.2.rst` |
 | 2.1.1 | `v2.1.1` | ff7a286 | R43 (R44) | `runs/release-2.1.1.rst` |
@@ -158,11 +164,12 @@ The test command, which CI runs through `.ci/run`:
 | `make handoff` | both levels to GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, in `build/handoff/` |
 | `make acq_channel-views`, `make acq_chip-final` | one level through its stages; a stage is redone only when the content of its inputs changed |
 | `make compare-builds OTHER_BUILD=FOLDER` | compares `build/` with another build stage by stage (`runs/repeat.rst`) |
-| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict`, `check-bench-80`, `check-equivalence` | the own checks that `make signoff` runs on the final netlists and layouts; the mux switch and idle power checks run at 12.5 and 10 ns |
+| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict`, `check-bench-80`, `check-top-runs`, `check-equivalence` | the own checks that `make signoff` runs on the final netlists and layouts; the mux switch and idle power checks run at 12.5 and 10 ns |
 | `make check-equivalence` | sequential equivalence of the tracker and the ring's sample side with release 2.2's RTL, by induction (`tests/equiv/README.rst`) |
 | `make check-bench-80`, `make check-bench-rate BENCH_PERIOD=10` | every run of both benches at one sample rate, on the RTL and the final netlists (`runs/checks-both-rates.rst`) |
 | `make speed-probe` | mode A of both levels at a chosen sample period, figures only (`runs/speed-probe.rst`) |
 | `make -f scripts/speed_grade.mk speed-grade SPEED_GRADE_BUILD=FOLDER` | bench time, pulse widths and tracker placement of a build (`runs/speed-grade.rst`) |
+| `make check-top-runs` | the chip bench's `short_lines` and `table_reset` runs with the edge-table monitor, on the RTL and, with `TOP_RUNS_NETLIST`, a netlist |
 | `make pictures` | the release pictures in `runs/` |
 | `make acq_channel-check`, `make acq_chip-check` | the floorplan checks |
 
