@@ -270,9 +270,12 @@ Own checks on R62's build:
    * - mux switch with SDF, slow and fast, at 12.5 and 10 ns
      - timed out (900 s) under load in the first pass; rerun under way
      - pass
-   * - benches at 80 MHz, density after fill
-     - under way
-     - 55 of 55 runs; 0 markers
+   * - benches at 80 MHz, RTL and final netlists
+     - 55 of 55 runs pass at 12.5 ns
+     - 55 of 55
+   * - density after fill
+     - 0 markers
+     - 0 markers
 
 The smp_clk skew across partitions and top grew from 0.428 to 0.579 ns
 against 0.8, with the extra hold buffers of the clock tree stage. The
