@@ -268,8 +268,8 @@ Own checks on R62's build:
      - pass
      - pass
    * - mux switch with SDF, slow and fast, at 12.5 and 10 ns
-     - timed out (900 s) under load in the first pass; rerun under way
-     - pass
+     - pass; shortest phase at the output equal to the input's, 5.450 ns at 12.5 ns and 4.200 ns at 10 ns (slow). The four runs timed out at the check's 900 s twice while sign-off loaded the machine, and passed when run by ``scripts/check_mux_switch.sh`` with ``--timeout 2700``
+     - pass (5.441 and 4.191 ns)
    * - benches at 80 MHz, RTL and final netlists
      - 55 of 55 runs pass at 12.5 ns
      - 55 of 55

@@ -28,9 +28,9 @@ Release 3.1 is commit a834c12. It mends two defects of release
 in all 20 stage outputs. Run R62, `make signoff` from a clean clone of
 a834c12 at 8 threads, gave SIGNOFF PASS at both levels with `--record`
 (partition 28 passed, chip 29); the chip's `--release` step was still
-running when this was written. Of the own checks, all but one that have run
-pass; the stricter antenna reading finds 10 markers on one hold cell's input
-and is open (`signoff/pending`). `runs/release-3.1.rst` is the record.
+running when this was written. Every own check passes on R62's build but one:
+the stricter antenna reading finds 10 markers on one hold cell's input and is
+open (`signoff/pending`). `runs/release-3.1.rst` is the record.
 
 Against release 3.0 it changes:
 
@@ -100,7 +100,7 @@ releases' figures are in their records.
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under half the sample period, no lost or repeated sample | 6.250 ns at 12.5 ns and 5.000 ns at 10 ns minimum phase, 17 switches each, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.441 ns at 12.5 ns, 4.191 ns at 10 ns, slow) | own | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.450 ns at 12.5 ns, 4.200 ns at 10 ns, slow); the four SDF runs took over 900 s on R62's loaded machine and were run again with a 2,700 s time-out | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | `short_lines` at 10 and 12.5 ns and `table_reset` (64 resets, 361,623 input changes checked) pass on the RTL and the final netlist; all three fail on release 3.0's RTL | own (`make check-top-runs`) | met |
 | scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,343 and 1,344; 12 clock gates (752 registers) held with their enable low and loaded with it high | own (`make check-scan-shift`) | met |
