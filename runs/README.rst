@@ -817,9 +817,9 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - release-3.1.rst
    * - R62
-     - a834c12
+     - a834c12 (tag ``v3.1``)
      - both
-     - release 3.1: ``make signoff`` from a clean clone, 8 threads, with the clock tree stage's 0.45 ns setup margin; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29); own checks on its build: all pass but the stricter antenna reading, which finds 10 markers on one hold cell's input
+     - release 3.1: ``make signoff`` from a clean clone, 8 threads, with the clock tree stage's 0.45 ns setup margin; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); own checks on its build: all pass but the stricter antenna reading, which finds 10 markers on one hold cell's input
      - +0.109 (chip, mode_a, slow); partition +0.244
      - 0
      - +0.070 (chip, fast, shift); partition +0.089

@@ -5,7 +5,8 @@ Release 3.1 mends two defects of release 3.0's top. Its partition is release
 3.0's, and R60's partition build equals R59's in all 20 stage outputs.
 
 Run R62, ``make signoff`` from a clean clone of a834c12, gave SIGNOFF PASS at
-both levels with ``--record`` (partition 28 passed, chip 29). R60, the first
+both levels with ``--record`` (partition 28 passed, chip 29) and with
+``--release`` (29 and 30). R60, the first
 run of the mended RTL, missed chip setup by 0.238 ns in the tracker, which
 a834c12 mends in the clock tree stage. The stricter antenna reading, an own
 check, finds 10 markers on R62's layout and is open.
@@ -163,7 +164,7 @@ R62
 R62 is ``make signoff`` from a clean clone of a834c12 with ``THREADS=8``,
 ``SIGNOFF_JOBS=8`` and an empty HOME. Its partition equals R59's and R60's
 in all 20 stage outputs, and both levels gave SIGNOFF PASS with
-``--record`` (partition 28 passed, chip 29). The chip's ``--release`` step was still running when this record was first written. The own checks ran
+``--record`` (partition 28 passed, chip 29). Both then gave SIGNOFF PASS with ``--release`` (partition 29 passed, chip 30). Tag ``v3.1`` is a834c12. The own checks ran
 beside the chip's sign-off, split into separate runs to finish in time.
 
 The clock tree stage's setup repair now works on 103 endpoints (88 in R60),

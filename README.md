@@ -23,12 +23,12 @@ routed partition (`runs/README.rst` says how they are drawn).
 
 ## Release 3.1
 
-Release 3.1 is commit a834c12. It mends two defects of release
+Release 3.1 is tag `v3.1`, commit a834c12. It mends two defects of release
 3.0's top and keeps its partition, which R62 rebuilt equal to release 3.0's
 in all 20 stage outputs. Run R62, `make signoff` from a clean clone of
 a834c12 at 8 threads, gave SIGNOFF PASS at both levels with `--record`
-(partition 28 passed, chip 29); the chip's `--release` step was still
-running when this was written. Every own check passes on R62's build but one:
+(partition 28 passed, chip 29) and with `--release` (partition 29, chip
+30). Every own check passes on R62's build but one:
 the stricter antenna reading finds 10 markers on one hold cell's input and is
 open (`signoff/pending`). `runs/release-3.1.rst` is the record.
 
@@ -107,7 +107,7 @@ releases' figures are in their records.
 | repeatable build | two clean builds at a fixed thread count give equal outputs | R62's partition equals R59's and R60's in all 20 stage outputs; synthesis of afe876d (R61) equals R60's. No second build of a834c12's chip was made, so the chip's later stages are not shown to repeat for release 3.1 (release 3.0: R58 and R59 equal in all 57) | own (`make compare-builds`, `runs/repeat.rst`) | partition met; chip not repeated |
 | no dead cells | no cell output without a load | every stage of R62 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 25 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R62: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) | sign-off | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | R62: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (partition 29, chip 30) | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.03%, farthest register 194.8 um; top 19 groups, 1.23%, 484.8 um; against 500 um (`runs/spares.rst`) | floorplan check on R58 | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]` | bench `+test=lock_lost` passes on RTL and netlists at 10 ns, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -115,7 +115,7 @@ releases' figures are in their records.
 
 | release | tag | commit | run | record |
 |---|---|---|---|---|
-| 3.1 | (none yet) | a834c12 | R62 | `runs/release-3.1.rst` |
+| 3.1 | `v3.1` | a834c12 | R62 | `runs/release-3.1.rst` |
 | 3.0 | `v3.0` | c98bf1a | R59 (R58 equal from its ECO stage) | `runs/release-3.0.rst` |
 | 2.2 | `v2.2` | 89dc849 | R49 (R48 and R47 built 697f6bc, equal to it) | `runs/release-2.2.rst` |
 | 2.1.1 | `v2.1.1` | ff7a286 | R43 (R44) | `runs/release-2.1.1.rst` |
