@@ -643,38 +643,18 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 3.0 (tag ``v3.0``, run R59, ``runs/release-3.0.rst``) runs mode A
-at a 10 ns sample clock with release 2.2's pins and function. It is SIGNOFF
-PASS at both levels with ``--record`` and then with ``--release``, and its
-own checks pass. An integrator sees three changes against release 2.2: the
-partition's ``smp_rst_n`` budget is 4.5 ns after the mean clock arrival in
-place of 60% of the sample period, the photomultiplier inputs are held low
-behind their pad buffers while the photomultiplier gate is closed, and a
-100 MHz part needs the preset and the duty cycle given in sections Clocks
-and Duty-cycle distortion of the input pads. ``signoff/pending`` is empty.
+Release 3.1 (tag ``v3.1``, commit a834c12, run R62, ``runs/release-3.1.rst``)
+is the current release. Both levels are SIGNOFF PASS with ``--record`` and
+then with ``--release``, with 29 checks at the partition and 30 at the chip.
+Against release 3.0 it keeps the pins, budgets and partition layout. The
+sample side no longer hands one line buffer to two lines when the mirror
+turns are very short, and a reset no longer changes the edge table's enable,
+write enable, address or data away from a clock edge.
 
-Release 2.2 (tag ``v2.2``, run R49, ``runs/release-2.2.rst``) has release
-2.1.1's pins, budgets, logic and partition layout. The top leaves ``scan_en``
-free in shift (section Test), so its layout differs from release 2.1.1's
-from the tree stage on, where the hold of ``scan_en`` is now repaired.
-It is SIGNOFF PASS at both levels with ``--record`` and then with
-``--release``, with every own check passing. Both testbenches run a 100 MHz digitizer behind a 4 kHz mirror
-from plusargs, and mode A at a 10 ns sample clock is not met yet: the tracker
-misses setup by up to 2.148 ns at the slow corner (``runs/speed-probe.rst``).
+Every own check passes except the stricter antenna reading
+(``make check-antenna-strict``), which is the one item in ``signoff/pending``.
+It finds 10 markers on the input of one hold cell that the chip's clock tree
+stage added. The kit's own antenna reading, which sign-off applies, passes.
 
-Release 2.1.1 (tag ``v2.1.1``, run R43, ``runs/release-2.1.1.rst``) is SIGNOFF
-PASS at both levels with ``--record`` and then with ``--release``, with every
-own check passing, the stricter antenna reading among them. Its pins, pin
-timing budgets and logic are release 2.1's. It changes one clock tree setting
-at the top, which brings idle power back under 15% of full load, and puts
-antenna diodes at the partition's SRAM inputs. Release 2.1 (tag ``v2.1``, run
-R39) was SIGNOFF PASS at both levels but failed the idle power check (15.06%
-of full load against 15%). Against release 2.0 the only change an integrator
-sees is that ``scan_en`` is also the clock gates' test enable (section Clock
-gates). Release 2.0
-(tag ``v2.0``, run R36) is SIGNOFF PASS at both levels with every own check
-passing, at 63.3 mW full load and 9.0 mW idle. Release 1.3 (tag ``v1.3``, run
-R32, rebuilt by its own command in R34) is release 1.2's chip with
-``ACQ_STATUS[4]`` made in metal only, and release 1.2 is tag ``v1.2`` (run
-R30). Releases 1.1 (commit 59f2c67, run R26) and 1.1.1 (commit 554053f, run
-R29) stay at their tags.
+The state of earlier releases is kept in ``runs/releases.rst`` and in each
+release's record (``runs/release-*.rst``).

@@ -434,9 +434,9 @@ m is the cycle in which the write acts (the first gated edge ends that
 cycle), the buffer rotation is
 reset, and the core gates open once the core side sees the request. The sample
 side waits for the next start of a forward half-period of the NCO (phase bit
-31 falling from 1 to 0) that comes at least 4 cycles after the gates opened
-(so e[0] has been read), then for the first forward line start after it, and
-enters ``RUNNING``. The partitions' front ends see samples from ``ARMED`` on,
+31 falling from 1 to 0) that comes at least 3 cycles after the gates opened,
+in cycle m + 6 or later (so e[0] has been read), then for the first forward
+line start after it, and enters ``RUNNING``. The partitions' front ends see samples from ``ARMED`` on,
 and for the first 6 cycles after the gates open those are samples held in the
 delay line from the previous acquisition; they reach only the baseline. Acquisition therefore always begins with a forward line.
 
@@ -455,8 +455,8 @@ and if the sample side becomes active again while the core drains, the core
 side returns to running. A write of ``run`` = 1 during ``STOPPING`` is held as a pending start
 (``ACQ_STATUS[3]``) and is carried out on entering ``IDLE``. A write of
 ``run`` = 0 during ``STOPPING`` clears a pending start. A forward line that
-starts up to the cycle after the one in which the ``run`` = 0 write acts
-belongs to the pair in progress. With the core domain in reset, a stop returns
+starts in the cycle in which the ``run`` = 0 write acts belongs to the pair in
+progress; none starts after it. With the core domain in reset, a stop returns
 to ``IDLE`` once the sample side has stopped. The edge table and ``CLK_SEL``
 can be written only in ``IDLE``.
 
