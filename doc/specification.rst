@@ -180,7 +180,11 @@ cycle of its domain):
      - source the multiplexer has selected
 
 Crossings use the synchronizer wrapper ``acq_sync`` (two flops) in the
-receiving domain. ``buf_busy`` bits are synchronized one by one, since each is
+receiving domain, and resets enter a domain through ``acq_reset_sync``. A
+register outside these wrappers never samples another clock's register
+unless one of its own domain's registers qualifies the value (an enable or
+a synchronized request), and never samples an asynchronously asserted reset
+unless every assertion of that reset also clears the register itself. ``buf_busy`` bits are synchronized one by one, since each is
 a separate flag that changes only between line starts.
 
 Buffer claims (``acq_boundary``). ``buf_busy`` shows a line start's hold only
@@ -434,10 +438,11 @@ at any time within the cycle, inside the macro's setup and hold windows
 (about 0.3 to 0.85 ns at the slow corner).
 
 * The ring's table registers (``tbl_we``, ``tbl_re``, ``tbl_addr``,
-  ``tbl_wdata``) reset synchronously, from a copy of ``smp_rst_n`` passed
-  through two ``smp_clk`` flops. They clear at the second edge after the
-  reset asserts and leave reset two edges after it ends, long before the ring
-  lets an access through.
+  ``tbl_wdata``) reset synchronously, from a copy of ``smp_rst_n`` taken
+  through an ``acq_sync`` on ``smp_clk`` whose own reset is tied off, so that
+  the reset's assertion reaches them through the synchronizer too. They clear
+  at the second edge after the reset asserts and leave reset two edges after
+  it ends, long before the ring lets an access through.
 * The prefetch's stream pointer, read return and queue have no reset. A
   restart sets them up before the first read, and they hold otherwise.
 * The boundary generator's ``gate_on`` and ``restart``, which enable the
@@ -703,8 +708,9 @@ constants:
 The sample rate changes only the synchronizers on ``smp_clk``, and the 10 ns
 period costs them eleven orders of magnitude. The weakest, the sample side's
 ring request, still gives 10^23 years, as do those on ``core_clk`` at
-either rate. The reset synchronizers and the multiplexer's select
-synchronizers change only at a release or a switch and are left out.
+either rate. The reset synchronizers, the edge table's reset copy and the
+multiplexer's select synchronizers change only at a reset or a switch and are
+left out.
 
 Static IR drop. The 2.5% limit is shared as 1.0% inside a partition and 1.5%
 at the top, since the drops add.

@@ -149,15 +149,16 @@ module acq_ring_smp (
   // EDGE TABLE RESET
   // The table's enable, address and data must change only at clock edges, or
   // a reset asserted near an edge could corrupt an entry. Their registers
-  // therefore take a synchronized copy of the sample reset, synchronously.
-  logic [1:0] table_reset_sync;
-  logic       table_rst_n;
+  // therefore take a synchronized copy of the sample reset, synchronously, and
+  // the synchronizer itself has no reset so that assertion waits for the clock.
+  logic table_rst_n;
 
-  always_ff @(posedge smp_clk) begin
-    table_reset_sync <= {table_reset_sync[0], smp_rst_n};
-  end
-
-  assign table_rst_n = table_reset_sync[1];
+  acq_sync u_table_reset_sync (
+    .clk(smp_clk),
+    .rst_n(1'b1),
+    .d(smp_rst_n),
+    .q(table_rst_n)
+  );
 
   // EDGE TABLE ACCESS
   // The pointer holds until the read data is taken, then steps past the word.

@@ -7,6 +7,7 @@ source flow/common/floorplan.tcl
 source flow/common/spares.tcl
 source flow/$level/settings.tcl
 source scripts/check_pinout.tcl
+source scripts/crossing_rules.tcl
 
 read_db $db_file
 if {[info exists ::env(CHECK_FIXTURE)] && $::env(CHECK_FIXTURE) ne ""} {
@@ -594,6 +595,14 @@ if {$level eq "acq_channel"} {
 } else {
   check_chip
 }
+
+# SYNCHRONIZERS
+# Every register that samples another clock root or an asynchronously asserted reset is
+# inside acq_sync or acq_reset_sync, where the flow and its checks find it.
+set plain [plain_synchronizers [build_path synth.v] $design]
+result synchronizers [expr {[llength $plain] == 0}] [expr {[llength $plain] == 0
+  ? "no register outside the wrappers samples another clock root or a reset"
+  : "[llength $plain] outside the wrappers: [join [lrange $plain 0 4] {; }]"}]
 
 # SPARES
 # Every group whole: each role of flow/common/spares.tcl once, dont_touch and fixed, each

@@ -2,7 +2,7 @@
 # Each target fails when its check fails or cannot run.
 CHECK_WORK ?= build/checks
 
-.PHONY: check-reset-x check-mux-switch check-scan-shift check-liberty-views
+.PHONY: check-reset-x check-mux-switch check-scan-shift check-liberty-views check-synchronizers
 
 # FOUR-STATE RESET
 # Chip and partition from the RTL, or from the netlists listed here (the chip's
@@ -94,3 +94,21 @@ TOP_RUNS_JOBS ?= 3
 check-top-runs:
 	scripts/check_top_runs.sh --work $(CHECK_WORK)/top_runs --jobs $(TOP_RUNS_JOBS) \
 	  $(if $(TOP_RUNS_NETLIST),--chip-netlist $(TOP_RUNS_NETLIST))
+
+# SYNCHRONIZERS OUTSIDE THE WRAPPERS
+# The floorplan check's rule on its own, for any stage's database of each level
+# (synth in CI, final in make signoff). SYNC_FIXTURE edits each database first,
+# such as tests/fixtures/synchronizers/plain_reset_sample.tcl, and must fail.
+SYNC_LEVELS ?= acq_channel acq_chip
+SYNC_STAGE ?= synth
+SYNC_FIXTURE ?=
+
+check-synchronizers:
+	@mkdir -p $(CHECK_WORK)/synchronizers; status=0; for level in $(SYNC_LEVELS); do \
+	  log=$(CHECK_WORK)/synchronizers/$$level.log; \
+	  test -s build/$$level/$(SYNC_STAGE).odb || { echo "check-synchronizers: no build/$$level/$(SYNC_STAGE).odb"; status=1; continue; }; \
+	  FLOW_LEVEL=$$level CHECK_DB=build/$$level/$(SYNC_STAGE).odb CHECK_FIXTURE=$(SYNC_FIXTURE) \
+	    openroad -no_init -exit scripts/check_synchronizers.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(Bad input|FAIL|SYNCHRONIZER CHECK|Error|\[ERROR)' $$log; \
+	  grep -q '^SYNCHRONIZER CHECK PASS' $$log || status=1; \
+	done; exit $$status

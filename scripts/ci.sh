@@ -50,6 +50,15 @@ step "liberty view check fails its bad input" bash -c \
 step "acq_channel through global placement" make ci-flow THREADS="$jobs"
 step "acq_chip synthesis" make acq_chip-synth THREADS="$jobs" CHIP_PARTITION=abstract
 
+# SYNCHRONIZERS OUTSIDE THE WRAPPERS
+step "synchronizers" make check-synchronizers
+for fixture in plain_reset_sample plain_domain_sample; do
+  step "synchronizer check fails $fixture" bash -c "! make check-synchronizers SYNC_LEVELS=acq_chip \
+    SYNC_FIXTURE=tests/fixtures/synchronizers/$fixture.tcl CHECK_WORK=build/ci/$fixture \
+    | tee /dev/stderr | grep -q 'SYNCHRONIZER CHECK PASS' \
+    && grep -q '^FAIL $fixture ' build/ci/$fixture/synchronizers/acq_chip.log"
+done
+
 # EARLY CONSTRAINT CHECKS
 step "acq_channel early" signoff_step build/ci/acq_channel_early signoff/acq_channel.toml --early build/acq_channel/global_place.odb
 step "acq_chip early" signoff_step build/ci/acq_chip_early signoff/acq_chip.toml --early build/acq_chip/synth.v

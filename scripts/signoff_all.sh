@@ -75,6 +75,7 @@ for corner in slow fast; do
     openroad -no_init -threads 4 -exit scripts/write_sdf.tcl
 done
 step "equivalence" make check-equivalence
+step "synchronizers" make check-synchronizers SYNC_STAGE=final
 step "reset_x" make check-reset-x RESET_NETLISTS="$final_netlists"
 # The mux switch and idle power checks run at both sample rates, 12.5 and 10 ns.
 step "mux_switch" make check-mux-switch MUX_TOP=acq_chip MUX_NETLISTS="$final_netlists" \

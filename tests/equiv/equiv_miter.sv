@@ -236,7 +236,7 @@ module equiv_miter (
   `PROPERTY(out_locked, new_locked == ref_locked)
 
   // RING REGISTERS
-  `PROPERTY(smp_table_reset, !started_again || u_new_smp.table_reset_sync == reset_history)
+  `PROPERTY(smp_table_reset, !started_again || {u_new_smp.u_table_reset_sync.stage2, u_new_smp.u_table_reset_sync.stage1} == reset_history)
   `PROPERTY(smp_request_stage1, u_new_smp.u_request_sync.stage1 == u_ref_smp.u_request_sync.stage1)
   `PROPERTY(smp_request_stage2, u_new_smp.u_request_sync.stage2 == u_ref_smp.u_request_sync.stage2)
   `PROPERTY(smp_read_delay, u_new_smp.read_delay == u_ref_smp.read_delay)
