@@ -16,7 +16,8 @@ and the changed RTL and tree scripts while the release was first built. J-1
 comes from our own reading of the RTL while the chip bench was strengthened
 for release 2.1, and J-2 to J-7 from the reading of each surviving mutant
 before release 2.2 locked the benches. K-1 and K-2 are two defects of
-release 3.0's top, each with its failing case, mended in release 3.1.
+release 3.0's top, each with its failing case, mended in release 3.1, and K-3
+and K-4 two faults of release 3.1, mended in release 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -582,3 +583,30 @@ release 3.0's top, each with its failing case, mended in release 3.1.
      - fails on release 3.0's RTL (table inputs change 2.6 to 7.2 ns after
        an edge, in 64 time steps) and passes on the mended RTL and on R62's
        final netlist
+   * - K-3
+     - moderate
+     - ``RESET[1]`` or ``rst_n`` asserted at any time. The edge table's reset
+       copy in ``acq_ring_smp`` was two plain ``smp_clk`` flops whose first
+       stage sampled ``smp_rst_n``, which asserts asynchronously. It was a
+       synchronizer outside the wrappers, so the flow's rules for
+       synchronizers (no scan chain ends on a first stage) did not see it.
+     - The copy is an ``acq_sync`` instance with its own reset tied off,
+       used only as the synchronous reset of the table registers.
+     - the floorplan check's ``synchronizers`` rule and ``make
+       check-synchronizers`` (CI on both levels' synthesis, ``make signoff``
+       on both final databases), with two bad-input fixtures in CI
+     - fails on release 3.1's chip synthesis (R62, the copy's first stage
+       only) and passes on the mended RTL
+   * - K-4
+     - moderate
+     - Cells that the chip's clock tree stage adds (hold and repair cells)
+       get diodes only by the kit's antenna reading, in which a driver's
+       diffusion raises a gate's limit from 200 to over 3,000 once any metal
+       joins them. A hold cell 120 um from its driver (``u_ring/hold2564``,
+       cumulative ratio 202) passed there and left 10 markers in the
+       stricter antenna reading of R62's GDS.
+     - The chip's route ECO holds every gate on a net without a diode to
+       the plain limit, with a tenth to spare, and puts a diode beside each
+       gate over it before the ECO's timing is measured.
+     - ``make check-antenna-strict`` on the new layout (``make signoff``)
+     - open until the release run

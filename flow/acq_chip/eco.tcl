@@ -797,12 +797,88 @@ proc antenna_failures {names} {
   return [lsort $failing]
 }
 
+# STRICTER READING
+# The kit's rule lets a driver's diffusion raise a gate's cumulative limit from 200 to
+# over 3,000 once any metal joins them, and the stricter antenna reading of the GDS does
+# not, so a hold or repair cell far from its driver can pass here and fail there. Every
+# gate on a net without a diode, over all nets and not only the ECO's, is held to the
+# plain limit with a tenth to spare for the deck's larger areas, and gets a diode beside
+# it where it is over. Returns {net pin} pairs.
+set strict_ratio_limit 180
+proc strict_antenna_pins {} {
+  set report [build_path reports/eco_antenna_strict.rpt]
+  check_antennas -verbose -report_file $report
+  set channel [open $report r]
+  set over [dict create]
+  set net ""
+  set pin ""
+  set metal 0
+  set ratio ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (.*\S)\s*$} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
+      set metal [string match *Metal* $layer]
+    } elseif {[regexp {^\s+Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+    } elseif {[string match {*(Cumulative area)*} $line]} {
+      if {$ratio eq ""} {
+        utl::error FLW 122 "Antenna report line without a ratio ahead of it: $line"
+      }
+      if {$metal && $ratio > $::strict_ratio_limit} {
+        dict set over $net $pin 1
+      }
+      set ratio ""
+    }
+  }
+  close $channel
+  set pins {}
+  dict for {name found} $over {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 120 "Antenna report names net $name, which is not in the design."
+    }
+    if {[has_diode $net]} {
+      continue
+    }
+    set known [dict create]
+    foreach iterm [$net getITerms] {
+      dict set known [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+    }
+    foreach pin [dict keys $found] {
+      if {![dict exists $known $pin]} {
+        utl::error FLW 123 "Antenna report names pin $pin, which is not on net $name."
+      }
+      lappend pins [list $name $pin]
+    }
+  }
+  return $pins
+}
+
+proc pin_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+  } else {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc protect_antennas {names} {
   set rounds 0
-  while {[llength [set failing [antenna_failures $names]]] > 0} {
+  while {1} {
+    set failing [antenna_failures $names]
+    set strict [strict_antenna_pins]
+    if {[llength $failing] == 0 && [llength $strict] == 0} {
+      break
+    }
     if {$rounds == $::antenna_rounds} {
-      utl::error FLW 97 "[llength $failing] nets break the antenna rule after $rounds diode\
-        rounds of the ECO: [join $failing]"
+      utl::error FLW 97 "[llength $failing] nets break the antenna rule and [llength $strict]\
+        gates the stricter reading after $rounds diode rounds of the ECO: [join $failing]\
+        [join [lmap entry $strict {lindex $entry 1}]]"
     }
     incr rounds
     global_route -start_incremental
@@ -815,21 +891,32 @@ proc protect_antennas {names} {
         if {![$iterm isInputSignal] || $master eq $::diode_master} {
           continue
         }
-        if {[$master isBlock]} {
-          lassign [$iterm getAvgXY] found x y
-        } else {
-          lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend diodes [place_diode $net $x $y]
+        lappend diodes [place_diode $net {*}[pin_location $iterm]]
       }
     }
-    utl::info FLW 107 "Antenna round $rounds: [llength $diodes] diodes on [llength $failing] nets:\
-      [join $failing]"
+    set strict_nets [dict create]
+    foreach entry $strict {
+      lassign $entry name pin
+      if {$name in $failing} {
+        continue
+      }
+      set net [$::block findNet $name]
+      foreach iterm [$net getITerms] {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $pin} {
+          lappend diodes [place_diode $net {*}[pin_location $iterm]]
+        }
+      }
+      dict set strict_nets $name 1
+    }
+    utl::info FLW 107 "Antenna round $rounds: [llength $diodes] diodes on [llength $failing] nets\
+      over the rule and [dict size $strict_nets] over the stricter reading:\
+      [join [concat $failing [dict keys $strict_nets]]]"
     global_connect
     place_new $diodes
-    route_again $failing
+    route_again [lsort -unique [concat $failing [dict keys $strict_nets]]]
   }
-  utl::info FLW 108 "No antenna violation after $rounds diode rounds of the ECO."
+  utl::info FLW 108 "No antenna violation, by the rule or the stricter reading, after $rounds\
+    diode rounds of the ECO."
 }
 protect_antennas [dict keys $touched]
 
