@@ -43,7 +43,7 @@ set hold_fix_to 0.10
 set setup_fix_below 0.05
 set worse_by 0.005
 set long_net_um 150
-set antenna_rounds 3
+set antenna_rounds 6
 set strong_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
