@@ -13,6 +13,54 @@ proc clean_dead_cells {step} {
   check_dead_outputs "the nets after $step"
 }
 
+# SETUP-CRITICAL NETS
+# A fast-corner session sees setup at that corner only, so its hold repair can put a delay
+# cell ahead of a register output that also starts a path near failing at the slow corner
+# (a scan input that shares the net with the tracker's integrator, say). Nets driven by a
+# pin within critical_slack of failing setup at the slow corner are written out before each
+# fast session, which keeps its hold repair off them. A hold miss left there is mended
+# ahead of its endpoint's pin by the routed ECO.
+set critical_slack 1.4
+proc write_critical_nets {file} {
+  set names {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $::critical_slack} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] eq "SIGNAL"} {
+        lappend names [$db_net getName]
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join [lsort -unique $names] \n]
+  close $channel
+  utl::info FLW 124 "[llength [lsort -unique $names]] nets within $::critical_slack ns of setup at\
+    the slow corner written to $file."
+}
+
+proc hold_critical_nets {file state} {
+  set channel [open $file r]
+  set count 0
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 125 "Setup-critical net $name is not in the design."
+    }
+    $net setDoNotTouch $state
+    incr count
+  }
+  close $channel
+  return $count
+}
+
 # Generated clocks take their latency from one corner only when one is loaded, so the
 # tree is built with both and the timing repair runs in a session for each corner.
 if {![info exists ::env(REPAIR_CORNER)]} {
@@ -126,6 +174,7 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   clean_dead_cells "the tree's design repair"
   legalize $legalize_reach
   write_db [build_path cts_tree.odb]
+  write_critical_nets [build_path cts_critical_nets.txt]
 
   foreach corner {balance balance_shift shift_slow shift_fast slow fast} {
     exec env REPAIR_CORNER=$corner openroad -no_init -threads $::env(THREADS) -exit [info script] \
@@ -278,11 +327,18 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   # from the capture registers between this stage and extraction. The setup margin covers
   # the routed wires of the tracker's integrator: in R60 its paths met the 0.1 ns margin
   # here, read +0.03 ns at global route and -0.242 ns extracted.
+  if {$corner eq "fast"} {
+    set held [hold_critical_nets [build_path cts_critical_nets.txt] 1]
+    utl::info FLW 126 "$held setup-critical nets kept from the $session repair."
+  }
   if {[string match shift_* $session]} {
     repair_timing -hold -setup_margin 0.5 -hold_margin 0.25 -max_buffer_percent 20
   } else {
     repair_timing -setup -hold -setup_margin 0.45 -hold_margin 0.25 -repair_tns 100 \
       -max_buffer_percent 20 -skip_buffer_removal
+  }
+  if {$corner eq "fast"} {
+    hold_critical_nets [build_path cts_critical_nets.txt] 0
   }
   legalize $legalize_reach
 
@@ -300,6 +356,9 @@ if {![info exists ::env(REPAIR_CORNER)]} {
   report_checks -path_delay min_max -group_path_count 3 -format end
 
   clean_dead_cells "the $session repair"
+  if {$session eq "slow"} {
+    write_critical_nets [build_path cts_critical_nets.txt]
+  }
   if {$session ne "fast"} {
     write_db [build_path cts_$session.odb]
   } else {
