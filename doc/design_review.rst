@@ -609,4 +609,5 @@ and K-4 two faults of release 3.1, mended in release 3.2.
        the plain limit, with a tenth to spare, and puts a diode beside each
        gate over it before the ECO's timing is measured.
      - ``make check-antenna-strict`` on the new layout (``make signoff``)
-     - open until the release run
+     - 0 markers on R64's unfilled GDS, where R62's had 10; the ECO placed
+       diodes on 228, 13 and 2 nets in three rounds

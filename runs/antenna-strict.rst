@@ -138,3 +138,25 @@ R43, ``make signoff`` of ff7a286, ran the check on its unfilled chip GDS
 11:57 on 2026-12-25: 0 markers. Its partitions carry the 137 SRAM input diodes
 of E5, and R43's partition route equals E5's (the stage outputs to ``final``
 are equal). No gate of the chip reaches 200 in this reading.
+
+R64 (release 3.2)
+-----------------
+
+R62's layout gave 10 markers, all at the input of ``u_ring/hold2564``, a hold
+cell that the chip's clock tree stage put 120 um from its driver on
+``u_ring/smp_rdata[10]``. ``check_antennas -verbose`` gave that gate a
+cumulative ratio of 198.57 on Metal3 and 202.23 on Metal4, against a
+required ratio of 12,648, since the driver's diffusion joins the net on
+Metal3; no diode was on the net. The route stage's repair and the ECO's
+check both read the kit's rule, and the ECO protected only its own nets.
+
+From 2a88aab the route ECO also reads every gate's cumulative ratio on each
+metal from ``check_antennas -verbose`` and holds every gate on a net without
+a diode to 180, a tenth under the plain limit, with a diode beside each gate
+over it. That reading is stricter than the deck's: on R62's routed database
+it named 226 nets, where the deck had found one. In R64 the ECO placed 289
+diodes on 228 nets in its first round, 27 on 13 in the second and 4 on 2 in
+the third, after which neither reading found a net.
+
+The stricter deck on R64's unfilled chip GDS, run by hand before ``make
+signoff`` reached it (46 min beside the chip's sign-off): 0 markers.

@@ -164,7 +164,7 @@ The test command, which CI runs through `.ci/run`:
 | `make handoff` | both levels to GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, in `build/handoff/` |
 | `make acq_channel-views`, `make acq_chip-final` | one level through its stages; a stage is redone only when the content of its inputs changed |
 | `make compare-builds OTHER_BUILD=FOLDER` | compares `build/` with another build stage by stage (`runs/repeat.rst`) |
-| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict`, `check-bench-80`, `check-top-runs`, `check-equivalence` | the own checks that `make signoff` runs on the final netlists and layouts; the mux switch and idle power checks run at 12.5 and 10 ns |
+| `make check-reset-x`, `check-mux-switch`, `check-scan-shift`, `check-clock-tree`, `check-flat-timing`, `check-idle-power`, `check-outline`, `check-density`, `check-antenna-strict`, `check-bench-80`, `check-top-runs`, `check-equivalence`, `check-synchronizers` | the own checks that `make signoff` runs on the final netlists and layouts; the mux switch and idle power checks run at 12.5 and 10 ns |
 | `make check-equivalence` | sequential equivalence of the tracker and the ring's sample side with release 2.2's RTL, by induction (`tests/equiv/README.rst`) |
 | `make check-bench-80`, `make check-bench-rate BENCH_PERIOD=10` | every run of both benches at one sample rate, on the RTL and the final netlists (`runs/checks-both-rates.rst`) |
 | `make speed-probe` | mode A of both levels at a chosen sample period, figures only (`runs/speed-probe.rst`) |
@@ -172,6 +172,7 @@ The test command, which CI runs through `.ci/run`:
 | `make check-top-runs` | the chip bench's `short_lines` and `table_reset` runs with the edge-table monitor, on the RTL and, with `TOP_RUNS_NETLIST`, a netlist |
 | `make pictures` | the release pictures in `runs/` |
 | `make acq_channel-check`, `make acq_chip-check` | the floorplan checks |
+| `make check-synchronizers` | the floorplan check's synchronizer rule on its own, on each level's database of one stage (`SYNC_STAGE`, default `synth`; `make signoff` runs it on `final`) |
 
 The thread count is pinned (`THREADS`, default 8); at a fixed count both
 levels repeat exactly. With a record committed for the same design, `make
