@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R62 (release 3.1; the partition's layout equals release 3.0's):
+level's final database and unfilled GDS, here from R65 (release 3.2, the same files as R64; the partition's layout equals release 3.1's):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -827,3 +827,36 @@ the run did not produce. Records of the runs are beside this file.
      - 0 router; 0 deck markers; 10 markers of the stricter antenna reading on one hold cell's input
      - 417,532 (chip, 27,009 placed cells); partition 289,589
      - release-3.1.rst
+   * - R63
+     - 2a88aab
+     - both
+     - ``make signoff`` from a clean clone (the partition built first at 47f493b, whose partition inputs are the same), 8 threads, with the edge table's reset copy in ``acq_sync`` and the ECO's stricter antenna reading; partition equal to R62 in all 20 outputs; stopped in the chip's ECO stage once its routed database read a mode A setup miss from a fast-corner hold cell on ``cfg_ki_left[1]``
+     - -0.271 (chip, mode_a, slow, routed and extracted in the ECO); partition +0.244
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-3.2.rst
+   * - R64
+     - 5a5a330
+     - both
+     - ``make signoff`` in R63's clone moved to 5a5a330 (the partition and the chip up to placement kept, their inputs unchanged), 8 threads, with fast-corner hold repair kept off setup-critical nets; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29); 0 markers of the stricter antenna reading
+     - +0.084 (chip, mode_a, slow); partition +0.244
+     - 0
+     - +0.096 (chip, fast); partition +0.089
+     - 0
+     - 0 router; 0 deck markers; 0 markers of the stricter antenna reading
+     - 417,129 (chip, 27,112 placed cells); partition 289,589
+     - release-3.2.rst
+   * - R65
+     - 5a5a330
+     - both
+     - ``make handoff`` from a clean clone, 8 threads; equal to R64 in 56 of 57 stage outputs and hand-off files (the chip's place stage differs in one buffer's orientation, every later output is equal); the own checks of release 3.2 ran on its build
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - release-3.2.rst

@@ -5,6 +5,46 @@ Each release is a tag on the commit that its release run built from a clean
 clone. The README carries the current release; this record keeps every
 release before it, newest first, as the README gave it at the time.
 
+Release 3.1
+-----------
+
+Release 3.1 is tag ``v3.1``, commit a834c12. It mends two defects of release
+3.0's top and keeps its partition, which R62 rebuilt equal to release 3.0's
+in all 20 stage outputs. Run R62, ``make signoff`` from a clean clone of
+a834c12 at 8 threads, gave SIGNOFF PASS at both levels with ``--record``
+(partition 28 passed, chip 29) and with ``--release`` (partition 29, chip
+30). Every own check passes on R62's build but one:
+the stricter antenna reading finds 10 markers on one hold cell's input and is
+open (``signoff/pending``). ``runs/release-3.1.rst`` is the record.
+
+Against release 3.0 it changes:
+
+- Buffer claims. The boundary generator claims each line buffer that it
+  hands out until the core side's hold on it shows, or for 255 cycles, and
+  the core side takes a backward start only while at most one job waits. At
+  line starts closer than the core side's view can follow (mirror turns of a
+  few samples), pairs are dropped and no buffer goes to two lines, so no pair
+  is dropped once the line time is back at 12,500 cycles. Release 3.0 handed
+  a buffer out twice there, overran its job queue and then dropped every
+  pair until ``RESET[0]``.
+- Edge table inputs. The ring's table registers reset synchronously from a
+  two-flop copy of the sample reset, and the prefetch and the registers that
+  enable it have no reset, so a reset asserted in mid-cycle reaches the
+  macro's ``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN`` only at a clock edge.
+- The chip's clock tree stage repairs functional setup to a 0.45 ns margin,
+  which covers the tracker integrator's loss between that stage and the
+  extracted layout (R60 missed by 0.238 ns there with the 0.1 ns margin).
+- Chip bench runs ``short_lines`` and ``table_reset``, with a monitor bound to
+  the edge table (``make check-top-runs``, on the RTL in CI and on the RTL and
+  final netlist in ``make signoff``). Both fail on release 3.0's RTL.
+- The equivalence proof with release 2.2 compares the ring's table outputs
+  once the reset has been high at two edges (``tests/equiv/README.rst``).
+
+``flow/acq_chip/eco_metal.tcl``, the metal-only change script of release 1.3,
+stays in the tree outside the build and CI. It runs with its patch, targets
+and sign-off configuration at tag ``v1.3`` (commit 41dbb3c), by ``make
+signoff-eco`` there.
+
 Release 3.0
 -----------
 

@@ -11,8 +11,8 @@ stream aligned 16-bit pixels to the host over a DDR link. The chip is one top
 
 ![routed chip acq_chip](runs/acq_chip_routed.png)
 
-The routed chip of release 3.1 (run R62), drawn from its unfilled GDS without
-text: the pad ring and bond pads (grey), the four partitions in two rows
+The routed chip of release 3.2 (run R64, drawn from R65's unfilled GDS,
+which is the same file) without text: the pad ring and bond pads (grey), the four partitions in two rows
 (blue) with their three SRAMs each (green), the edge table between them
 (orange), the capture registers along the west and north core edges
 (magenta), the host link's registers on the east side (purple) and the top's
@@ -21,39 +21,39 @@ text: the pad ring and bond pads (grey), the four partitions in two rows
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
 
-## Release 3.1
+## Release 3.2
 
-Release 3.1 is tag `v3.1`, commit a834c12. It mends two defects of release
-3.0's top and keeps its partition, which R62 rebuilt equal to release 3.0's
-in all 20 stage outputs. Run R62, `make signoff` from a clean clone of
-a834c12 at 8 threads, gave SIGNOFF PASS at both levels with `--record`
-(partition 28 passed, chip 29) and with `--release` (partition 29, chip
-30). Every own check passes on R62's build but one:
-the stricter antenna reading finds 10 markers on one hold cell's input and is
-open (`signoff/pending`). `runs/release-3.1.rst` is the record.
+Release 3.2 is tag `v3.2`, commit 5a5a330. It mends two faults of release
+3.1's top and keeps its partition, equal to release 3.1's in all 20 stage
+outputs. Run R64, `make signoff` of 5a5a330 at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and at the partition with `--release` (29 passed); the chip's `--release` run had not finished at this commit.
+R64 ran in the clone of R63, the first build of the mends, moved to
+5a5a330, so its partition and its chip up to the place stage are R63's
+builds of the same inputs. R65, a clean clone of 5a5a330 built to GDS, gave
+the same files in 56 of 57 stage outputs and hand-off files, the final
+layouts among them. Its chip place stage put one buffer in another
+orientation, and every stage output from the clock tree stage on was equal
+again (`runs/repeat-R64-R65.txt`). Every own check that has finished passes on R65's build (the same final files), the stricter antenna reading with 0 markers on R64's layout, so `signoff/pending` is empty. `runs/release-3.2.rst` is the record.
 
-Against release 3.0 it changes:
+Against release 3.1 it changes:
 
-- Buffer claims. The boundary generator claims each line buffer that it
-  hands out until the core side's hold on it shows, or for 255 cycles, and
-  the core side takes a backward start only while at most one job waits. At
-  line starts closer than the core side's view can follow (mirror turns of a
-  few samples), pairs are dropped and no buffer goes to two lines, so no pair
-  is dropped once the line time is back at 12,500 cycles. Release 3.0 handed
-  a buffer out twice there, overran its job queue and then dropped every
-  pair until `RESET[0]`.
-- Edge table inputs. The ring's table registers reset synchronously from a
-  two-flop copy of the sample reset, and the prefetch and the registers that
-  enable it have no reset, so a reset asserted in mid-cycle reaches the
-  macro's `A_MEN`, `A_WEN`, `A_ADDR` and `A_DIN` only at a clock edge.
-- The chip's clock tree stage repairs functional setup to a 0.45 ns margin,
-  which covers the tracker integrator's loss between that stage and the
-  extracted layout (R60 missed by 0.238 ns there with the 0.1 ns margin).
-- Chip bench runs `short_lines` and `table_reset`, with a monitor bound to
-  the edge table (`make check-top-runs`, on the RTL in CI and on the RTL and
-  final netlist in `make signoff`). Both fail on release 3.0's RTL.
-- The equivalence proof with release 2.2 compares the ring's table outputs
-  once the reset has been high at two edges (`tests/equiv/README.rst`).
+- Edge table reset copy. The synchronous reset of the ring's edge table
+  registers comes through an `acq_sync` (its own reset tied off) in place of
+  two plain flops, so every synchronizer is a wrapper instance. The cycle
+  behaviour is the same.
+- Synchronizer rule. The floorplan check, and `make check-synchronizers` on
+  its own, fail a register outside `acq_sync` and `acq_reset_sync` that
+  samples an asynchronously asserted reset from another source than its own
+  clock or reset, or data only from other clock roots. It fails on release
+  3.1's chip synthesis and on two fixtures, and runs in CI and in `make
+  signoff`.
+- Stricter antenna reading in the route ECO. Every gate on a net without a
+  diode is held to a cumulative ratio of 180 by `check_antennas -verbose`
+  and gets a diode beside it where it is over, for up to six rounds. The
+  stricter deck finds 0 markers on R64's layout (10 on release 3.1's).
+- Fast-corner hold repair in the chip's clock tree stage leaves alone the
+  nets within 1.4 ns of failing setup at the slow corner, which a hold cell
+  for a scan input had cost the tracker's integrator 0.64 ns in R63. The
+  routed ECO mends what it leaves ahead of the endpoints' pins.
 
 `flow/acq_chip/eco_metal.tcl`, the metal-only change script of release 1.3,
 stays in the tree outside the build and CI. It runs with its patch, targets
@@ -62,11 +62,12 @@ signoff-eco` there.
 
 ## Targets and measured results
 
-Figures come from run R62 (release 3.1: `make signoff` from a clean clone of
-commit a834c12, `runs/release-3.1.rst`): `signoff run` on both levels at a
-10 ns sample clock, and "own" figures from the project's own checks on R62's
-final netlists and parasitics, unless a row names another run. Earlier
-releases' figures are in their records.
+Figures come from run R64 (release 3.2: `make signoff` of commit 5a5a330,
+`runs/release-3.2.rst`): `signoff run` on both levels at a 10 ns sample
+clock, and "own" figures from the project's own checks on the final netlists
+and parasitics of R65, a clean clone of 5a5a330 whose final files are R64's,
+unless a row names another run. Earlier releases' figures are in their
+records.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -75,39 +76,40 @@ releases' figures are in their records.
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz behind a 10 ns sample clock (chip bench workload) | sign-off bench | met |
 | tracker and ring sample side against release 2.2 | equal from reset, the ring's table outputs once the reset has been high at two edges | 51 of 51 properties proved by k-induction; two committed faulty copies fail | own (`make check-equivalence`) | met |
 | both benches at 80 MHz | every run passes at a 12.5 ns sample clock | 55 of 55 runs pass at 12.5 ns behind a 4 kHz mirror: both benches on the RTL and on the final netlists from several starts | own (`make check-bench-80`) | met |
-| coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.4% lines, 99.0% branches | sign-off | met |
+| coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.4% lines (1,536 of 1,546), 99.0% branches (613 of 619) | sign-off | met |
 | mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20; chip 28 of 30 (93.3%), control 17 of 20 (85%); chip survivors 16, 19, 104, 105 and 107 have their reasons and assertions (design review J-1 and J-4 to J-7) | sign-off | met |
-| full-load standard-cell power | at most 79.2 mW (release 2.0's target) at 80 MHz | 63.272 mW at 12.5 ns (63.281 in release 3.0); 68.611 mW at 10 ns | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
-| idle standard-cell power | at most 9.66 mW (release 2.0's target) at 80 MHz | 7.921 mW at 12.5 ns (7.929 in release 3.0); 9.376 mW at 10 ns | own, as above | met |
-| idle standard-cell power against full load | at most 15% at each rate | 13.67% at 10 ns (9.376 against 68.611 mW) and 12.52% at 12.5 ns, mode A; release 2.2's netlists gave 15.89% at 10 ns and 14.46% at 12.5 ns | own | met |
+| full-load standard-cell power | at most 79.2 mW (release 2.0's target) at 80 MHz | 63.607 mW at 12.5 ns (63.272 in release 3.1); 69.054 mW at 10 ns | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
+| idle standard-cell power | at most 9.66 mW (release 2.0's target) at 80 MHz | 8.640 mW at 12.5 ns (7.921 in release 3.1); 10.280 mW at 10 ns (9.376), the rise in the capture hold cells that the route stage now puts in | own, as above | met |
+| idle standard-cell power against full load | at most 15% at each rate | 14.89% at 10 ns (10.280 against 69.054 mW) and 13.58% at 12.5 ns, mode A; release 3.1 gave 13.67% and 12.52% | own | met, 0.11 points to spare at 10 ns |
 | partition setup, every mode, slow and fast, OCV | slack at least 0 | +0.244 ns (slow, recovery of the correlator's sums from `core_rst_n`) | sign-off | met |
 | partition hold, every mode | slack at least 0 | +0.089 ns (fast, removal in shift); +0.109 ns in the functional modes | sign-off | met |
 | partition utilization and outline | 52% of the core less the SRAMs and halos, 2:1 | 1,383.48 x 691.74 um; 52.3% with the spares, 51.7% without | own (`make check-outline`) and sign-off goals | met |
 | partition IR drop, DRC, LVS, antennas | 1.0%, clean | 0.035%, clean | sign-off | met |
-| chip setup, every mode, slow and fast | slack at least 0 | +0.109 ns (mode_a, slow, `cfg_ki_left` to the tracker's integrator), +0.659 ns (mode_b, slow), +0.790 ns (shift, slow), +0.458 ns (fast, `host_valid` output) | sign-off | met |
-| chip hold, every mode | slack at least 0 | +0.070 ns (fast, shift, `scan_in[1]` to a partition), +0.096 ns (fast, functional, a capture register to the boundary unit), +0.183 ns (slow, a capture register in mode A) | sign-off | met |
-| host link outputs (DR-1) | slack at least 0 both edges | setup +0.458 ns (fast, host_valid); hold +0.313 ns (slow, host_data[11]) | sign-off | met |
-| clock pin slew, port skew | 150 ps typical; 0.5 ns (0.6 in mode B, 1.2 in shift) | 114.7 ps (chip), 73.8 ps (partition); port skew chip 0.340 ns (capture registers, mode A, slow), 0.604 ns in shift; partition 0.288 ns, 0.417 ns in shift | sign-off | met |
-| insertion delay, slow | at most 6.0 ns | 4.878 ns (core_clk), 4.391 ns (smp_clk, mode A), 5.748 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
-| skew across partitions and top | 0.8 ns | 0.577 ns (core_clk), 0.579 ns (smp_clk), slow; inside each partition 0.393 and 0.133 ns against 0.6 | own | met |
-| skew across capture registers | 0.5 ns | 0.186 ns (smp_clk, slow, modes A and B), 0.072 ns (fast); the hold gates' enable register is left out of the group | own | met |
-| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.104 ns (mode_a, slow), +0.647 ns (mode_b, slow), +0.795 ns (shift, slow), +0.461 ns (fast), hold +0.071 ns (fast, shift); `smp_rst_n` at the partitions 3.671 ns against the 4.5 ns budget | own | met |
-| chip static IR drop | 1.5% | 0.679% (VDD), 0.613% (VSS) | sign-off | met |
+| chip setup, every mode, slow and fast | slack at least 0 | +0.084 ns (mode_a, slow, `cfg_ki_left` to the tracker's integrator), +0.842 ns (mode_b, slow), +0.683 ns (shift, slow), +0.474 ns (fast, `host_valid` output) | sign-off | met |
+| chip hold, every mode | slack at least 0 | +0.096 ns (fast, every mode, a partition's `corr_sum[6]` to the peak unit), +0.116 ns (slow, a capture register in mode A) | sign-off | met |
+| host link outputs (DR-1) | slack at least 0 both edges | setup +0.474 ns (fast, host_valid); hold +0.262 ns (slow, host_data[11]) | sign-off | met |
+| clock pin slew, port skew | 150 ps typical; 0.5 ns (0.6 in mode B, 1.2 in shift) | 115.0 ps (chip), 73.8 ps (partition); port skew chip 0.299 ns (capture registers, mode A, slow), 0.296 ns in mode B, 0.590 ns in shift; partition 0.288 ns, 0.417 ns in shift | sign-off | met |
+| insertion delay, slow | at most 6.0 ns | 4.958 ns (core_clk), 4.555 ns (smp_clk, mode A), 5.920 ns (smp_clk, mode B) | own (`make check-clock-tree`) | met |
+| skew across partitions and top | 0.8 ns | 0.649 ns (core_clk), 0.544 ns (smp_clk), slow; inside each partition 0.393 and 0.133 ns against 0.6 | own | met |
+| skew across capture registers | 0.5 ns | 0.084 ns (smp_clk, slow, modes A and B), 0.025 ns (fast); the hold gates' enable register is left out of the group | own | met |
+| flat timing across the hierarchy | slack at least 0 | every mode and corner met; worst setup +0.081 ns (mode_a, slow), +0.764 ns (mode_b, slow), +0.696 ns (shift, slow), +0.475 ns (fast), hold +0.080 ns (fast); `smp_rst_n` at the partitions 3.069 ns against the 4.5 ns budget | own | met |
+| chip static IR drop | 1.5% | 0.681% (VDD), 0.617% (VSS) | sign-off | met |
 | chip LVS, DRC with density, antennas, limits | clean | clean; 0 router violations, 0 deck markers (filled, with seal ring); no pin over a capacitance, slew or fanout limit | sign-off | met |
-| chip density after fill | the kit's density rules | 0 markers from the kit's density deck on the filled GDS | own (`make check-density`) | met |
-| antennas by a stricter reading of the kit's deck | no gate over the ratio of 200 where no diffusion is joined yet | 10 markers on the unfilled chip GDS, all on the input of one hold cell from the clock tree stage's repair (`u_ring/hold2564`); release 3.0 had 0 | own (`make check-antenna-strict`, `runs/antenna-strict.rst`) | open, in `signoff/pending` |
+| chip density after fill | the kit's density rules | 0 markers from the kit's density deck on R62's filled GDS; not finished on R65's at this commit | own (`make check-density`) | open for release 3.2 |
+| antennas by a stricter reading of the kit's deck | no gate over the ratio of 200 where no diffusion is joined yet | 0 markers on R64's unfilled chip GDS (release 3.1: 10, on one hold cell's input) | own (`make check-antenna-strict`, `runs/antenna-strict.rst`) | met |
 | channels between partitions | at most 40 um | rows 40 um apart or less | floorplan check | met |
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
-| mux switch, zero delay | no phase under half the sample period, no lost or repeated sample | 6.250 ns at 12.5 ns and 5.000 ns at 10 ns minimum phase, 17 switches each, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.450 ns at 12.5 ns, 4.200 ns at 10 ns, slow); the four SDF runs took over 900 s on R62's loaded machine and were run again with a 2,700 s time-out | own | met |
+| mux switch, zero delay | no phase under half the sample period, no lost or repeated sample | 6.250 ns at 12.5 ns and 5.000 ns at 10 ns minimum phase at the mux output, RTL and netlist, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.440 ns at 12.5 ns, 4.190 ns at 10 ns, slow); the four SDF runs took over 900 s on the loaded machine and were run with a 2,700 s time-out | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
-| short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | `short_lines` at 10 and 12.5 ns and `table_reset` (64 resets, 361,623 input changes checked) pass on the RTL and the final netlist; all three fail on release 3.0's RTL | own (`make check-top-runs`) | met |
+| synchronizers behind wrappers | no register outside `acq_sync` and `acq_reset_sync` samples another clock root's registers alone or an asynchronously asserted reset | pass on both levels' final databases (2,734 and 1,807 registers) and on synthesis; fails on release 3.1's chip synthesis and on two fixtures | own (`make check-synchronizers`, floorplan check) | met |
+| short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | `short_lines` at 10 and 12.5 ns and `table_reset` pass on the RTL (and in CI); on R65's final netlist not finished at this commit (R62's passed); all three fail on release 3.0's RTL | own (`make check-top-runs`) | RTL met; final netlist open |
 | scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,343 and 1,344; 12 clock gates (752 registers) held with their enable low and loaded with it high | own (`make check-scan-shift`) | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R62's partition equals R59's and R60's in all 20 stage outputs; synthesis of afe876d (R61) equals R60's. No second build of a834c12's chip was made, so the chip's later stages are not shown to repeat for release 3.1 (release 3.0: R58 and R59 equal in all 57) | own (`make compare-builds`, `runs/repeat.rst`) | partition met; chip not repeated |
-| no dead cells | no cell output without a load | every stage of R62 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
-| capture hold estimate at global route | the routed ECO removes no capture hold cell | 25 cells at route, 0 taken out, 0 hold cells added | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R62: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (partition 29, chip 30) | sign-off | met |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R65 (clean clone of 5a5a330) equals R64 in 56 of 57 stage outputs and hand-off files, the final layouts among them; the chip's place stage of R65 and of R63 (same inputs) differ in one buffer's orientation (`runs/repeat-R64-R65.txt`). The partition equals R62's in all 20 | own (`make compare-builds`, `runs/repeat.rst`) | final outputs met; chip place stage not repeated |
+| no dead cells | no cell output without a load | every stage of R64 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
+| capture hold estimate at global route | the routed ECO removes no capture hold cell | 85 cells at route (R62: 25, since the clock tree stage's fast repair now leaves setup-critical capture inputs to that step), 0 taken out; the ECO added 1 hold cell, at a partition's scan input | flow (`runs/capture-hold.rst`) | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | R64: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29); partition SIGNOFF PASS with --release (29); the chip's --release run had not finished at this commit | sign-off | met with --record; chip --release open |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.03%, farthest register 194.8 um; top 19 groups, 1.23%, 484.8 um; against 500 um (`runs/spares.rst`) | floorplan check on R58 | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]` | bench `+test=lock_lost` passes on RTL and netlists at 10 ns, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
