@@ -643,18 +643,15 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 3.1 (tag ``v3.1``, commit a834c12, run R62, ``runs/release-3.1.rst``)
+Release 3.2 (tag ``v3.2``, commit 5a5a330, run R64, ``runs/release-3.2.rst``)
 is the current release. Both levels are SIGNOFF PASS with ``--record`` and
-then with ``--release``, with 29 checks at the partition and 30 at the chip.
-Against release 3.0 it keeps the pins, budgets and partition layout. The
-sample side no longer hands one line buffer to two lines when the mirror
-turns are very short, and a reset no longer changes the edge table's enable,
-write enable, address or data away from a clock edge.
-
-Every own check passes except the stricter antenna reading
-(``make check-antenna-strict``), which is the one item in ``signoff/pending``.
-It finds 10 markers on the input of one hold cell that the chip's clock tree
-stage added. The kit's own antenna reading, which sign-off applies, passes.
+then with ``--release``, with 29 checks at the partition and 30 at the chip,
+and every own check passes, the stricter antenna reading among them.
+``signoff/pending`` is empty. Against release 3.1 it keeps the pins,
+budgets, function and partition layout. The chip's layout is new: the edge
+table's reset copy is a synchronizer wrapper, the route ECO puts diodes
+where the stricter antenna reading asks for them, and idle power at a 10 ns
+sample clock is 14.89% of full load (13.67% before).
 
 The state of earlier releases is kept in ``runs/releases.rst`` and in each
 release's record (``runs/release-*.rst``).

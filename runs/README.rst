@@ -839,9 +839,9 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - release-3.2.rst
    * - R64
-     - 5a5a330
+     - 5a5a330 (tag ``v3.2``)
      - both
-     - ``make signoff`` in R63's clone moved to 5a5a330 (the partition and the chip up to placement kept, their inputs unchanged), 8 threads, with fast-corner hold repair kept off setup-critical nets; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29); 0 markers of the stricter antenna reading
+     - ``make signoff`` in R63's clone moved to 5a5a330 (the partition and the chip up to placement kept, their inputs unchanged), 8 threads, with fast-corner hold repair kept off setup-critical nets; release 3.2: both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); 0 markers of the stricter antenna reading
      - +0.084 (chip, mode_a, slow); partition +0.244
      - 0
      - +0.096 (chip, fast); partition +0.089

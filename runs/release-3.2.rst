@@ -5,9 +5,8 @@ Release 3.2 mends two faults of release 3.1's top. Its partition is release
 3.1's, equal to R62's in all 20 stage outputs.
 
 Run R64, ``make signoff`` of 5a5a330 at 8 threads, gave SIGNOFF PASS at
-both levels with ``--record`` (partition 28 passed, chip 29), and at the
-partition with ``--release`` (29 passed). The chip's ``--release`` run had
-not finished when this record was written. R64 ran in
+both levels with ``--record`` (partition 28 passed, chip 29) and then with
+``--release`` (partition 29, chip 30). Tag ``v3.2`` is 5a5a330. R64 ran in
 the clone of R63 moved to 5a5a330, so its partition and its chip up to the
 place stage are R63's builds of the same inputs. R63, the first build of the
 mends, read -0.271 ns of mode A setup on its routed database, which 5a5a330
@@ -191,6 +190,10 @@ Other figures of R64:
   (at most 0.5), 0.296 ns in mode B (at most 0.6) and 0.590 ns in shift (at
   most 1.2);
 * chip timed endpoints 27,932 and excepted 7,636 (R62: 27,959 and 7,690).
+
+The own checks ran on R65's build while R64's sign-off ran, since ``make
+signoff`` reaches them only after both levels' ``--release`` runs. R64's
+own-check phase went on after this record and is not part of it.
 
 
 

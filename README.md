@@ -25,7 +25,7 @@ routed partition (`runs/README.rst` says how they are drawn).
 
 Release 3.2 is tag `v3.2`, commit 5a5a330. It mends two faults of release
 3.1's top and keeps its partition, equal to release 3.1's in all 20 stage
-outputs. Run R64, `make signoff` of 5a5a330 at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and at the partition with `--release` (29 passed); the chip's `--release` run had not finished at this commit.
+outputs. Run R64, `make signoff` of 5a5a330 at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and with `--release` (partition 29, chip 30).
 R64 ran in the clone of R63, the first build of the mends, moved to
 5a5a330, so its partition and its chip up to the place stage are R63's
 builds of the same inputs. R65, a clean clone of 5a5a330 built to GDS, gave
@@ -109,7 +109,7 @@ records.
 | repeatable build | two clean builds at a fixed thread count give equal outputs | R65 (clean clone of 5a5a330) equals R64 in 56 of 57 stage outputs and hand-off files, the final layouts among them; the chip's place stage of R65 and of R63 (same inputs) differ in one buffer's orientation (`runs/repeat-R64-R65.txt`). The partition equals R62's in all 20 | own (`make compare-builds`, `runs/repeat.rst`) | final outputs met; chip place stage not repeated |
 | no dead cells | no cell output without a load | every stage of R64 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 85 cells at route (R62: 25, since the clock tree stage's fast repair now leaves setup-critical capture inputs to that step), 0 taken out; the ECO added 1 hold cell, at a partition's scan input | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R64: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29); partition SIGNOFF PASS with --release (29); the chip's --release run had not finished at this commit | sign-off | met with --record; chip --release open |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | R64: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (partition 29, chip 30) | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.03%, farthest register 194.8 um; top 19 groups, 1.23%, 484.8 um; against 500 um (`runs/spares.rst`) | floorplan check on R58 | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]` | bench `+test=lock_lost` passes on RTL and netlists at 10 ns, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -117,6 +117,7 @@ records.
 
 | release | tag | commit | run | record |
 |---|---|---|---|---|
+| 3.2 | `v3.2` | 5a5a330 | R64 (R65, a clean clone, equal from the clock tree stage on) | `runs/release-3.2.rst` |
 | 3.1 | `v3.1` | a834c12 | R62 | `runs/release-3.1.rst` |
 | 3.0 | `v3.0` | c98bf1a | R59 (R58 equal from its ECO stage) | `runs/release-3.0.rst` |
 | 2.2 | `v2.2` | 89dc849 | R49 (R48 and R47 built 697f6bc, equal to it) | `runs/release-2.2.rst` |
