@@ -596,7 +596,8 @@ and K-4 two faults of release 3.1, mended in release 3.2.
        check-synchronizers`` (CI on both levels' synthesis, ``make signoff``
        on both final databases), with two bad-input fixtures in CI
      - fails on release 3.1's chip synthesis (R62, the copy's first stage
-       only) and passes on the mended RTL
+       only) and passes on the mended RTL's synthesis and on the final
+       databases of release 3.2 (R65, equal to R64)
    * - K-4
      - moderate
      - Cells that the chip's clock tree stage adds (hold and repair cells)
