@@ -192,8 +192,13 @@ Other figures of R64:
 * chip timed endpoints 27,932 and excepted 7,636 (R62: 27,959 and 7,690).
 
 The own checks ran on R65's build while R64's sign-off ran, since ``make
-signoff`` reaches them only after both levels' ``--release`` runs. R64's
-own-check phase went on after this record and is not part of it.
+signoff`` reaches them only after both levels' ``--release`` runs. In R64's
+own-check phase, which went on after this record, the first mux switch run
+with SDF (12.5 ns, slow) again ran out of the script's 900 s with little
+else on the machine; R65's four took 1,171 to 1,234 s each, four side by
+side beside sign-off. ``make check-mux-switch`` now passes a 2,700 s
+time-out (``MUX_TIMEOUT``), the one that R62's and R65's passing runs had;
+no ``make signoff`` has run with it yet.
 
 
 
@@ -299,6 +304,9 @@ Open
   by no bench and the core side's queue room rule cannot be reached from the
   ports; random starts of the RTL bench leave the partition's sample front
   end unreset; the ``acq_ctl_join`` assertion before a first reset.
+* R64's ``make signoff`` does not pass as a whole: its mux switch step ran
+  out of the 900 s time-out, which ``make check-mux-switch`` has raised to
+  2,700 s since; the own checks pass on R65's equal build with that time-out.
 * CI took 2,864 s (48 min) with ``CI_JOBS=6`` beside a layout run, against
   an aim of 20 minutes.
 * No limit misstates the requirements.

@@ -22,6 +22,9 @@ MUX_TOP ?= acq_clocks
 MUX_SDF ?=
 MUX_PERIODS ?= 12.5 10
 MUX_FIXTURE ?=
+# Each SDF run of the chip takes about 1,200 s on a loaded machine, beyond the
+# script's own 900 s.
+MUX_TIMEOUT ?= 2700
 MUX_SOURCE = $(if $(MUX_NETLISTS),$(addprefix --netlist ,$(MUX_NETLISTS)),--synth)
 MUX_WORK = $(CHECK_WORK)/mux_switch$(if $(MUX_FIXTURE),_$(basename $(notdir $(MUX_FIXTURE))))
 
@@ -38,7 +41,7 @@ check-mux-switch:
 	    work=$(MUX_WORK)/$${period}ns_$$work; \
 	    echo "=== mux_switch at $$period ns: $$label"; \
 	    scripts/check_mux_switch.sh $$source --top $(MUX_TOP) --adc-period $$period \
-	      $(if $(MUX_FIXTURE),--fixture $(MUX_FIXTURE)) --work $$work > $$work.log 2>&1; \
+	      $(if $(MUX_FIXTURE),--fixture $(MUX_FIXTURE)) --timeout $(MUX_TIMEOUT) --work $$work > $$work.log 2>&1; \
 	    status=$$?; \
 	    grep '^mux_switch: FAIL at' $$work.log | head -3; \
 	    grep '^mux_switch: [0-9]* requests\|min high\|handover' $$work.log; \
