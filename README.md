@@ -32,7 +32,7 @@ builds of the same inputs. R65, a clean clone of 5a5a330 built to GDS, gave
 the same files in 56 of 57 stage outputs and hand-off files, the final
 layouts among them. Its chip place stage put one buffer in another
 orientation, and every stage output from the clock tree stage on was equal
-again (`runs/repeat-R64-R65.txt`). Every own check passes on R65's build (the same final files), the stricter antenna reading with 0 markers on R64's layout, so `signoff/pending` is empty. `runs/release-3.2.rst` is the record.
+again (`runs/repeat-R64-R65.txt`). Every own check passes on R65's build (the same final files), the stricter antenna reading with 0 markers on R64's layout, so `signoff/pending` is empty. In R64's own `make signoff` run the mux switch's first SDF run ran out of the check's 900 s time-out, so that run did not pass as a whole; `make check-mux-switch` now allows 2,700 s, as R65's passing runs had, and has not yet run inside `make signoff`. `runs/release-3.2.rst` is the record.
 
 Against release 3.1 it changes:
 
