@@ -436,9 +436,11 @@ reset, and the core gates open once the core side sees the request. The sample
 side waits for the next start of a forward half-period of the NCO (phase bit
 31 falling from 1 to 0) that comes at least 3 cycles after the gates opened,
 in cycle m + 6 or later (so e[0] has been read), then for the first forward
-line start after it, and enters ``RUNNING``. The partitions' front ends see samples from ``ARMED`` on,
-and for the first 6 cycles after the gates open those are samples held in the
-delay line from the previous acquisition; they reach only the baseline. Acquisition therefore always begins with a forward line.
+line start after it, and enters ``RUNNING``. The partitions' front ends see
+samples from ``ARMED`` on, and for the first 8 cycles after the gates open
+those are the samples held in the delay line since the last stop (k + 21 to
+k + 28, see below); they reach only the baseline, which takes new samples from
+sample m + 4 on. Acquisition therefore always begins with a forward line.
 
 Writing ``run`` = 0 while ``ARMED`` or ``RUNNING`` moves to ``STOPPING``. The
 sample side finishes the pair in progress (it stops only after a backward line
