@@ -11,12 +11,13 @@ failed=0
 step() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@"; then
-    echo "=== $name: pass"
+    echo "=== $name: pass ($((SECONDS - start)) s)"
     passed=$((passed + 1))
   else
-    echo "=== $name: FAIL"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
     failed=$((failed + 1))
   fi
 }
@@ -63,5 +64,5 @@ done
 step "acq_channel early" signoff_step build/ci/acq_channel_early signoff/acq_channel.toml --early build/acq_channel/global_place.odb
 step "acq_chip early" signoff_step build/ci/acq_chip_early signoff/acq_chip.toml --early build/acq_chip/synth.v
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
