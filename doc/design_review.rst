@@ -560,7 +560,7 @@ and K-4 two faults of release 3.1, mended in release 3.2.
        four-entry job queue overran, holds whose jobs were lost never
        cleared, and every later pair was dropped until ``RESET[0]``.
      - Each buffer handed out is claimed on the sample side until its hold
-       shows, or for 255 gated cycles. A backward start is taken only with
+       shows, or for 256 gated cycles. A backward start is taken only with
        at most one job waiting, and otherwise ends its pair as if dropped.
      - chip bench run ``short_lines`` at 10 and 12.5 ns (``make
        check-top-runs``), RTL and final netlist

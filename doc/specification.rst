@@ -195,8 +195,8 @@ record, and a FIFO that holds words adds up to 8 ``core_clk`` cycles. The bounda
 claims each buffer that it hands out, and a claimed buffer counts as busy
 until ``buf_busy`` shows its hold. A hold shorter than a sample period can
 pass unseen, and a line start that the core side never takes (around a core
-reset) brings no hold at all, so a claim also ends 255 gated sample cycles
-after its start. Claims survive a restart and clear with the sample reset.
+reset) brings no hold at all, so a claim also ends once it has lasted 256
+gated sample cycles. Claims survive a restart and clear with the sample reset.
 Line starts that come faster than this loop, as at mirror turns of a few
 samples, drop pairs and never give one buffer to two lines. Only a
 ``core_clk`` stopped for longer than the claim could break the rule, and

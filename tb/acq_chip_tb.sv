@@ -1222,6 +1222,19 @@ module acq_chip_tb;
     end
   endtask
 
+  task automatic wait_backward_line(int pair_index, real fraction);
+    forever begin
+      @(posedge core_clk);
+      if (lead.pairs.size() == pair_index + 1 && lead.line_active && lead.line_backward
+          && lead.pixel < PIXELS - int'(fraction * PIXELS)) return;
+      if (lead.pairs.size() > pair_index + 1 || (lead.pairs.size() == pair_index + 1
+          && (lead.pairs[pair_index].bwd_ready || lead.pairs[pair_index].dropped))) begin
+        fail($sformatf("bench missed the backward line of pair %0d", pair_index));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_pair_in_progress(int pair_index);
     forever begin
       @(posedge core_clk);
@@ -1850,6 +1863,7 @@ module acq_chip_tb;
     bit [31:0] carried;
     realtime previous_poll;
     bit [31:0] phase_before;
+    int held_pair;
     int rejoin;
     int seen;
     bit [31:0] fast_preset;
@@ -1903,10 +1917,12 @@ module acq_chip_tb;
       phase_before = phase_now;
     end
 
-    // core reset while the forward line of the first pair after the restart leaves
+    // core reset while the forward line of the first pair after the restart
+    // leaves, held through both line starts of the next pair
     while (!(host_in_line && host_word > 1000 && next_pair == 2)) @(posedge core_clk);
     host_abort_allowed = 1'b1;
     ring_exchange(1'b1, REG_RESET, 16'h0001, carried);
+    held_pair = lead.pairs.size();
     fork
       begin
         #100;
@@ -1920,8 +1936,17 @@ module acq_chip_tb;
     ring_write(REG_PAIRS_DONE, 16'd0, EXPECT_REFUSED, "write to a read-only core register in reset");
     ring_expect(REG_ACQ_STATUS, 16'h0002, 16'h0003, "sample side keeps running during a core reset");
     if (host_valid !== 1'b0) fail("host_valid high during the core reset");
+
+    // The held pair's buffers are handed out with no core side to hold them,
+    // so only the claim time-out frees them. The release comes in the middle
+    // of its backward line, far from any line start.
+    wait_backward_line(held_pair, 0.25);
+    ring_expect(REG_ACQ_STATUS, 16'h0002, 16'h0003, "sample side still running at the core release");
     ring_exchange(1'b1, REG_RESET, 16'h0000, carried);
     rejoin = lead.pairs.size();
+    if (rejoin != held_pair + 1) begin
+      fail($sformatf("core reset released in pair %0d, not in the held pair %0d", rejoin - 1, held_pair));
+    end
     ring_exchange(1'b0, REG_LAG, 16'd0, carried);
     ring_exchange(1'b0, REG_ID, 16'd0, response);
     check_response(response, 1'b0, REG_LAG, EXPECT_DONE, "first frame after a core reset");
@@ -1935,9 +1960,18 @@ module acq_chip_tb;
     next_backward = 1'b0;
     $display("info: core side rejoins at pair %0d", rejoin);
 
+    // no pair dropped after the core reset
+    // A buffer still claimed from the reset is refused to every later line,
+    // so the run ends here rather than wait for pairs that never come.
+    wait_forward_line(rejoin + 1, 0.3);
+    ring_read(REG_PAIRS_DROPPED, value, EXPECT_DONE, "pairs dropped after the core reset");
+    if (value != 16'd0) begin
+      fail($sformatf("PAIRS_DROPPED reads %0d after the core reset, not 0, run ended", value));
+      finish_run();
+    end
+
     // sample reset while the forward line of the next pair is written, and
     // the switch to mode B while the sample domain is held in reset
-    wait_forward_line(rejoin + 1, 0.4);
     ring_exchange(1'b1, REG_RESET, 16'h0002, carried);
     shutter = 0;
     foreach (step_lanes[i]) step_lanes[i].sample_reset();
