@@ -3,10 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-jobs=${CI_JOBS:-8}
+rm -f build/ci/*.steps build/ci/*.out
 
-passed=0
-failed=0
+# The chip's function check (bench, coverage and mutants) takes most of the time, so it
+# runs beside the other two groups of steps with most of the cores.
+function_jobs=${CI_JOBS:-12}
+jobs=${CI_SIDE_JOBS:-3}
 
 step() {
   local name="$1"
@@ -15,54 +17,82 @@ step() {
   echo "=== $name"
   if "$@"; then
     echo "=== $name: pass ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "pass $name" >> "$steps"
   else
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
-    failed=$((failed + 1))
+    echo "FAIL $name" >> "$steps"
   fi
 }
 
 # signoff prints its verdict last: PASS, OPEN (only pending items failed), or
 # PARTIAL for a run limited by --only or --early.
 signoff_step() {
-  local out="$1"
-  shift
-  signoff run "$@" -j "$jobs" --out "$out" > "$out.log" 2>&1
+  local count="$1"
+  local out="$2"
+  shift 2
+  signoff run "$@" -j "$count" --out "$out" > "$out.log" 2>&1
   grep -v '^        note: survivor' "$out.log" | tail -30
   tail -1 "$out.log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# FUNCTION
+# CHIP FUNCTION
+chip_function() {
+  step "acq_chip function" signoff_step "$function_jobs" build/ci/acq_chip_function signoff/acq_chip.toml \
+    --only lock,design,bench,coverage,mutants
+}
+
+# PARTITION FUNCTION, SHORT LINES, TABLE RESETS AND EQUIVALENCE
+function_checks() {
+  step "acq_channel function" signoff_step "$jobs" build/ci/acq_channel_function signoff/acq_channel.toml \
+    --only lock,design,bench,coverage,mutants
+  step "chip top runs" make check-top-runs TOP_RUNS_JOBS="$jobs"
+  step "equivalence" make check-equivalence
+  step "liberty view check fails its bad input" bash -c \
+    '! python3 scripts/check_liberty_view.py tests/fixtures/handoff/self_timed_arc.lib'
+}
+
+# FLOW, SYNCHRONIZERS AND EARLY CONSTRAINT CHECKS
+flow_checks() {
+  step "acq_channel through global placement" make ci-flow THREADS="$jobs"
+  step "acq_chip synthesis" make acq_chip-synth THREADS="$jobs" CHIP_PARTITION=abstract
+
+  step "synchronizers" make check-synchronizers
+  for fixture in plain_reset_sample plain_domain_sample; do
+    step "synchronizer check fails $fixture" bash -c "! make check-synchronizers SYNC_LEVELS=acq_chip \
+      SYNC_FIXTURE=tests/fixtures/synchronizers/$fixture.tcl CHECK_WORK=build/ci/$fixture \
+      | tee /dev/stderr | grep -q 'SYNCHRONIZER CHECK PASS' \
+      && grep -q '^FAIL $fixture ' build/ci/$fixture/synchronizers/acq_chip.log"
+  done
+
+  step "acq_channel early" signoff_step "$jobs" build/ci/acq_channel_early signoff/acq_channel.toml \
+    --early build/acq_channel/global_place.odb
+  step "acq_chip early" signoff_step "$jobs" build/ci/acq_chip_early signoff/acq_chip.toml \
+    --early build/acq_chip/synth.v
+}
+
+steps=build/ci/lock.steps
 step "lock" signoff lock
-step "acq_chip function" signoff_step build/ci/acq_chip_function signoff/acq_chip.toml --only lock,design,bench,coverage,mutants
-step "acq_channel function" signoff_step build/ci/acq_channel_function signoff/acq_channel.toml --only lock,design,bench,coverage,mutants
 
-# SHORT LINES AND TABLE RESETS
-step "chip top runs" make check-top-runs TOP_RUNS_JOBS=3
-
-# EQUIVALENCE OF THE TRACKER WITH RELEASE 2.2
-step "equivalence" make check-equivalence
-
-# OWN CHECK ON ITS BAD INPUT
-step "liberty view check fails its bad input" bash -c \
-  '! python3 scripts/check_liberty_view.py tests/fixtures/handoff/self_timed_arc.lib'
-
-# FLOW
-step "acq_channel through global placement" make ci-flow THREADS="$jobs"
-step "acq_chip synthesis" make acq_chip-synth THREADS="$jobs" CHIP_PARTITION=abstract
-
-# SYNCHRONIZERS OUTSIDE THE WRAPPERS
-step "synchronizers" make check-synchronizers
-for fixture in plain_reset_sample plain_domain_sample; do
-  step "synchronizer check fails $fixture" bash -c "! make check-synchronizers SYNC_LEVELS=acq_chip \
-    SYNC_FIXTURE=tests/fixtures/synchronizers/$fixture.tcl CHECK_WORK=build/ci/$fixture \
-    | tee /dev/stderr | grep -q 'SYNCHRONIZER CHECK PASS' \
-    && grep -q '^FAIL $fixture ' build/ci/$fixture/synchronizers/acq_chip.log"
+groups=(chip_function function_checks flow_checks)
+for group in "${groups[@]}"; do
+  steps=build/ci/$group.steps
+  : > "$steps"
+  { $group; echo "done" >> "build/ci/$group.steps"; } > "build/ci/$group.out" 2>&1 &
 done
+wait
 
-# EARLY CONSTRAINT CHECKS
-step "acq_channel early" signoff_step build/ci/acq_channel_early signoff/acq_channel.toml --early build/acq_channel/global_place.odb
-step "acq_chip early" signoff_step build/ci/acq_chip_early signoff/acq_chip.toml --early build/acq_chip/synth.v
-
+# Each group's output in turn, then the count over all steps.
+for group in "${groups[@]}"; do
+  cat "build/ci/$group.out"
+done
+passed=$(cat build/ci/*.steps | grep -c '^pass ')
+failed=$(cat build/ci/*.steps | grep -c '^FAIL ')
+grep '^FAIL ' build/ci/*.steps
+for group in "${groups[@]}"; do
+  if ! grep -qx done "build/ci/$group.steps"; then
+    echo "group $group did not finish"
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
