@@ -58,9 +58,9 @@ flow_checks() {
 
   step "synchronizers" make check-synchronizers
   for fixture in plain_reset_sample plain_domain_sample; do
-    step "synchronizer check fails $fixture" bash -c "! make check-synchronizers SYNC_LEVELS=acq_chip \
+    step "synchronizer check fails $fixture" bash -c "make check-synchronizers SYNC_LEVELS=acq_chip \
       SYNC_FIXTURE=tests/fixtures/synchronizers/$fixture.tcl CHECK_WORK=build/ci/$fixture \
-      | tee /dev/stderr | grep -q 'SYNCHRONIZER CHECK PASS' \
+      > build/ci/$fixture.log 2>&1; cat build/ci/$fixture.log; ! grep -q 'SYNCHRONIZER CHECK PASS' build/ci/$fixture.log \
       && grep -q '^FAIL $fixture ' build/ci/$fixture/synchronizers/acq_chip.log"
   done
 
