@@ -2401,6 +2401,41 @@ module acq_chip_tb;
     ring_expect(REG_NCO_FREQ, preset[31:16], 16'hFFFF, what);
   endtask
 
+  // sample in which a sample-side write acts, the one before its load cycle
+  function automatic longint act_edge_for(longint cmd_edge);
+    return lead.first_edge + (cmd_edge - window_edge) + LOAD_FROM_RELEASE;
+  endfunction
+
+  // Pairs that the resting NCO starts between a start and a stop. The first
+  // forward line follows the first forward half that begins 6 or more samples
+  // after the start acts, and a forward line that starts as the stop acts
+  // still counts.
+  function automatic int pairs_started(longint run_edge, longint stop_edge);
+    bit half_seen;
+    bit line_due;
+    int count;
+    half_seen = 1'b0;
+    line_due = 1'b0;
+    count = 0;
+    for (longint at_edge = run_edge + 6; at_edge <= stop_edge; at_edge++) begin
+      bit [31:0] earlier;
+      bit [31:0] now;
+      bit [31:0] later;
+      earlier = resting_phase(lead.first_edge, at_edge - 1);
+      now = resting_phase(lead.first_edge, at_edge);
+      later = resting_phase(lead.first_edge, at_edge + 1);
+      if (earlier[31] && !now[31]) begin
+        half_seen = 1'b1;
+        line_due = 1'b1;
+      end
+      if (half_seen && line_due && !now[31] && !later[31] && longint'(now[30:0]) >= edge_x[0]) begin
+        count++;
+        line_due = 1'b0;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic run_checking_pairs(real span_ns);
     realtime deadline;
     int seen;
@@ -2422,6 +2457,11 @@ module acq_chip_tb;
     bit [15:0] dropped_after;
     bit [15:0] done_before;
     bit [15:0] done_after;
+    longint run_edge;
+    longint stop_edge;
+    int started;
+    int sent;
+    int short_lines;
     real turn_ns;
     int first_pair;
     int checked_before;
@@ -2463,9 +2503,12 @@ module acq_chip_tb;
     shutter = 0;
     lanes_start_edge = -1;
     load_noted_preset(SHORT_PRESET, "short line preset");
+    lines_before = host_lines_done;
     ring_write(REG_ACQ_CTRL, 16'd1, EXPECT_DONE, "start at short line times");
+    run_edge = act_edge_for(ring_cmd_edge);
     #(SHORT_RUN_NS);
     ring_write(REG_ACQ_CTRL, 16'd0, EXPECT_DONE, "stop at short line times");
+    stop_edge = act_edge_for(ring_cmd_edge);
     poll_register(REG_RING_STATUS, 16'h0010, 16'h0010, 120,
                   "short lines: acquisition idle (RING_STATUS[4]) after the stop");
     ring_read(REG_PAIRS_DROPPED, value, EXPECT_DONE, "pairs dropped at short line times");
@@ -2473,6 +2516,24 @@ module acq_chip_tb;
     if (value == 0) fail("no pair dropped at short line times, so the short lines never reached the buffers");
     poll_register(REG_CORE_STATUS, 16'h0000, 16'h007B, 120, "short lines: core idle, gates closed, no job queued");
     wait_host_quiet(100);
+
+    // every pair sent whole or dropped
+    // A pair given a buffer that the core side still holds finds the job
+    // queue full there and ends without a drop report, so it shows only as a
+    // gap in this sum.
+    ring_read(REG_PAIRS_DONE, done_after, EXPECT_DONE, "pairs done at short line times");
+    started = pairs_started(run_edge, stop_edge);
+    sent = int'(16'(done_after - 16'(pairs_checked)));
+    short_lines = host_lines_done - lines_before;
+    $display("info: short lines: %0d pairs started in samples %0d to %0d, %0d sent, %0d dropped, %0d host lines",
+             started, run_edge - lead.first_edge, stop_edge - lead.first_edge, sent, value, short_lines);
+    if (sent + int'(value) != started) begin
+      fail($sformatf("short lines: %0d pairs sent and %0d dropped, but %0d pairs started, so %0d pairs were neither",
+                     sent, value, started, started - sent - int'(value)));
+    end
+    if (short_lines != 2 * sent) begin
+      fail($sformatf("short lines: %0d lines on the host link for %0d pairs sent", short_lines, sent));
+    end
 
     // whole pairs again
     load_noted_preset(scan_preset, "mirror preset after the short lines");
