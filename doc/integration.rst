@@ -643,15 +643,13 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 3.2 (tag ``v3.2``, commit 5a5a330, run R64, ``runs/release-3.2.rst``)
-is the current release. Both levels are SIGNOFF PASS with ``--record`` and
-then with ``--release``, with 29 checks at the partition and 30 at the chip,
-and every own check passes, the stricter antenna reading among them.
-``signoff/pending`` is empty. Against release 3.1 it keeps the pins,
-budgets, function and partition layout. The chip's layout is new: the edge
-table's reset copy is a synchronizer wrapper, the route ECO puts diodes
-where the stricter antenna reading asks for them, and idle power at a 10 ns
-sample clock is 14.89% of full load (13.67% before).
+Release 3.2.1 (tag ``v3.2.1``, commit f2de183, runs R66 and R67,
+``runs/release-3.2.1.rst``) is the current release. It keeps release 3.2's
+pins, budgets, function and layouts at both levels, and corrects the
+interface note's count of held samples at the start of an acquisition. Both
+levels are SIGNOFF PASS with ``--release``, with 29 checks at the partition
+and 30 at the chip. R66's own checks were still running when this was written, and release 3.2's passed on the same files. ``signoff/pending`` is empty. Idle power at a
+10 ns sample clock is 14.89% of full load.
 
 The state of earlier releases is kept in ``runs/releases.rst`` and in each
 release's record (``runs/release-*.rst``).

@@ -860,3 +860,36 @@ the run did not produce. Records of the runs are beside this file.
      - as R64
      - as R64
      - release-3.2.rst
+   * - R66
+     - 541c17d
+     - both
+     - ``make signoff`` from a clean clone, 8 threads, empty HOME (layout inputs of 5a5a330); equal to R65 in all 57 stage outputs and hand-off files; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); Its own checks had passed up to the reset check and were still running when this was written.
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - release-3.2.1.rst
+   * - R67
+     - f2de183 (tag ``v3.2.1``)
+     - both
+     - ``signoff run --release`` of both levels on a linked copy of R66's build: partition SIGNOFF PASS (29 passed), chip SIGNOFF PASS (30 passed, gate-level runs of the new ``control`` run among them); ``make check-top-runs`` 6 of 6 on R66's final netlist; ``make check-bench-80`` 55 of 55 runs pass at 12.5 ns (``control`` on the RTL and on the final netlists from four starts among them)
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - as R64
+     - release-3.2.1.rst
+   * - R68
+     - 3cacb65
+     - acq_chip
+     - ``make check-top-runs`` with the count of pairs at short line times, on the RTL and R66's final netlist: 6 of 6 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - claim-timeout.rst

@@ -5,6 +5,41 @@ Each release is a tag on the commit that its release run built from a clean
 clone. The README carries the current release; this record keeps every
 release before it, newest first, as the README gave it at the time.
 
+Release 3.2
+-----------
+
+Release 3.2 is tag ``v3.2``, commit 5a5a330. It mends two faults of release
+3.1's top and keeps its partition, equal to release 3.1's in all 20 stage
+outputs. Run R64, ``make signoff`` of 5a5a330 at 8 threads, gave SIGNOFF PASS at both levels with ``--record`` (partition 28 passed, chip 29) and with ``--release`` (partition 29, chip 30).
+R64 ran in the clone of R63, the first build of the mends, moved to
+5a5a330, so its partition and its chip up to the place stage are R63's
+builds of the same inputs. R65, a clean clone of 5a5a330 built to GDS, gave
+the same files in 56 of 57 stage outputs and hand-off files, the final
+layouts among them. Its chip place stage put one buffer in another
+orientation, and every stage output from the clock tree stage on was equal
+again (``runs/repeat-R64-R65.txt``). Every own check passes on R65's build (the same final files), the stricter antenna reading with 0 markers on R64's layout, so ``signoff/pending`` is empty. In R64's own ``make signoff`` run the mux switch's first SDF run ran out of the check's 900 s time-out, so that run did not pass as a whole; ``make check-mux-switch`` now allows 2,700 s, as R65's passing runs had, and has not yet run inside ``make signoff``. ``runs/release-3.2.rst`` is the record.
+
+Against release 3.1 it changes:
+
+- Edge table reset copy. The synchronous reset of the ring's edge table
+  registers comes through an ``acq_sync`` (its own reset tied off) in place of
+  two plain flops, so every synchronizer is a wrapper instance. The cycle
+  behaviour is the same.
+- Synchronizer rule. The floorplan check, and ``make check-synchronizers`` on
+  its own, fail a register outside ``acq_sync`` and ``acq_reset_sync`` that
+  samples an asynchronously asserted reset from another source than its own
+  clock or reset, or data only from other clock roots. It fails on release
+  3.1's chip synthesis and on two fixtures, and runs in CI and in ``make
+  signoff``.
+- Stricter antenna reading in the route ECO. Every gate on a net without a
+  diode is held to a cumulative ratio of 180 by ``check_antennas -verbose``
+  and gets a diode beside it where it is over, for up to six rounds. The
+  stricter deck finds 0 markers on R64's layout (10 on release 3.1's).
+- Fast-corner hold repair in the chip's clock tree stage leaves alone the
+  nets within 1.4 ns of failing setup at the slow corner, which a hold cell
+  for a scan input had cost the tracker's integrator 0.64 ns in R63. The
+  routed ECO mends what it leaves ahead of the endpoints' pins.
+
 Release 3.1
 -----------
 

@@ -21,39 +21,36 @@ which is the same file) without text: the pad ring and bond pads (grey), the fou
 placement density of each level, and `runs/acq_channel_routed.png` is the
 routed partition (`runs/README.rst` says how they are drawn).
 
-## Release 3.2
+## Release 3.2.1
 
-Release 3.2 is tag `v3.2`, commit 5a5a330. It mends two faults of release
-3.1's top and keeps its partition, equal to release 3.1's in all 20 stage
-outputs. Run R64, `make signoff` of 5a5a330 at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and with `--release` (partition 29, chip 30).
-R64 ran in the clone of R63, the first build of the mends, moved to
-5a5a330, so its partition and its chip up to the place stage are R63's
-builds of the same inputs. R65, a clean clone of 5a5a330 built to GDS, gave
-the same files in 56 of 57 stage outputs and hand-off files, the final
-layouts among them. Its chip place stage put one buffer in another
-orientation, and every stage output from the clock tree stage on was equal
-again (`runs/repeat-R64-R65.txt`). Every own check passes on R65's build (the same final files), the stricter antenna reading with 0 markers on R64's layout, so `signoff/pending` is empty. In R64's own `make signoff` run the mux switch's first SDF run ran out of the check's 900 s time-out, so that run did not pass as a whole; `make check-mux-switch` now allows 2,700 s, as R65's passing runs had, and has not yet run inside `make signoff`. `runs/release-3.2.rst` is the record.
+Release 3.2.1 is tag `v3.2.1`, commit f2de183. It keeps release 3.2's RTL,
+constraints, flow and layouts at both levels, and corrects documents, the
+chip bench and CI. R66, `make signoff` of a clean clone of 541c17d (whose
+layout inputs are release 3.2's) at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and with `--release` (partition 29, chip 30). Its own checks had passed up to the reset check and were still running when this was written.
+R66 gave the same files as R65, the clean build of release 3.2, in all 57
+stage outputs and hand-off files (`runs/repeat-R65-R66.txt`). R67 ran
+`signoff run --release` of f2de183 on R66's layout: SIGNOFF PASS at the
+partition (29 passed) and at the chip (30 passed), whose gate-level runs
+include the changed `control` run. `runs/release-3.2.1.rst` is the record.
 
-Against release 3.1 it changes:
+Against release 3.2 it changes:
 
-- Edge table reset copy. The synchronous reset of the ring's edge table
-  registers comes through an `acq_sync` (its own reset tied off) in place of
-  two plain flops, so every synchronizer is a wrapper instance. The cycle
-  behaviour is the same.
-- Synchronizer rule. The floorplan check, and `make check-synchronizers` on
-  its own, fail a register outside `acq_sync` and `acq_reset_sync` that
-  samples an asynchronously asserted reset from another source than its own
-  clock or reset, or data only from other clock roots. It fails on release
-  3.1's chip synthesis and on two fixtures, and runs in CI and in `make
-  signoff`.
-- Stricter antenna reading in the route ECO. Every gate on a net without a
-  diode is held to a cumulative ratio of 180 by `check_antennas -verbose`
-  and gets a diode beside it where it is over, for up to six rounds. The
-  stricter deck finds 0 markers on R64's layout (10 on release 3.1's).
-- Fast-corner hold repair in the chip's clock tree stage leaves alone the
-  nets within 1.4 ns of failing setup at the slow corner, which a hold cell
-  for a scan input had cost the tracker's integrator 0.64 ns in R63. The
-  routed ECO mends what it leaves ahead of the endpoints' pins.
+- Interface note, Acquisition: when the sample gates open, the baseline takes
+  the 8 samples held in the delay line since the last stop (k + 21 to
+  k + 28), then new samples from sample m + 4. The note said 6.
+- Specification and design review K-1: a buffer claim that no hold ends lasts
+  256 gated sample cycles. They said 255.
+- Chip bench `control`: the core domain's reset is held across a whole pair,
+  so two buffer claims end by their time-out, and the run requires
+  `PAIRS_DROPPED` = 0 after the core side rejoins. No run reached the
+  time-out before (`runs/claim-timeout.rst`).
+- CI runs the chip's function check (12 jobs) beside the partition's checks
+  and the flow steps (3 jobs each), and prints each step's time.
+
+After the tag, 3cacb65 makes `short_lines` count the pairs started at short
+line times, each of which must be sent or counted in `PAIRS_DROPPED`. A claim
+that ends after 2 cycles, which passed every run before, fails it. It passes
+on the RTL and on R66's final netlist (R68).
 
 `flow/acq_chip/eco_metal.tcl`, the metal-only change script of release 1.3,
 stays in the tree outside the build and CI. It runs with its patch, targets
@@ -62,11 +59,13 @@ signoff-eco` there.
 
 ## Targets and measured results
 
-Figures come from run R64 (release 3.2: `make signoff` of commit 5a5a330,
-`runs/release-3.2.rst`): `signoff run` on both levels at a 10 ns sample
-clock, and "own" figures from the project's own checks on the final netlists
-and parasitics of R65, a clean clone of 5a5a330 whose final files are R64's,
-unless a row names another run. Earlier releases' figures are in their
+Release 3.2.1 keeps release 3.2's layouts, so figures come from run R64
+(release 3.2: `make signoff` of commit 5a5a330, `runs/release-3.2.rst`):
+`signoff run` on both levels at a 10 ns sample clock, and "own" figures from
+the project's own checks on the final netlists and parasitics of R65, a
+clean clone of 5a5a330 whose final files are R64's, unless a row names
+another run. R66 rebuilt the same files from a clean clone of 541c17d, and
+R67 signed off f2de183 on them (`runs/release-3.2.1.rst`). Earlier releases' figures are in their
 records.
 
 | target | limit | measured | source | state |
@@ -75,7 +74,7 @@ records.
 | tracker loop latency | at most 9 sample cycles | 6; the bench checks the model bit-exact, and the tracker is proved equal to release 2.2's | bench, `make check-equivalence` | met |
 | sustained sample intake | one sample a cycle, no stall | no pair dropped at 4 kHz behind a 10 ns sample clock (chip bench workload) | sign-off bench | met |
 | tracker and ring sample side against release 2.2 | equal from reset, the ring's table outputs once the reset has been high at two edges | 51 of 51 properties proved by k-induction; two committed faulty copies fail | own (`make check-equivalence`) | met |
-| both benches at 80 MHz | every run passes at a 12.5 ns sample clock | 55 of 55 runs pass at 12.5 ns behind a 4 kHz mirror: both benches on the RTL and on the final netlists from several starts | own (`make check-bench-80`) | met |
+| both benches at 80 MHz | every run passes at a 12.5 ns sample clock | 55 of 55 runs pass at 12.5 ns behind a 4 kHz mirror: both benches on the RTL and on the final netlists from several starts; R67 (f2de183, the new `control` run) 55 of 55 as well | own (`make check-bench-80`) | met |
 | coverage of the RTL | 90% of lines and branches | partition 100% lines (457 of 457), 99.3% branches (133 of 134); chip 99.4% lines (1,536 of 1,546), 99.0% branches (613 of 619) | sign-off | met |
 | mutants caught | 85% (26 of 30), control 70% | partition 28 of 30 (93.3%), control 20 of 20; chip 28 of 30 (93.3%), control 17 of 20 (85%); chip survivors 16, 19, 104, 105 and 107 have their reasons and assertions (design review J-1 and J-4 to J-7) | sign-off | met |
 | full-load standard-cell power | at most 79.2 mW (release 2.0's target) at 80 MHz | 63.607 mW at 12.5 ns (63.272 in release 3.1); 69.054 mW at 10 ns | own (`make check-idle-power`, typical corner, extracted, the bench's windows) | met |
@@ -104,12 +103,13 @@ records.
 | mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.440 ns at 12.5 ns, 4.190 ns at 10 ns, slow); the four SDF runs took over 900 s on the loaded machine and were run with a 2,700 s time-out | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | synchronizers behind wrappers | no register outside `acq_sync` and `acq_reset_sync` samples another clock root's registers alone or an asynchronously asserted reset | pass on both levels' final databases (2,734 and 1,807 registers) and on synthesis; fails on release 3.1's chip synthesis and on two fixtures | own (`make check-synchronizers`, floorplan check) | met |
-| short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | `short_lines` at 10 and 12.5 ns and `table_reset` pass on the RTL and the final netlist (6 of 6); all three fail on release 3.0's RTL | own (`make check-top-runs`) | met |
+| short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; at short line times every pair started is sent or counted as dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | R68 (3cacb65): `short_lines` at 10 and 12.5 ns and `table_reset` pass on the RTL and R66's final netlist (6 of 6), with 2,609 pairs started at 10 ns, 2 sent and 2,607 dropped; all three fail on release 3.0's RTL, and `short_lines` fails with claims that end after 2 cycles | own (`make check-top-runs`) | met |
+| buffer claims | a buffer that no hold frees returns after its claim, so no pair is dropped across a core reset | bench `control` holds the core reset across a pair: two claims end by the time-out and `PAIRS_DROPPED` reads 0; it passes on the RTL (10 and 12.5 ns) and in R67's gate-level runs, and fails with claims that never end (`runs/claim-timeout.rst`) | sign-off bench, gatesim | met |
 | scan shift and capture | every chain shifts, lengths match the scan flops; a capture cycle holds a gate's registers with its enable low and loads them with it high | all six chains, lengths 1,783 x 4, 1,343 and 1,344; 12 clock gates (752 registers) held with their enable low and loaded with it high | own (`make check-scan-shift`) | met |
-| repeatable build | two clean builds at a fixed thread count give equal outputs | R65 (clean clone of 5a5a330) equals R64 in 56 of 57 stage outputs and hand-off files, the final layouts among them; the chip's place stage of R65 and of R63 (same inputs) differ in one buffer's orientation (`runs/repeat-R64-R65.txt`). The partition equals R62's in all 20 | own (`make compare-builds`, `runs/repeat.rst`) | final outputs met; chip place stage not repeated |
+| repeatable build | two clean builds at a fixed thread count give equal outputs | R66 (clean clone of 541c17d) equals R65 (clean clone of 5a5a330, the same layout inputs) in all 57 stage outputs and hand-off files (`runs/repeat-R65-R66.txt`); the chip's place stage of R63 and R65 had differed in one buffer's orientation (`runs/repeat-R64-R65.txt`) | own (`make compare-builds`, `runs/repeat.rst`) | met between R65 and R66; the R63 place stage difference is not explained |
 | no dead cells | no cell output without a load | every stage of R64 passed its check (a stage stops on one), which passes a spare only by name and `dont_touch` | flow, floorplan check | met |
 | capture hold estimate at global route | the routed ECO removes no capture hold cell | 85 cells at route (R62: 25, since the clock tree stage's fast repair now leaves setup-critical capture inputs to that step), 0 taken out; the ECO added 1 hold cell, at a partition's scan input | flow (`runs/capture-hold.rst`) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | R64: both levels SIGNOFF PASS with --record (partition 28 passed, chip 29) and then with --release (partition 29, chip 30) | sign-off | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | R67 (f2de183, R66's layout): both levels SIGNOFF PASS with --release (partition 29 passed, chip 30); R66 (541c17d): both SIGNOFF PASS with --record (28, 29) and --release (29, 30); R64 (5a5a330) the same | sign-off | met |
 | spare cells | about 1% of each level's standard-cell area, every register within a stated distance of a group | partition 12 groups, 1.03%, farthest register 194.8 um; top 19 groups, 1.23%, 484.8 um; against 500 um (`runs/spares.rst`) | floorplan check on R58 | distance met; top's share above 1% |
 | lock-lost flag | a sticky `ACQ_STATUS[4]` | bench `+test=lock_lost` passes on RTL and netlists at 10 ns, with the relock held to 4,096 samples and the clearing write's cycle observed | sign-off bench, gatesim | met |
 
@@ -117,6 +117,7 @@ records.
 
 | release | tag | commit | run | record |
 |---|---|---|---|---|
+| 3.2.1 | `v3.2.1` | f2de183 (layout of 5a5a330) | R67 on R66's build (R66 `make signoff` of 541c17d) | `runs/release-3.2.1.rst` |
 | 3.2 | `v3.2` | 5a5a330 | R64 (R65, a clean clone, equal from the clock tree stage on) | `runs/release-3.2.rst` |
 | 3.1 | `v3.1` | a834c12 | R62 | `runs/release-3.1.rst` |
 | 3.0 | `v3.0` | c98bf1a | R59 (R58 equal from its ECO stage) | `runs/release-3.0.rst` |
