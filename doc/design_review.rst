@@ -563,9 +563,16 @@ and K-4 two faults of release 3.1, mended in release 3.2.
        shows, or for 256 gated cycles. A backward start is taken only with
        at most one job waiting, and otherwise ends its pair as if dropped.
      - chip bench run ``short_lines`` at 10 and 12.5 ns (``make
-       check-top-runs``), RTL and final netlist
-     - fails on release 3.0's RTL (no line and one pair dropped a turn after
-       the short lines) and passes on the mended RTL and on R62's final netlist
+       check-top-runs``), RTL and final netlist, which also requires every
+       pair started at short line times to be sent or counted as dropped;
+       chip bench run ``control``, whose core reset over a whole pair leaves
+       two claims to their time-out
+     - ``short_lines`` fails on release 3.0's RTL (no line and one pair
+       dropped a turn after the short lines) and passes on the mended RTL and
+       on R62's final netlist; with the pair count (3cacb65) it passes on the
+       RTL and R66's final netlist and fails on a copy whose claims end after
+       2 cycles. ``control`` passes on the RTL and in R67's gate-level runs,
+       and fails on a copy whose claims never end (``runs/claim-timeout.rst``)
    * - K-2
      - serious
      - ``RESET[1]`` or ``rst_n`` asserted while the prefetch reads the edge
