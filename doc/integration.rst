@@ -648,7 +648,7 @@ Release 3.2.1 (tag ``v3.2.1``, commit f2de183, runs R66 and R67,
 pins, budgets, function and layouts at both levels, and corrects the
 interface note's count of held samples at the start of an acquisition. Both
 levels are SIGNOFF PASS with ``--release``, with 29 checks at the partition
-and 30 at the chip. R66's own checks were still running when this was written, and release 3.2's passed on the same files. ``signoff/pending`` is empty. Idle power at a
+and 30 at the chip. Every own check passed in R66's ``make signoff``. ``signoff/pending`` is empty. Idle power at a
 10 ns sample clock is 14.89% of full load.
 
 The state of earlier releases is kept in ``runs/releases.rst`` and in each

@@ -863,7 +863,7 @@ the run did not produce. Records of the runs are beside this file.
    * - R66
      - 541c17d
      - both
-     - ``make signoff`` from a clean clone, 8 threads, empty HOME (layout inputs of 5a5a330); equal to R65 in all 57 stage outputs and hand-off files; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); Its own checks had passed up to the reset check and were still running when this was written.
+     - ``make signoff`` from a clean clone, 8 threads, empty HOME (layout inputs of 5a5a330); equal to R65 in all 57 stage outputs and hand-off files; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); every own check of its ``make signoff`` passed as well, the mux switch's SDF runs within the 2,700 s time-out, so ``make signoff`` passed as a whole, in 5 h 31 min beside other runs (rc 0).
      - as R64
      - as R64
      - as R64

@@ -20,7 +20,7 @@ Runs
      - 541c17d
      - ``make signoff`` of a clean clone, 8 threads, empty HOME
      - both levels SIGNOFF PASS with ``--record`` (partition 28 passed,
-       chip 29) and ``--release`` (partition 29, chip 30); Its own checks had passed up to the reset check and were still running when this was written.
+       chip 29) and ``--release`` (partition 29, chip 30); every own check of its ``make signoff`` passed as well, the mux switch's SDF runs within the 2,700 s time-out, so ``make signoff`` passed as a whole, in 5 h 31 min beside other runs (rc 0).
    * - R67
      - f2de183
      - ``signoff run --release`` of both levels on R66's layout (a linked
@@ -40,7 +40,8 @@ between them only documents, run records, the mux switch check's time-out,
 the chip bench and CI changed. R66 gave the same files as R65 (a clean clone
 of 5a5a330) in all 57 stage outputs and hand-off files, the chip's place
 stage among them, which had differed in one buffer's orientation between
-R63 and R65 (``repeat-R65-R66.txt``). Sign-off figures are therefore release
+R63 and R65 (``repeat-R65-R66.txt``). R66's ``--record`` run rewrote
+``runs/signoff.csv`` with the same bytes as R64's committed record. Sign-off figures are therefore release
 3.2's: chip mode A setup +0.084 ns and hold +0.096 ns, 417,129 um2 of cells.
 
 Changes
@@ -73,10 +74,36 @@ R66's final netlist.
 Own checks
 ----------
 
-R66's own-check phase had passed the SDF writes, ``equivalence``,
-``synchronizers`` and ``reset_x`` when this was written, and was still
-running the mux switch check. The own checks of release 3.2 passed on R65's
-build, whose files R66 repeats.
+R66's ``make signoff`` ran every own check on its final files, and all
+passed, so the run passed as a whole (``build/signoff_summary.txt``: 0
+failed). The figures equal release 3.2's on R65's build, whose files R66
+repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R66
+   * - ``mux_switch``
+     - 8 of 8 runs pass, the four SDF runs within the 2,700 s time-out; at
+       10 ns the shortest ``adc_dclk`` phase is 4.190 ns at the mux's input
+       and output (slow)
+   * - ``idle_power``
+     - 14.89% of full load at 10 ns (10.280 against 69.054 mW), 13.58% at
+       12.5 ns (8.640 against 63.607 mW)
+   * - ``clock_tree``
+     - ``core_clk`` insertion 4.958 ns and skew 0.649 ns, ``smp_clk`` 4.555 ns
+       and 0.544 ns (mode A, slow); capture skew 0.084 ns
+   * - ``flat_timing``
+     - every mode and corner met, hold +0.080 ns (fast)
+   * - ``scan_shift``, ``reset_x``, ``equivalence``, ``synchronizers``
+     - pass
+   * - ``antenna_strict``
+     - pass, 0 markers
+   * - ``bench_80``, ``top_runs``
+     - pass (the bench of 541c17d)
+   * - ``outline``, ``density``
+     - pass
 
 CI
 --

@@ -26,7 +26,7 @@ routed partition (`runs/README.rst` says how they are drawn).
 Release 3.2.1 is tag `v3.2.1`, commit f2de183. It keeps release 3.2's RTL,
 constraints, flow and layouts at both levels, and corrects documents, the
 chip bench and CI. R66, `make signoff` of a clean clone of 541c17d (whose
-layout inputs are release 3.2's) at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and with `--release` (partition 29, chip 30). Its own checks had passed up to the reset check and were still running when this was written.
+layout inputs are release 3.2's) at 8 threads, gave SIGNOFF PASS at both levels with `--record` (partition 28 passed, chip 29) and with `--release` (partition 29, chip 30). Every own check of its `make signoff` passed as well, the mux switch's SDF runs within the 2,700 s time-out, so `make signoff` passed as a whole, in 5 h 31 min beside other runs (rc 0).
 R66 gave the same files as R65, the clean build of release 3.2, in all 57
 stage outputs and hand-off files (`runs/repeat-R65-R66.txt`). R67 ran
 `signoff run --release` of f2de183 on R66's layout: SIGNOFF PASS at the
@@ -100,7 +100,7 @@ records.
 | pad-limited die | 3.52 x 3.52 mm (goal at most 12,390,400 um2) | 3,520 x 3,520 um | sign-off goals | met |
 | input pad slew and loads | Liberty limits | all within at every corner | sign-off electrical | met |
 | mux switch, zero delay | no phase under half the sample period, no lost or repeated sample | 6.250 ns at 12.5 ns and 5.000 ns at 10 ns minimum phase at the mux output, RTL and netlist, no sample lost or repeated | own (`runs/mux-switch.rst`) | met |
-| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.440 ns at 12.5 ns, 4.190 ns at 10 ns, slow); the four SDF runs took over 900 s on the loaded machine and were run with a 2,700 s time-out | own | met |
+| mux switch with SDF | no phase shorter at the mux output than at its input | met at slow and fast at both rates: shortest phase at the output equal to the input's (5.440 ns at 12.5 ns, 4.190 ns at 10 ns, slow); R66's `make signoff` ran all eight runs within the check's 2,700 s time-out | own | met |
 | four-state reset | no control output unknown after reset | pass on both levels' final netlists | own | met |
 | synchronizers behind wrappers | no register outside `acq_sync` and `acq_reset_sync` samples another clock root's registers alone or an asynchronously asserted reset | pass on both levels' final databases (2,734 and 1,807 registers) and on synthesis; fails on release 3.1's chip synthesis and on two fixtures | own (`make check-synchronizers`, floorplan check) | met |
 | short lines and table resets | after line times of 8 samples, whole pairs with no pair dropped; at short line times every pair started is sent or counted as dropped; the edge table's inputs change only at `smp_clk` edges through resets, and the table reads back unchanged | R68 (3cacb65): `short_lines` at 10 and 12.5 ns and `table_reset` pass on the RTL and R66's final netlist (6 of 6), with 2,609 pairs started at 10 ns, 2 sent and 2,607 dropped; all three fail on release 3.0's RTL, and `short_lines` fails with claims that end after 2 cycles | own (`make check-top-runs`) | met |
@@ -164,7 +164,7 @@ The test command, which CI runs through `.ci/run`:
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels, runs `signoff run` on each (`--record`, then `--release`) and every own check; about 2 h 50 min at 8 threads |
+| `make signoff` | rebuilds both levels, runs `signoff run` on each (`--record`, then `--release`) and every own check; 5 h 31 min at 8 threads beside other runs (R66) |
 | `make handoff` | both levels to GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, in `build/handoff/` |
 | `make acq_channel-views`, `make acq_chip-final` | one level through its stages; a stage is redone only when the content of its inputs changed |
 | `make compare-builds OTHER_BUILD=FOLDER` | compares `build/` with another build stage by stage (`runs/repeat.rst`) |
