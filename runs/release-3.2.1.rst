@@ -113,8 +113,10 @@ CI of f2de183 (``.ci/run`` from a clean clone, empty HOME, with
 steps in 1,784 s. The chip's function check took 1,781 s of it, and the other
 two groups ended within 13 minutes. The same steps one after another (CI of
 105f90d, ``CI_JOBS=6``) took 2,851 s beside R66, and the first build of the
-three groups (922a1d7) took 2,118 s beside R66 and a bench build. The default
-of 12 and 3 jobs on an idle machine was not measured.
+three groups (922a1d7) took 2,118 s beside R66 and a bench build. With the
+default of 12 and 3 jobs on an otherwise idle machine, CI of b9b9ff6 passed
+13 of 13 steps in 844 s, the chip's function check 842 s of it and the other
+two groups 354 and 279 s, within the aim of 20 minutes.
 
 Open
 ----
@@ -138,7 +140,5 @@ Open
   reset.
 * The chip bench's six design runs take 89 s together, where sign-off
   advises 40 s, which makes its gate-level and mutant runs long.
-* CI's time with its default jobs on an idle machine has not been measured;
-  the aim is 20 minutes.
 * Why R63's chip place stage differed from R65's in one buffer is not known.
 * No limit misstates the requirements.
