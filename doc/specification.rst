@@ -718,13 +718,18 @@ at the top, since the drops add.
 Floorplan
 ---------
 
-Die. The IHP pads are 80 um wide and 180 um deep, with 140 um of bond pad and
-seal ring outside them, and the core ring takes 15 um inside them, so the core
-starts 335 um in. West and north each carry 30 data pads plus their supplies,
-36 slots a side, which gives a die of 3.52 x 3.52 mm and a core of
-2,850 x 2,850 um. Across the core lie the west capture strip (30 um), two
-partitions (2 x 1,383.48 um), the channel between them (30 um) and the east
-corridor (20 um), 2,846.96 um in all.
+Die. The IHP pads are 80 um wide and 180 um deep. Outside them lie 134 um of
+bond pad (70 um), the bond pad's clearance to the seal ring (Pad.dR, 25 um)
+and the seal ring (36.4 um), with 2.6 um to spare. The core ring takes 21 um
+inside them, so the core starts 335 um in. The kit's supply pads break its
+rules where they abut another pad: IOVDD's contacts come within Cnt.b
+(0.18 um) of the next pad's, and VDD and IOVDD side by side break Cnt.b and
+TV2.b. So a supply pad keeps one 1 um I/O site from each pad beside it, and
+an I/O filler fills it. West and north each carry 30 data pads plus their six
+supplies, 36 pads and 12 um of gaps a side (2,892 um), which gives a die of
+3.52 x 3.52 mm and a core of 2,850 x 2,850 um. Across the core lie the west
+capture strip (30 um), two partitions (2 x 1,383.48 um), the channel between
+them (30 um) and the east corridor (20 um), 2,846.96 um in all.
 
 .. list-table:: Pads per side
    :header-rows: 1
@@ -733,27 +738,37 @@ corridor (20 um), 2,846.96 um in all.
      - signals
      - VDD, VSS
      - IOVDD, IOVSS
-     - slots used
+     - pads
+     - pads and supply gaps (rows of 2,892 um)
    * - west
      - 30 (``adc_data[29:0]``)
      - 2, 2
      - 1, 1
      - 36
+     - 2,892 um
    * - north
      - 30 (``adc_data[59:30]``)
      - 2, 2
      - 1, 1
      - 36
+     - 2,892 um
    * - east
      - 19 (host link)
      - 2, 2
      - 2, 2
      - 27
+     - 2,176 um
    * - south
      - 23 (clocks, reset, ring, scan)
      - 2, 2
      - 1, 1
      - 29
+     - 2,332 um
+
+Each side's pads are spread as evenly as the row allows, supplies among the
+signals, and each supply pad keeps its 1 um from the pads beside it. West
+and north fill their rows; the pad ring check (the kit's main and extra rule
+decks on the ring cut out of the chip's GDS) judges every joint.
 
 Core supplies come in on all four sides, so the TopMetal2 grid is fed from
 eight points. West and north carry only inputs and need one I/O supply pair

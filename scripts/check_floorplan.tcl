@@ -340,7 +340,7 @@ proc nearest_side {box} {
 
 proc check_chip {} {
   global block partition_master sram_master capture_strip partition_channel east_corridor \
-    io_offset ring_allowance routing_layers scan_excluded pad_reach
+    io_offset ring_allowance routing_layers scan_excluded pad_reach supply_gap
 
   # Pads
   set faults {}
@@ -358,10 +358,53 @@ proc check_chip {} {
   result pad_sides [expr {[llength $faults] == 0 && $count > 0}] [expr {[llength $faults] \
     ? [join [lrange $faults 0 4] "; "] : "$count pads on their sides"}]
 
+  # Supply pads: each keeps supply_gap from the pads beside it, since the kit's supply
+  # pads break its rules where they abut another pad. A side's length is its pads'
+  # widths and the gaps the rule asks for.
+  set faults {}
+  set gap [expr {round($supply_gap * $::dbu)}]
+  set gaps 0
+  foreach side {west north east south} {
+    set row {}
+    foreach inst [$block getInsts] {
+      if {[string match PAD* [[$inst getMaster] getType]] && [string match u_pad_* [$inst getName]]
+          && [nearest_side [$inst getBBox]] eq $side} {
+        set pad_box [$inst getBBox]
+        set along [expr {$side in {west east} ? [$pad_box yMin] : [$pad_box xMin]}]
+        set length [expr {$side in {west east} ? [$pad_box getDY] : [$pad_box getDX]}]
+        lappend row [list $along $length \
+          [regexp {^sg13g2_IOPad(IO)?V(dd|ss)$} [[$inst getMaster] getName]] [$inst getName]]
+      }
+    }
+    set side_needed($side) 0
+    set previous {}
+    foreach pad [lsort -integer -index 0 $row] {
+      lassign $pad along length supply name
+      set side_needed($side) [expr {$side_needed($side) + $length}]
+      if {[llength $previous] > 0} {
+        lassign $previous previous_along previous_length previous_supply previous_name
+        set space [expr {$along - $previous_along - $previous_length}]
+        if {$supply || $previous_supply} {
+          incr gaps
+          set side_needed($side) [expr {$side_needed($side) + $gap}]
+          if {$space < $gap} {
+            lappend faults [format "%s and %s are %.3f um apart" $previous_name $name [um $space]]
+          }
+        } elseif {$space < 0} {
+          lappend faults [format "%s overlaps %s" $previous_name $name]
+        }
+      }
+      set previous $pad
+    }
+  }
+  result supply_pad_gaps [expr {[llength $faults] == 0 && $gaps > 0}] [expr {[llength $faults]
+    ? [join [lrange $faults 0 4] "; "] : [format "%d pads beside a supply pad, each %.1f um or more\
+    from it" $gaps $supply_gap]}]
+
   # Die: pad-limited unless the partition rows need a wider core
-  lassign [list [[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth] \
-    [[[ord::get_db] findMaster sg13g2_IOPadIn] getHeight]] pad_width pad_depth
-  set pad_limited [expr {36 * [um $pad_width] + 2 * [um $pad_depth] + 2 * $io_offset}]
+  set pad_depth [[[ord::get_db] findMaster sg13g2_IOPadIn] getHeight]
+  set longest [tcl::mathfunc::max {*}[lmap side {west north east south} {set side_needed($side)}]]
+  set pad_limited [expr {[um $longest] + 2 * [um $pad_depth] + 2 * $io_offset}]
   set partition [[ord::get_db] findMaster $partition_master]
   set needed [expr {$capture_strip + 2 * [um [$partition getWidth]] + $partition_channel
     + $east_corridor + 2 * ($io_offset + [um $pad_depth] + $ring_allowance)}]

@@ -115,3 +115,29 @@ check-synchronizers:
 	  grep -E '^(Bad input|FAIL|SYNCHRONIZER CHECK|Error|\[ERROR)' $$log; \
 	  grep -q '^SYNCHRONIZER CHECK PASS' $$log || status=1; \
 	done; exit $$status
+
+# PAD RING
+# The kit's main and extra rule decks on the chip's pad ring, cut out of the filled GDS
+# side by side; sign-off's drc reads no cut inside a pad. PAD_RING_FIXTURE names a
+# row of the kit's I/O cells, left to right, that tests/fixtures/pad_ring/make_row.py
+# lays out instead, and the check then runs on that row as a whole.
+PAD_RING_GDS ?= build/acq_chip/final.gds
+PAD_RING_TOP ?= acq_chip
+PAD_RING_JOBS ?= 4
+PAD_RING_THREADS ?= 2
+PAD_RING_FIXTURE ?=
+PAD_RING_WORK ?= $(CHECK_WORK)/pad_ring$(if $(PAD_RING_FIXTURE),_$(PAD_RING_NAME))
+PAD_RING_NAME ?= fixture
+
+.PHONY: check-pad-ring
+
+check-pad-ring:
+ifeq ($(PAD_RING_FIXTURE),)
+	scripts/check_pad_ring.sh --gds $(PAD_RING_GDS) --top $(PAD_RING_TOP) --work $(PAD_RING_WORK) \
+	  --jobs $(PAD_RING_JOBS) --threads $(PAD_RING_THREADS)
+else
+	mkdir -p $(PAD_RING_WORK)
+	$${PYTHON_EXE:-python3} tests/fixtures/pad_ring/make_row.py $(PAD_RING_WORK).gds pad_row $(PAD_RING_FIXTURE)
+	scripts/check_pad_ring.sh --gds $(PAD_RING_WORK).gds --top pad_row --work $(PAD_RING_WORK) --whole \
+	  --jobs $(PAD_RING_JOBS) --threads $(PAD_RING_THREADS)
+endif

@@ -64,6 +64,17 @@ flow_checks() {
       && grep -q '^FAIL $fixture ' build/ci/$fixture/synchronizers/acq_chip.log"
   done
 
+  # The pad ring check on rows of the kit's I/O cells: IOVDD abutting an input pad
+  # breaks Cnt.b; with a filler on each side of it the row is clean.
+  step "pad ring check fails its bad input" bash -c "make check-pad-ring CHECK_WORK=build/ci \
+    PAD_RING_NAME=bad PAD_RING_FIXTURE='sg13g2_IOPadOut30mA sg13g2_IOPadIOVdd sg13g2_IOPadIn' \
+    PAD_RING_JOBS=$jobs PAD_RING_THREADS=1 > build/ci/pad_ring_bad.log 2>&1; \
+    grep -v '^pad_ring_cut' build/ci/pad_ring_bad.log; grep -q '^PAD RING CHECK FAIL' build/ci/pad_ring_bad.log \
+    && grep -Eq '^ +[0-9]+ Cnt.b$' build/ci/pad_ring_bad.log"
+  step "pad ring check passes its good input" make check-pad-ring CHECK_WORK=build/ci PAD_RING_NAME=good \
+    PAD_RING_FIXTURE="sg13g2_IOPadOut30mA sg13g2_Filler200 sg13g2_IOPadIOVdd sg13g2_Filler200 sg13g2_IOPadIn" \
+    PAD_RING_JOBS="$jobs" PAD_RING_THREADS=1
+
   step "acq_channel early" signoff_step "$jobs" build/ci/acq_channel_early signoff/acq_channel.toml \
     --early build/acq_channel/global_place.odb
   step "acq_chip early" signoff_step "$jobs" build/ci/acq_chip_early signoff/acq_chip.toml \

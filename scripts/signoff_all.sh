@@ -89,6 +89,7 @@ step "bench_80" make check-bench-80 JOBS=4
 step "top_runs" make check-top-runs TOP_RUNS_NETLIST=build/acq_chip/final.v
 step "outline" make check-outline
 step "density" make check-density
+step "pad_ring" make check-pad-ring
 wait $antenna_strict || failed=$((failed + 1))
 cat build/signoff_step_antenna_strict.log
 

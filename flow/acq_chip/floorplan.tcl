@@ -47,14 +47,74 @@ lassign [insert_scan_flops $scan_enable $scan_excluded] flops kept
 repair_ties
 set total_area [cell_area]
 
+# PAD ORDER
+lassign [master_size sg13g2_IOPadIn] pad_width pad_depth
+
+proc pad_side {name} {
+  foreach {side patterns} $::pad_sides {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        return $side
+      }
+    }
+  }
+  utl::error FLW 40 "Pad $name matches no side."
+}
+
+proc supply_pad {inst} {
+  return [regexp {^sg13g2_IOPad(IO)?V(dd|ss)$} [[$inst getMaster] getName]]
+}
+
+foreach {side patterns} $pad_sides {
+  set signals($side) {}
+  set supplies($side) {}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match PAD* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set side [pad_side $name]
+  if {[supply_pad $inst]} {
+    lappend supplies($side) $name
+  } else {
+    lappend signals($side) $name
+  }
+}
+
+# Supplies are spread evenly among the signal pads of each side. West and east run
+# bottom to top, north and south left to right. A supply pad keeps $supply_gap um
+# from each pad beside it (see settings.tcl), so a side needs its pads' widths and
+# those gaps.
+foreach {side patterns} $pad_sides {
+  set order($side) [lsort -dictionary $signals($side)]
+  set count [llength $supplies($side)]
+  set total [expr {[llength $order($side)] + $count}]
+  set index 0
+  foreach supply [lsort -dictionary $supplies($side)] {
+    set order($side) [linsert $order($side) [expr {int(($index + 0.5) * $total / $count)}] $supply]
+    incr index
+  }
+  set gaps($side) {}
+  set previous ""
+  foreach name $order($side) {
+    set inst [$block findInst $name]
+    lappend gaps($side) [expr {$previous ne "" && ([supply_pad $inst] || [supply_pad $previous])
+      ? $supply_gap : 0.0}]
+    set previous $inst
+  }
+  set side_length($side) [tcl::mathop::+ {*}$gaps($side) {*}[lmap name $order($side) {
+    um [[[$block findInst $name] getMaster] getWidth]}]]
+}
+set longest [lindex [lsort -real -decreasing -stride 2 -index 1 [array get side_length]] 0]
+
 # DIE
 # The pad ring sets the die unless the partitions side by side, the channel between them,
 # the west capture strip and the east corridor need a wider core, or the partitions, the
 # north and south strips and the band a taller one.
-lassign [master_size sg13g2_IOPadIn] pad_width pad_depth
 lassign [master_size $partition_master] partition_width partition_height
 set partitions [instances_of $partition_master]
-set pad_limited [expr {$slots_per_side * $pad_width + 2 * $pad_depth + 2 * $io_offset}]
+set pad_limited [expr {$side_length($longest) + 2 * $pad_depth + 2 * $io_offset}]
 set inset [expr {$io_offset + $pad_depth + $ring_allowance}]
 set row_width [expr {$capture_strip + 2 * $partition_width + $partition_channel + $east_corridor}]
 set band_min [expr {$total_area / $band_utilization / $row_width}]
@@ -65,8 +125,9 @@ set die_height [snap [expr {max($pad_limited, $column_height + 2 * $inset)}] 0.0
 puts "Die derivation for $design:"
 puts [format "  synthesized cell area %10.0f um2, %d ABC buffers removed, %d scan flops\
   (%d kept plain), cells %.0f um2" $synthesized_area $abc_buffers $flops $kept $total_area]
-puts [format "  pad-limited die       %10.2f um (%d slots of %.0f um, corners %.0f um, offset %.0f um)" \
-  $pad_limited $slots_per_side $pad_width $pad_depth $io_offset]
+puts [format "  pad-limited die       %10.2f um (%s side: %d pads, %.0f um of supply gaps;\
+  corners %.0f um, offset %.0f um)" $pad_limited $longest [llength $order($longest)] \
+  [tcl::mathop::+ {*}$gaps($longest)] $pad_depth $io_offset]
 puts [format "  core inset            %10.2f um (pads, offset and core ring)" $inset]
 puts [format "  core width needed     %10.2f um = strip %.0f + 2 x partition %.2f + channel %.0f\
   + corridor %.0f" $row_width $capture_strip $partition_width $partition_channel $east_corridor]
@@ -98,47 +159,53 @@ make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset $io_offset
 
-proc pad_side {name} {
-  foreach {side patterns} $::pad_sides {
-    foreach pattern $patterns {
-      if {[regexp $pattern $name]} {
-        return $side
-      }
+# Places a row's pads in order and spreads them as the pad placer's uniform mode does, with
+# equal spare room before, between and after them, on the row's sites. Each pad also keeps
+# its gap from the pad before it. Every pad is read back at its place.
+proc place_side {row_name order gaps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row NULL
+  foreach candidate [$block getRows] {
+    if {[$candidate getName] eq $row_name} {
+      set row $candidate
     }
   }
-  utl::error FLW 40 "Pad $name matches no side."
+  if {$row eq "NULL"} {
+    utl::error FLW 42 "No pad row $row_name."
+  }
+  set box [$row getBBox]
+  set vertical [expr {[$row getDirection] eq "VERTICAL"}]
+  set start [expr {$vertical ? [$box yMin] : [$box xMin]}]
+  set length [expr {$vertical ? [$box dy] : [$box dx]}]
+  set site [$row getSpacing]
+  set widths [lmap name $order {[[$block findInst $name] getMaster] getWidth}]
+  set gaps [lmap gap $gaps {expr {round($gap * $dbu)}}]
+  set spare [expr {$length - [tcl::mathop::+ {*}$widths {*}$gaps]}]
+  if {$spare < 0} {
+    utl::error FLW 43 [format "Row %s is %.3f um short of its pads and gaps." $row_name \
+      [expr {-$spare / double($dbu)}]]
+  }
+  set step [expr {$spare / double([llength $order] + 1)}]
+  set offset [expr {double($start)}]
+  foreach name $order width $widths gap $gaps {
+    set offset [expr {$offset + $step + $gap}]
+    set location [expr {$start + int(($offset - $start) / $site) * $site}]
+    place_pad -row $row_name -location [expr {$location / double($dbu)}] $name
+    set placed [[$block findInst $name] getBBox]
+    if {($vertical ? [$placed yMin] : [$placed xMin]) != $location} {
+      utl::error FLW 44 [format "Pad %s is at (%.3f, %.3f) um, not at %.3f um along %s." $name \
+        [expr {[$placed xMin] / double($dbu)}] [expr {[$placed yMin] / double($dbu)}] \
+        [expr {$location / double($dbu)}] $row_name]
+    }
+    set offset [expr {$offset + $width}]
+  }
 }
 
 foreach {side patterns} $pad_sides {
-  set signals($side) {}
-  set supplies($side) {}
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match PAD* [[$inst getMaster] getType]]} {
-    continue
-  }
-  set side [pad_side $name]
-  if {[regexp {^sg13g2_IOPad(IO)?V(dd|ss)$} [[$inst getMaster] getName]]} {
-    lappend supplies($side) $name
-  } else {
-    lappend signals($side) $name
-  }
-}
-
-# Supplies are spread evenly among the signal pads of each side. West and east run
-# bottom to top, north and south left to right.
-foreach {side patterns} $pad_sides {
-  set order [lsort -dictionary $signals($side)]
-  set count [llength $supplies($side)]
-  set total [expr {[llength $order] + $count}]
-  set index 0
-  foreach supply [lsort -dictionary $supplies($side)] {
-    set order [linsert $order [expr {int(($index + 0.5) * $total / $count)}] $supply]
-    incr index
-  }
-  puts "Pads $side: [llength $signals($side)] signals, $count supplies"
-  place_pads -row IO_[string toupper $side] $order
+  puts [format "Pads %s: %d signals, %d supplies, %.0f um" $side [llength $signals($side)] \
+    [llength $supplies($side)] $side_length($side)]
+  place_side IO_[string toupper $side] $order($side) $gaps($side)
 }
 place_corners sg13g2_Corner
 foreach {side patterns} $pad_sides {

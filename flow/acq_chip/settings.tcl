@@ -21,9 +21,15 @@ lappend liberty(fast) $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 lappend dont_use sg13g2_IOPad*
 
 # FLOORPLAN
-set slots_per_side 36                  ;# 30 data pads and their supplies on the west and north
-set io_offset 140.0                    ;# bond pad and seal ring outside the pads
-set ring_allowance 15.0                ;# core ring between the pads and the core
+# The kit's supply pads break its rules where they abut another pad: IOVDD's contacts
+# come within Cnt.b of the next pad's, and VDD and IOVDD beside each other break Cnt.b and
+# TV2.b. So a supply pad keeps one I/O site from each pad beside it, which a 1 um filler
+# fills. West and north then need 36 pads and 12 um of gaps.
+set supply_gap 1.0
+# Outside the pads lie the bond pad (70 um), the bond pad's clearance to the seal ring
+# (Pad.dR, 25 um) and the seal ring (36.4 um): 131.4 um of the offset.
+set io_offset 134.0
+set ring_allowance 21.0                ;# core ring between the pads and the core
 set capture_strip 30.0
 set south_strip 15.0                   ;# pad buffers below the south partitions
 set partition_channel 30.0
