@@ -1,20 +1,20 @@
 #!/usr/bin/env bash
 # Pad ring check: the kit's two KLayout rule decks, ihp-sg13g2.drc (the main
-# rules) and sg13g2_maximal.drc (the extra rules), on the pad ring cut out of a
-# chip's GDS. Sign-off's drc reads no cut inside a pad, and leaves the extra
+# rules) and sg13g2_maximal.drc (the extra rules), on a chip's pad ring taken out
+# of its GDS. Sign-off's drc reads no cut inside a pad, and leaves the extra
 # rules out on a large design, so the joints between pads are judged here.
 #
 # Usage: check_pad_ring.sh --gds GDS --top CELL --work DIR [--whole] [--threads N] [--jobs N]
 #
-# The ring is cut into four strips, one a side, from the die edge to the pads'
-# inner edge (scripts/pad_ring_cut.py); --whole takes the GDS's top cell as it
-# is, for small test layouts. Each deck runs on each cut, and on each of the
-# kit's I/O cells, corners, fillers and bond pads that the top cell places,
-# alone. A marker that the kit's cell gives alone is listed and not counted;
-# every other marker fails the check, as does a deck that does not finish or a
-# report that cannot be read (scripts/pad_ring_judge.py). --jobs deck runs go
-# side by side, each with --threads threads. The last line is PAD RING CHECK
-# PASS or PAD RING CHECK FAIL.
+# The ring is every I/O cell, corner and I/O filler of the top cell, whole and
+# in place, without bond pads, seal ring, wires or fill (scripts/pad_ring_cut.py);
+# --whole takes the GDS's top cell as it is, for small test layouts. Each deck
+# runs on the ring and on each of those cells alone. A marker that the kit's
+# cell gives alone is listed and not counted; every other marker fails the
+# check, as does a deck that does not finish or a report that cannot be read
+# (scripts/pad_ring_judge.py). --jobs deck runs go side by side, each with
+# --threads threads. The last line is PAD RING CHECK PASS or PAD RING CHECK
+# FAIL.
 set -u
 cd "$(dirname "$0")/.."
 
