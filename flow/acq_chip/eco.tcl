@@ -24,11 +24,14 @@ source flow/acq_chip/settings.tcl
 #   that driver for all of the net's loads. In R38 u_tracker/_14006_, an o21ai_1, drove
 #   381 um to u_tracker/nco_freq[11] with a 1.31 ns slew, and mode A setup at slow missed by
 #   0.061 ns.
-# * a standard cell's output over its capacitance or slew limit at the slow corner gets an
-#   sg13g2_buf_4 beside it for all of the net's loads. In R57 the route stage's repair
-#   buffer on u_capture/pmt_data[34] was legalized 1.2 mm from the register, beyond the
-#   partition in its way, and the register's sg13g2_sdfrbpq_1 drove 326.9 fF against
-#   300 at sign-off, after the estimate had seen the buffer beside the path.
+# * a standard cell's or a pad's core-side output over its capacitance or slew limit at the
+#   slow corner gets an sg13g2_buf_4 beside it (beside the pin, for a pad) for all of the
+#   net's loads. In R70 u_pad_adc_data_37/p2c drove 750 um to a capture hold cell that the
+#   route stage had placed in the band, with a 1.219 ns slew against 1.2 at sign-off. In
+#   R57 the route stage's repair buffer on u_capture/pmt_data[34] was legalized 1.2 mm
+#   from the register, beyond the partition in its way, and the register's
+#   sg13g2_sdfrbpq_1 drove 326.9 fF against 300 at sign-off, after the estimate had seen
+#   the buffer beside the path.
 # The new and the merged nets are then routed again, and nothing else moves. The result is
 # extracted and measured again in every mode and corner, and each change is compared with
 # the same paths before the ECO. A change that gains nothing or does harm is taken out, and
@@ -172,8 +175,9 @@ if {[info exists ::env(ECO_SESSION)]} {
     close $out
   }
 
-  # Each line: pin, capacitance or slew, value, limit. Pads are left out, since their
-  # board side is held to the load in the constraints and not to the cell's limit.
+  # Each line: pin, capacitance or slew, value, limit. A pad's board side is left out,
+  # since the constraints hold it to the board's load and not to the cell's limit; its
+  # core side is judged like any cell's, as sign-off judges it.
   if {"electrical" in $measure && $corner eq "slow"} {
     set out [open $round_dir/${mode}_${corner}_electrical.tsv w]
     foreach check {capacitance slew} {
@@ -188,7 +192,9 @@ if {[info exists ::env(ECO_SESSION)]} {
         set pin [named_pin $name]
         if {[string first / $name] >= 0} {
           set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-          if {[string match PAD* [$master getType]]} {
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {[string match PAD* [$master getType]]
+              && ($net eq "NULL" || [llength [$net getBTerms]] > 0)} {
             continue
           }
         }
@@ -396,8 +402,8 @@ foreach driver [lsort [dict keys $drivers]] {
 }
 
 # ELECTRICAL CANDIDATES
-# A standard cell's output over its limit. A driver that gets a setup buffer anyway, a
-# strong one, an input pin or a port is reported and left to sign-off.
+# A standard cell's or a pad's core-side output over its limit. A driver that gets a setup
+# buffer anyway, a strong one, an input pin or a port is reported and left to sign-off.
 set electrical_drivers {}
 dict for {key record} [read_electrical route] {
   lassign $key pin check
@@ -654,6 +660,14 @@ dict for {driver record} $electrical_drivers {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
   set loads [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction==input"]
   lassign [$inst getLocation] x y
+  if {[string match PAD* [[$inst getMaster] getType]]} {
+    # The point of the core nearest the pad's pin, inside the top row, so that the
+    # buffer joins the capture strip's fence there and is legalized beside the pad
+    lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] - x y
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - round(10 * $dbu))}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - round(4 * $dbu))}]
+  }
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_drive]
   lappend changes [dict create kind electrical endpoint "" driver $driver \
