@@ -46,6 +46,7 @@ set hold_fix_to 0.10
 set setup_fix_below 0.05
 set worse_by 0.005
 set long_net_um 150
+set pad_slew_share 0.85
 set antenna_rounds 6
 set strong_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -60,6 +61,22 @@ array set most_slow {sg13g2_dlygate4sd3_1 0.90 sg13g2_dlygate4sd2_1 0.60 sg13g2_
 array set most_fast {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.25}
 # What an inserted cell delays at the fast corner, at least, for a hold miss
 array set least_fast {sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd2_1 0.15 sg13g2_dlygate4sd1_1 0.08}
+
+# The I/O library's default slew limit at the slow corner, which its core-side outputs
+# take, from the Liberty file
+proc pad_slew_limit {} {
+  foreach lib $::liberty(slow) {
+    if {[string match *sg13g2_io_* [file tail $lib]]} {
+      set file [open $lib r]
+      set text [read $file]
+      close $file
+      if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+        return $limit
+      }
+    }
+  }
+  utl::error FLW 122 "No default_max_transition in the I/O library at the slow corner."
+}
 
 proc read_corner_views {corner} {
   foreach lib $::liberty($corner) {
@@ -199,6 +216,26 @@ if {[info exists ::env(ECO_SESSION)]} {
           }
         }
         puts $out [join [list $name $check $value $limit] \t]
+      }
+    }
+    # A pad's core-side output over pad_slew_share of its limit counts as over it. Sign-off
+    # extracts the filled layout and this stage the unfilled one: in R70 sign-off read
+    # 1.219 ns at u_pad_adc_data_37/p2c, which drives 750 um, and this stage 1.094 ns.
+    set limit [pad_slew_limit]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match PAD* [[$inst getMaster] getType]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set value [get_property [named_pin $name] slew_max]
+        if {$value > $::pad_slew_share * $limit && $value <= $limit} {
+          puts $out [join [list $name slew $value [expr {$::pad_slew_share * $limit}]] \t]
+        }
       }
     }
     close $out
