@@ -893,3 +893,25 @@ the run did not produce. Records of the runs are beside this file.
      - -
      - -
      - claim-timeout.rst
+   * - R69
+     - 6a6ca8c
+     - acq_chip
+     - a clean clone built to the chip's GDS at 6 threads (its partition rebuilt at 6 threads as well), to read release 3.2.1's pad ring; ``make check-pad-ring`` of 907ce96 on it fails with 164 Cnt.b markers at the two joints of IOVDD with the next input pad (west y = 640 um, north x = 640 um) and none from the extra rules
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pad-ring.rst
+   * - R70
+     - 955fc2a
+     - both
+     - ``make signoff`` from a clean clone, 8 threads, empty HOME: the partition equal to release 3.2's (base digests) and SIGNOFF PASS with ``--record`` (28 passed) and ``--release`` (29); the chip SIGNOFF FAIL with ``--record``: electrical, ``u_pad_adc_data_37/p2c`` slew 1.219 ns against 1.2 at slow in every mode (28 passed); stopped in the chip's ``--release`` run, before the own checks; 907ce96's pad ring check on its GDS passes
+     - +0.116
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 418,413
+     - pad-ring.rst

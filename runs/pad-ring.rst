@@ -74,12 +74,44 @@ Checks
   ``tests/fixtures/floorplan/supply_pad_abuts.tcl``, which moves the west
   IOVDD pad down onto its neighbour, it fails ("u_pad_adc_data_2 and
   u_pad_iovdd_w0 are 0.000 um apart"). The die rule now counts the gaps.
-* ``make check-pad-ring``: both decks on the ring cut out of the filled GDS,
-  four strips from the die edge to the corners' inner edge (so every joint
-  lies whole in one strip), and on each I/O cell, corner, filler and bond pad
-  alone. A marker that a kit cell gives alone is listed and not counted; any
-  other marker, a deck that does not finish or an unreadable report fails.
-  ``make signoff`` runs it. CI runs it on a row ``IOPadOut30mA | IOPadIOVdd |
-  IOPadIn``, where it fails with 82 Cnt.b markers, and on the same row with a
-  filler on each side of IOVDD, where it passes (12 of the kit's own markers
-  set aside in both).
+* ``make check-pad-ring``: both decks on the chip's ring taken out of the
+  filled GDS (every I/O cell, corner and I/O filler of the top cell, whole and
+  in place) and on each of those cells alone. A marker that a kit cell gives
+  alone is listed and not counted; any other marker, a deck that does not
+  finish or an unreadable report fails. Bond pads, the seal ring, wires and
+  fill are not in the ring: sign-off's ``drc`` reads them with the main rules,
+  and the kit's bond pad over its I/O cell breaks Pad.fR, which sign-off
+  notes. A first version cut four strips out of the GDS instead; the cuts
+  through fill, wires, the seal ring and the end pads of the rows across each
+  strip gave several thousand markers of their own. ``make signoff`` runs the
+  check, and CI runs it on a row ``IOPadOut30mA | IOPadIOVdd | IOPadIn``,
+  where it fails with 82 Cnt.b markers, and on the same row with a filler on
+  each side of IOVDD, where it passes (12 of the kit's own markers set aside
+  in both).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - pad ring check
+   * - R69
+     - a clean clone of 6a6ca8c (release 3.2.1's layout inputs) built to
+       the chip's GDS at 6 threads
+     - FAIL: 164 Cnt.b markers from the main rules, all at the two joints of
+       IOVDD with the input pad after it: west at y = 640 um
+       (``u_pad_iovdd_w0`` and ``u_pad_adc_data_3``) and north at x = 640 um,
+       the places the fault was reported at; no marker from the extra rules;
+       24 of the kit's own markers set aside; 10 min 17 s with 3 runs of 2
+       threads
+   * - R70
+     - ``make signoff`` of a clean clone of 955fc2a, 8 threads
+     - PASS with 907ce96's check: no marker from either deck but the kit's
+       own 24; 8 min 45 s with 3 runs of 2 threads
+
+In both runs the kit's own markers are ``metal1_pin_Offgrid`` inside the
+clamps of ``sg13g2_IOPadOut30mA`` (8 in ``sg13g2_Clamp_N15N15D``, 16 in
+``sg13g2_Clamp_P15N15D``), which the cell gives alone.
