@@ -643,13 +643,17 @@ A change is made as in release 1.3:
 Sign-off state
 --------------
 
-Release 3.2.1 (tag ``v3.2.1``, commit f2de183, runs R66 and R67,
-``runs/release-3.2.1.rst``) is the current release. It keeps release 3.2's
-pins, budgets, function and layouts at both levels, and corrects the
-interface note's count of held samples at the start of an acquisition. Both
-levels are SIGNOFF PASS with ``--release``, with 29 checks at the partition
-and 30 at the chip. Every own check passed in R66's ``make signoff``. ``signoff/pending`` is empty. Idle power at a
-10 ns sample clock is 14.89% of full load.
+Release 3.3 (runs R70 and R71, ``runs/release-3.3.rst``) is the current
+release. It keeps release 3.2's pins, budgets, function and partition layout.
+Its pad ring keeps 1 um between each supply pad and the pads beside it, so the
+pads' centres lie 6 um further out than in release 3.2.1 and move along their
+side by up to 6 um on the west and north and up to 25 um on the east and south
+sides, where the pads are spread over the row; the generated pinout gives
+every pad and bond pad position. Both levels are SIGNOFF PASS with ``--release``, with 29 checks at
+the partition and 30 at the chip (R71). Every own check passed in R71, the pad ring check among them.
+``signoff/pending`` is empty. Idle power at a 10 ns sample clock is 14.82% of
+full load, and ``smp_clk``'s insertion delay in mode B is 5.947 ns against
+6.0 ns.
 
 The state of earlier releases is kept in ``runs/releases.rst`` and in each
 release's record (``runs/release-*.rst``).

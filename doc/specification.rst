@@ -768,7 +768,7 @@ them (30 um) and the east corridor (20 um), 2,846.96 um in all.
 Each side's pads are spread as evenly as the row allows, supplies among the
 signals, and each supply pad keeps its 1 um from the pads beside it. West
 and north fill their rows; the pad ring check (the kit's main and extra rule
-decks on the ring cut out of the chip's GDS) judges every joint.
+decks on the ring's I/O cells as placed in the chip's GDS) judges every joint.
 
 Core supplies come in on all four sides, so the TopMetal2 grid is fed from
 eight points. West and north carry only inputs and need one I/O supply pair

@@ -3,7 +3,7 @@ Runs
 
 The pictures are written by ``make pictures`` (``scripts/picture_data.tcl``
 in OpenROAD, then ``scripts/release_pictures.py`` in KLayout) from each
-level's final database and unfilled GDS, here from R65 (release 3.2, the same files as R64; the partition's layout equals release 3.1's):
+level's final database and unfilled GDS, here from R71 (release 3.3; the partition's layout equals releases 3.1 and 3.2's, and its pictures are unchanged):
 
 * ``acq_chip_routed.png`` and ``acq_channel_routed.png``: the routed metal
   (Metal1 to TopMetal2 in greys, no fill, no text) with the classes of
@@ -915,3 +915,14 @@ the run did not produce. Records of the runs are beside this file.
      - 0
      - 418,413
      - pad-ring.rst
+   * - R71
+     - d01c16d (tag ``v3.3``)
+     - both
+     - R70's build copied into a clean clone of d01c16d, 8 threads, empty HOME: ``make handoff`` redid the chip's ECO (one drive buffer beside ``u_pad_adc_data_37``), final and fill stages; both levels SIGNOFF PASS with ``--record`` (partition 28 passed, chip 29) and ``--release`` (partition 29, chip 30); the own checks of ``make signoff``, run beside the sign-off runs: 16 of 16 passed, the pad ring check (no marker but the kit cells' own) and the mux switch's eight runs among them
+     - +0.118
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 418,401
+     - release-3.3.rst

@@ -111,6 +111,12 @@ Results
      - ``make signoff`` of a clean clone of 955fc2a, 8 threads
      - PASS with 907ce96's check: no marker from either deck but the kit's
        own 24; 8 min 45 s with 3 runs of 2 threads
+   * - R71
+     - d01c16d on R70's build, the chip redone from its ECO stage (the ring
+       is R70's)
+     - PASS in its ``make signoff`` own checks: no marker from either deck
+       on the ring's 128 pads, 4 corners and 203 I/O fillers but the kit's
+       own 24
 
 In both runs the kit's own markers are ``metal1_pin_Offgrid`` inside the
 clamps of ``sg13g2_IOPadOut30mA`` (8 in ``sg13g2_Clamp_N15N15D``, 16 in

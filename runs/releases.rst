@@ -5,6 +5,48 @@ Each release is a tag on the commit that its release run built from a clean
 clone. The README carries the current release; this record keeps every
 release before it, newest first, as the README gave it at the time.
 
+Release 3.2.1
+-------------
+
+Release 3.2.1 is tag ``v3.2.1``, commit f2de183. It keeps release 3.2's RTL,
+constraints, flow and layouts at both levels, and corrects documents, the
+chip bench and CI. R66, ``make signoff`` of a clean clone of 541c17d (whose
+layout inputs are release 3.2's) at 8 threads, gave SIGNOFF PASS at both levels with ``--record`` (partition 28 passed, chip 29) and with ``--release`` (partition 29, chip 30). Every own check of its ``make signoff`` passed as well, the mux switch's SDF runs within the 2,700 s time-out, so ``make signoff`` passed as a whole, in 5 h 31 min beside other runs (rc 0).
+R66 gave the same files as R65, the clean build of release 3.2, in all 57
+stage outputs and hand-off files (``runs/repeat-R65-R66.txt``). R67 ran
+``signoff run --release`` of f2de183 on R66's layout: SIGNOFF PASS at the
+partition (29 passed) and at the chip (30 passed), whose gate-level runs
+include the changed ``control`` run. ``runs/release-3.2.1.rst`` is the record.
+
+Found after the tag: every supply pad of its ring abuts the next pad, and the
+two joints of IOVDD with the input pad after it (west at y = 640 um, north at
+x = 640 um) break the kit's Cnt.b, 164 markers that sign-off's ``drc`` does not
+read (R69, ``runs/pad-ring.rst``). Release 3.3 mends the ring.
+
+Against release 3.2 it changes:
+
+- Interface note, Acquisition: when the sample gates open, the baseline takes
+  the 8 samples held in the delay line since the last stop (k + 21 to
+  k + 28), then new samples from sample m + 4. The note said 6.
+- Specification and design review K-1: a buffer claim that no hold ends lasts
+  256 gated sample cycles. They said 255.
+- Chip bench ``control``: the core domain's reset is held across a whole pair,
+  so two buffer claims end by their time-out, and the run requires
+  ``PAIRS_DROPPED`` = 0 after the core side rejoins. No run reached the
+  time-out before (``runs/claim-timeout.rst``).
+- CI runs the chip's function check (12 jobs) beside the partition's checks
+  and the flow steps (3 jobs each), and prints each step's time.
+
+After the tag, 3cacb65 makes ``short_lines`` count the pairs started at short
+line times, each of which must be sent or counted in ``PAIRS_DROPPED``. A claim
+that ends after 2 cycles, which passed every run before, fails it. It passes
+on the RTL and on R66's final netlist (R68).
+
+``flow/acq_chip/eco_metal.tcl``, the metal-only change script of release 1.3,
+stays in the tree outside the build and CI. It runs with its patch, targets
+and sign-off configuration at tag ``v1.3`` (commit 41dbb3c), by ``make
+signoff-eco`` there.
+
 Release 3.2
 -----------
 

@@ -19,19 +19,19 @@ acq_chip,bench_workload_from_ns,4.63812e+06
 acq_chip,bench_workload_power_from_ns,5.08812e+06
 acq_chip,bench_workload_power_to_ns,5.33812e+06
 acq_chip,bench_workload_to_ns,5.68222e+06
-acq_chip,cell_area_um2,417129
+acq_chip,cell_area_um2,418401
 acq_chip,core_area_um2,8.11139e+06
 acq_chip,die_area_um2,1.23904e+07
-acq_chip,excepted_endpoints,7636
+acq_chip,excepted_endpoints,7712
 acq_chip,exceptions,28
-acq_chip,hold_slack_ns,0.095517
+acq_chip,hold_slack_ns,0.092653
 acq_chip,max_delays_ns,94
 acq_chip,period_ns,10
-acq_chip,power_mw,86.5211
-acq_chip,setup_slack_ns,0.084225
+acq_chip,power_mw,87.8056
+acq_chip,setup_slack_ns,0.11812
 acq_chip,synth_cells,21054
-acq_chip,timed_endpoints,27932
-acq_chip,wire_length_um,1.88497e+06
+acq_chip,timed_endpoints,27970
+acq_chip,wire_length_um,1.88348e+06
 acq_chip_eco,bench_idle_from_ns,1.18002e+06
 acq_chip_eco,bench_idle_to_ns,1.33002e+06
 acq_chip_eco,bench_search_cycles,11542

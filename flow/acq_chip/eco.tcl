@@ -218,9 +218,9 @@ if {[info exists ::env(ECO_SESSION)]} {
         puts $out [join [list $name $check $value $limit] \t]
       }
     }
-    # A pad's core-side output over pad_slew_share of its limit counts as over it. Sign-off
-    # extracts the filled layout and this stage the unfilled one: in R70 sign-off read
-    # 1.219 ns at u_pad_adc_data_37/p2c, which drives 750 um, and this stage 1.094 ns.
+    # A pad's core-side output over pad_slew_share of its limit counts as over it. In R70
+    # sign-off read 1.219 ns at u_pad_adc_data_37/p2c, which drives 750 um, and this
+    # stage 1.094 ns; the cause of the difference has not been traced.
     set limit [pad_slew_limit]
     foreach inst [[ord::get_db_block] getInsts] {
       if {![string match PAD* [[$inst getMaster] getType]]} {
