@@ -103,8 +103,8 @@ Results
        the chip's GDS at 6 threads
      - FAIL: 164 Cnt.b markers from the main rules, all at the two joints of
        IOVDD with the input pad after it: west at y = 640 um
-       (``u_pad_iovdd_w0`` and ``u_pad_adc_data_3``) and north at x = 640 um,
-       the places the fault was reported at; no marker from the extra rules;
+       (``u_pad_iovdd_w0`` and ``u_pad_adc_data_3``) and north at x = 640 um;
+       no marker from the extra rules;
        24 of the kit's own markers set aside; 10 min 17 s with 3 runs of 2
        threads
    * - R70
