@@ -107,3 +107,8 @@ After the tag, ``flow/acq_chip/eco.tcl`` differs from d01c16d's in one
 comment, which had named a cause of the ECO's low slew reading that was never
 checked. A build of a later commit redoes the chip's ECO stage for that
 reason; its code is the same.
+
+CI (``make test`` through ``.ci/run``, empty HOME, clean clone): d01c16d with
+3 + 1 + 1 jobs beside R71, 15 of 15 steps in 2,032 s, the two pad ring steps
+among them; 5819b94 (the records after the tag) with its default jobs on an
+idle machine, 15 of 15 in 781 s.
